@@ -1,0 +1,516 @@
+Pegmatite-PSE interface
+=======================
+
+Pegmatite-PSE is the plane-wave compounding pre-sum engine of a 128-channel
+ultrafast ultrasound receive chip. One block (``pse_top``) serves 16 channels.
+It turns each demodulated I/Q sample by the carrier phase of its fine delay and
+adds it into one of 512 depth words of its channel, so that after a set of up
+to 16 steering angles each word holds the compounded sum. The sums leave in
+depth order to the channel-sum beamformer. The block holds four copies
+(``u_part0`` to ``u_part3``) of the hardened partition ``pse_part``; copy p
+serves channels 4p to 4p+3.
+
+This page gives what you see at the ports and at the registers that matter,
+fully enough to verify the block from it. The floorplan and the clocking are
+in :doc:`plan`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+     - input parser, presets, partitions, drain merge, write side of the output FIFO
+   * - ``out_clk``
+     - 1.333 ns, asynchronous to ``clk``
+     - 10 ns
+     - read side of the output FIFO and the output registers
+
+``rst_n`` (core) and ``out_rst_n`` (output) are asynchronous and active low.
+Each domain synchronizes both pins, asserting at once and releasing after two
+edges of its own clock. In ``test_mode`` the synchronizers are bypassed and the
+pins act directly. All other registers take the synchronized resets as
+synchronous resets.
+
+Core reset alone
+   Every core register is cleared. The accumulator banks are swept to zero in
+   128 cycles, all banks in parallel, and ``in_ready`` stays low until every
+   partition reports ``idle`` after the sweep. The output FIFO is emptied on
+   both sides. Preset valid flags, the apertures, the angle count and the
+   selected preset are cleared, so data beats are dropped with ``in_error`` set
+   until a preset is selected again. The output domain keeps running and sees
+   an empty FIFO.
+
+Output reset alone
+   ``out_valid`` is low while ``out_rst_n`` is low, and the output FIFO is
+   emptied on both sides. The merge stalls while the FIFO's write side is held
+   in reset, so no word leaves the merge buffers. The beats that were in the
+   output FIFO (at most eight) are lost. The next beat after release is the
+   next one in order, and ``out_last`` still marks set ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` is the ready register gated by the core reset as asserted
+asynchronously, and ``out_valid`` is the valid register gated by the output
+reset in the same way, so a handshake can never complete in the cycle in which
+a reset is asserted.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan modes; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - shift enable; also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37 each
+     - see below
+     - scan chains, each with its own pair of ports
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1 each
+     - ``clk``
+     - input handshake; a beat moves when both are high at a rising edge
+   * - ``in_data``
+     - in
+     - 144
+     - ``clk``
+     - input beat
+   * - ``in_error``
+     - out
+     - 1
+     - ``clk``
+     - sticky error flag
+   * - ``out_clk``
+     - in
+     - 1
+     -
+     - output clock
+   * - ``out_rst_n``
+     - in
+     - 1
+     - async
+     - output reset, active low
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1 each
+     - ``out_clk``
+     - output handshake
+   * - ``out_data``
+     - out
+     - 128
+     - ``out_clk``
+     - output beat
+   * - ``out_last``
+     - out
+     - 1
+     - ``out_clk``
+     - high with the last beat of a set
+
+Scan chains: ``scan_in[8p+k]`` and ``scan_out[8p+k]`` are chain k of
+``u_partp`` (p from 0 to 3, k from 0 to 7). ``scan_in[35:32]`` and
+``scan_out[35:32]`` are the top's four ``clk`` chains, and ``scan_in[36]`` and
+``scan_out[36]`` its ``out_clk`` chain. The chains are stitched in the layout.
+In the RTL the top's own scan outputs are driven low and the partitions'
+outputs are passed through.
+
+Input beat
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Data beat (``[143]`` = 0)
+     - Configuration beat (``[143]`` = 1)
+   * - ``[142:141]``
+     - channel group g (partition)
+     - ``[142:140]`` opcode
+   * - ``[140:137]``
+     - angle a
+     -
+   * - ``[136:128]``
+     - sample index s
+     - see the opcode table
+   * - ``[127:0]``
+     - four samples; sample k (channel 4g+k) at ``[32k+31:32k]``, Q in
+       ``[31:16]``, I in ``[15:0]``, each signed 16 bits
+     - see the opcode table
+
+Data beats arrive in order of sample index, then angle (0 to N-1), then group
+(0 to 3). A set holds 512 sample indices, so it has 2048 x N data beats.
+Configuration beats may come between any two data beats.
+
+Configuration packets
+---------------------
+
+Each configuration beat is one packet. Bits that the table does not name are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Action
+   * - 1
+     - ``WRITE_PRESET``
+     - ``[138:128]`` first address A = {preset[2:0], channel[3:0], angle[3:0]};
+       ``[121:120]`` count n (0 to 3); entry k at ``[39k+38:39k]``
+     - writes entry k to address A+k (modulo 2048) and marks that preset valid;
+       an entry whose slope is below 1.0 is not written and sets ``in_error``
+   * - 2
+     - ``WRITE_APERTURE``
+     - ``[111:0]``, channel c's aperture start at ``[7c+6:7c]``
+     - writes all 16 apertures
+   * - 3
+     - ``SET_ANGLES``
+     - ``[3:0]`` = N-1
+     - sets the angle count from the next set start
+   * - 4
+     - ``SELECT_PRESET``
+     - ``[2:0]`` preset
+     - selects the preset from the next set start; a preset that is not valid
+       sets ``in_error`` and the packet is ignored
+   * - 5
+     - ``CLEAR_ERROR``
+     -
+     - clears ``in_error``; an error in the same cycle wins
+   * - 0, 6, 7
+     - unknown
+     -
+     - sets ``in_error``; the packet is dropped
+
+Preset entry (39 bits): start in ``[38:18]``, signed with 10 integer and 11
+fraction bits, in depth words; slope in ``[17:0]``, unsigned with 2 integer and
+16 fraction bits, in depth words per sample. A valid slope is at least 1.0
+(``[17:16]`` not zero). Eight presets x 16 channels x 16 angles fill one
+2048-word memory at address {preset, channel, angle}.
+
+Aperture start (7 bits, per channel): the first contributing sample index,
+divided by four. Apertures live in registers and reach the partitions with the
+next preset load.
+
+Set starts and preset loads
+---------------------------
+
+A set starts when the parser, at a set boundary (expecting index 0, angle 0,
+group 0), takes a data beat. If a ``SELECT_PRESET`` or ``SET_ANGLES`` is
+pending at that moment, the parser first holds the input, waits until its own
+pipeline to the partitions is empty and every partition reports ``idle``, and
+copies the 256 entries of the selected preset with the apertures into the
+partitions' law memories, one entry a cycle. It then takes the beat. A select
+of the preset that is already active reloads it, which is how new apertures or
+rewritten entries take effect.
+
+Data beats that arrive while no preset has been loaded since reset are
+dropped and set ``in_error``.
+
+Order errors
+------------
+
+The parser compares each data beat with its expected (index, angle, group).
+A beat that does not match sets ``in_error`` and is dropped. If a set was in
+progress, the parser then sends an end-of-set marker (``in_end_set``) to every
+partition behind the beats already sent, so that the broken set closes, drains
+in full with its partial sums and ends with ``out_last``. The parser then drops
+every data beat until one with index 0, angle 0 and group 0 arrives; the
+dropped beat itself never starts the new set. Configuration beats are handled
+as usual meanwhile.
+
+Delay law and rotation
+----------------------
+
+For channel c, angle a and sample index s, with start S and slope K from the
+loaded entry and aperture start W:
+
+* position P = S x 32 + K x s, an integer in units of 2^-16 depth words
+  (S has 11 fraction bits, K has 16);
+* depth d = floor(P / 2^16); the sample is added only if 0 <= P < 512 x 2^16
+  and s >= 4 x W;
+* phase f = bits ``[15:6]`` of P (ten bits, in 1/1024 turn);
+* quadrant q = f[9:8], offset k = f[7:0].
+
+The quarter-wave table holds T[k] = round(16383 x sin(2 pi (k + 0.5) / 1024))
+for k from 0 to 255. Sine and cosine come from it by quadrant, with k' = 255 - k
+(the one's complement of k):
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sine
+     - cosine
+   * - 0
+     - T[k]
+     - T[k']
+   * - 1
+     - T[k']
+     - -T[k]
+   * - 2
+     - -T[k]
+     - -T[k']
+   * - 3
+     - -T[k']
+     - T[k]
+
+The rotated sample is I' = (I x C - Q x S + 4) >>> 3 and
+Q' = (I x S + Q x C + 4) >>> 3, with C the cosine, S the sine and >>> an
+arithmetic shift. Both fit in 28 bits, so 16 angles never overflow the 32-bit
+sums. Depth words hold the Q sum in ``[63:32]`` and the I sum in ``[31:0]``,
+in two's complement, wrapping.
+
+A whole depth word of delay is a whole carrier turn, because the front end
+demodulates at a quarter of the ADC rate, which equals the sample rate. The
+phase therefore comes from the fraction of the position alone.
+
+Output
+------
+
+For each set the block sends every depth from 0 to 511 in order, eight beats a
+depth. Beat k of depth d holds the word of channel 2k+1 in ``[127:64]`` and the
+word of channel 2k in ``[63:0]``. ``out_last`` is high on beat 7 of depth 511.
+A set is 4096 beats. Words that no sample reached are zero.
+
+Throughput
+----------
+
+With 16 angles and an output that keeps up, the block takes one beat every
+cycle and a set takes exactly 32,768 cycles from the acceptance of its first
+beat to the acceptance of the next set's first beat. The drain merge moves at
+most one depth per 16 cycles, so with four angles or fewer the set period is
+8,192 cycles, and the input is held by ``in_ready``.
+
+Partition ports
+---------------
+
+Every partition input is registered at its pin, and every output comes from a
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's synchronizer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains; ``scan_out`` is driven low in the RTL
+   * - ``in_valid``
+     - in
+     - 1
+     - a beat or an end-of-set marker for this partition
+   * - ``in_sample``
+     - in
+     - 128
+     - four samples as in the input beat, sample k for local channel k
+   * - ``in_angle``, ``in_index``
+     - in
+     - 4, 9
+     - angle and sample index
+   * - ``in_last_angle``
+     - in
+     - 1
+     - the beat's angle is the last of the set (N-1)
+   * - ``in_end_set``
+     - in
+     - 1
+     - with ``in_valid``: an end-of-set marker, carrying no sample
+   * - ``in_credit``
+     - out
+     - 1
+     - one staging credit returned
+   * - ``law_write``
+     - in
+     - 1
+     - writes ``law_data`` at ``law_address``; only while ``idle``
+   * - ``law_address``
+     - in
+     - 6
+     - {local channel[1:0], angle[3:0]}
+   * - ``law_data``
+     - in
+     - 46
+     - {aperture start[6:0], preset entry[38:0]}
+   * - ``idle``
+     - out
+     - 1
+     - no beat in the port register, the staging FIFOs or the law read stage,
+       and the reset sweep is over
+   * - ``drain_valid``
+     - out
+     - 1
+     - a drained word
+   * - ``drain_word``
+     - out
+     - 64
+     - the word, as a depth word
+   * - ``drain_channel``, ``drain_depth``
+     - out
+     - 2, 9
+     - its local channel and depth
+   * - ``drain_credit``
+     - in
+     - 1
+     - one drain credit returned
+   * - ``drain_base``, ``drain_set``
+     - in
+     - 9, 1
+     - the merge's reorder window: oldest depth still needed, and the parity of
+       the set being merged
+
+Input credits and spacing
+   The top holds ``STAGING_DEPTH`` credits per partition after reset and spends
+   one on each beat or marker. A partition takes at most one beat every four
+   cycles, so the top never sends two within four cycles to one partition. A
+   beat or marker frees its staging entry when the last channel pops it, and
+   the partition then owes one credit. It returns owed credits (one pulse a
+   cycle) only while admission allows, below.
+
+Drain credits
+   A partition holds ``DRAIN_CREDITS`` (4) after reset, spends one on each
+   drained word and gets one back with each ``drain_credit`` pulse.
+
+Partition operation
+-------------------
+
+Channel slots are fixed. In cycle t the partition serves local channel
+t mod 4. A beat is written into the four staging FIFOs (entry); each channel
+pops its head in its own slot, so two consecutive angles of one channel are
+exactly four cycles apart. The law memory entry {channel, angle} is read at the
+pop. A sample reaches its bank word at most 14 cycles after entry (13 as
+designed), whatever the flow of credits.
+
+Each channel's 512 words lie in four 128 x 64 banks: bank = d[8:7], address =
+d[6:0]. Per channel the bank cycles run in a fixed order of four phases: update
+read, update write, drain read, drain clear (zero written back).
+
+Forwarding
+   Each channel's add unit is used once every four cycles. The add takes the
+   previous update's sum instead of the bank's word only when the previous
+   update of the channel was read exactly four cycles earlier, belongs to the
+   same set, wrote, and wrote the same depth word. Otherwise the previous write
+   has landed and the bank word is current. Two angles with equal delays thus
+   add correctly into one word.
+
+Sets in the partition
+   Each update carries its set's parity. A set closes after the last angle of
+   sample index 511, or at an end-of-set marker; the parity then flips. At most
+   two sets live in the banks: the newest is being added, the older is
+   draining.
+
+Drain
+   Per channel the frontier is the lowest depth that any angle reached at the
+   latest sample whose updates are all written; no later update goes below it.
+   When a set closes its frontier becomes 512. A per-channel drain pointer
+   reads each word below the frontier in increasing depth, sends it with
+   ``drain_valid`` and writes zero back. A word is drained only if its set's
+   parity equals ``drain_set`` and drain_base <= d < drain_base + 16, and a
+   drain credit is free. Words of one channel leave in increasing depth; the
+   order across channels is free.
+
+Admission
+   Owed staging credits are returned only while, in every channel, the newest
+   set's highest position so far plus 4 x (``STAGING_DEPTH`` + 2) depth words
+   lies below the older set's drain pointer, and while a closed newest set
+   would not meet a still-draining older one (three live sets). So an admitted
+   sample never finds an undrained word, and nothing waits after the staging
+   FIFO write. An assertion at the position stage checks this.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - What meets
+     - Outcome
+   * - bank word
+     - two updates of one channel four cycles apart on one word
+     - forwarding; the second adds to the first's sum
+   * - bank word
+     - update of a set and the previous set's last write on one word
+     - no forwarding across sets; the parity differs, and admission keeps the
+       word drained and zero before the new set reaches it
+   * - bank word
+     - update and drain of one word
+     - cannot meet: drain stays below the frontier and the older set's
+       pointer stays above the newest set's reach
+   * - bank cycle
+     - update read, update write, drain read, drain clear of one channel
+     - fixed phases, one access a cycle
+   * - merge slot
+     - words of one depth and channel from a partition
+     - each word has its own slot {d[3:0], channel}; only words inside the
+       window are sent, so a slot is always free
+   * - merge buffer
+     - incoming words and read-out of the oldest depth
+     - read-out first; incoming words wait in the per-partition queue
+   * - law memory
+     - preset load and law reads
+     - cannot meet: the load waits for ``idle`` and the input is held
+   * - preset memory
+     - ``WRITE_PRESET`` and a preset load
+     - cannot meet: the input is held during the load
+   * - parser
+     - configuration beat and data beat
+     - one beat a cycle, in arrival order; a configuration change applies at
+       the next set start
+   * - ``in_error``
+     - an error and ``CLEAR_ERROR`` in one cycle
+     - the error wins
+
+Test view
+---------
+
+The partition bench reads the time of each bank write from the bank model
+(``fakeram7_128x64`` in ``tb/``), which logs every write with its cycle into a
+bench package. The bank's hierarchical name holds ``g_channel[c]`` and
+``g_quarter[q]``, so that the log tells channel and bank apart.
