@@ -317,7 +317,9 @@ Partition ports
 ---------------
 
 Every partition input is registered at its pin, and every output comes from a
-register.
+register. At both levels a data output changes only with its valid (or, for
+``in_credit``, ``idle`` and ``in_error``, as the table says) and otherwise holds
+its last value, zero after reset.
 
 .. list-table::
    :header-rows: 1
