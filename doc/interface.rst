@@ -516,3 +516,10 @@ The partition bench reads the time of each bank write from the bank model
 (``fakeram7_128x64`` in ``tb/``), which logs every write with its cycle into a
 bench package. The bank's hierarchical name holds ``g_channel[c]`` and
 ``g_quarter[q]``, so that the log tells channel and bank apart.
+
+The standard test cases use a sample stream that a testbench can make itself.
+For set number n (0 upward), sample index s, angle a and channel c (0 to 15),
+the seed x = ((n x 512 + s) x 16 + a) x 16 + c + 1 is taken as a 32-bit
+unsigned value. The xorshift step (x ^= x << 13, then x ^= x >> 17, then
+x ^= x << 5, all modulo 2^32) is applied to it twice. The sample's I is
+x[15:0] and its Q is x[31:16], each read as a signed 16-bit value.
