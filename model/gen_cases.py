@@ -80,6 +80,27 @@ def main():
         print(f"FAIL: out_last on beats {lasts}")
         return 1
 
+    # Recompute the words sample by sample, without the parser
+    for set_number in range(SETS):
+        words = [[0] * pse.DEPTHS for _ in range(pse.CHANNELS)]
+        for channel in range(pse.CHANNELS):
+            for angle in range(ANGLE_COUNT):
+                law = (APERTURES[channel] << pse.ENTRY_BITS) | pse.encode_entry(*workload_law(channel, angle))
+                for index in range(pse.INDICES):
+                    i, q = pse.standard_sample(set_number, index, angle, channel)
+                    result = pse.contribution(law, index, i, q)
+                    if result is not None:
+                        depth, rotated_i, rotated_q = result
+                        words[channel][depth] = pse.add_word(words[channel][depth], rotated_i, rotated_q)
+        beats = [(words[2 * k + 1][depth] << 64) | words[2 * k][depth]
+                 for depth in range(pse.DEPTHS) for k in range(pse.BEATS_PER_DEPTH)]
+        first = set_number * pse.BEATS_PER_SET
+        if words != model.closed_sets[set_number] or \
+                beats != [out for out, _ in model.output[first:first + pse.BEATS_PER_SET]]:
+            print(f"FAIL: set {set_number} differs from the direct sums")
+            return 1
+        print(f"set {set_number} matches the direct sums")
+
     # Write the top view
     write_lines("config.hex", [f"{beat:036x}" for beat in config])
     write_lines("expected.hex", [f"{out:032x}" for out, _ in model.output])

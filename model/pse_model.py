@@ -329,9 +329,17 @@ class PseModel:
 
 
 # Self-test
+def shown(value):
+    if isinstance(value, tuple):
+        return "(" + ", ".join(shown(item) for item in value) + ")"
+    if isinstance(value, int) and not isinstance(value, bool) and value > MASK32:
+        return f"0x{value:016x}"
+    return str(value)
+
+
 def check(name, got, expected):
     passed = got == expected
-    print(f"{'PASS' if passed else 'FAIL'} {name}: got {got}, expected {expected}")
+    print(f"{'PASS' if passed else 'FAIL'} {name}: got {shown(got)}, expected {shown(expected)}")
     return passed
 
 
@@ -413,6 +421,38 @@ def self_test():
     word = model.output[0][0]
     results.append(check("I sum of 16", signed(word, 32), -1518380480))
     results.append(check("Q sum of 16", signed(word >> 32, 32), 4629824))
+
+    # Reject bad packets and data
+    print("configuration errors")
+    model = PseModel()
+    model.run([write_preset_beat(0, [encode_entry(0, SLOPE_ONE - 1)])])
+    results.append(check("slope below 1.0", (model.error, model.preset_valid[0]), (True, False)))
+    model.run([clear_error_beat(), select_preset_beat(0)])
+    results.append(check("select of an invalid preset", model.error, True))
+    model.run([clear_error_beat(), config_beat(6)])
+    results.append(check("unknown opcode", model.error, True))
+    model.run([clear_error_beat(), data_beat(0, 0, 0, [(1, 1)] * LOCAL_CHANNELS)])
+    results.append(check("data with no preset loaded", (model.error, len(model.output)), (True, 0)))
+
+    # Break a set at index 10, then send a whole set
+    print("order error")
+    setup = [write_preset_beat(address, [unit] * min(3, 256 - address))
+             for address in range(0, 256, 3)]
+    setup += [set_angles_beat(1), select_preset_beat(0)]
+    sample = [(1000, 0)] * LOCAL_CHANNELS
+    first = [data_beat(g, 0, s, sample) for s in range(10) for g in range(GROUPS)]
+    broken = [data_beat(0, 0, 10, sample), data_beat(0, 0, 0, sample)]
+    second = [data_beat(g, 0, s, sample) for s in range(INDICES) for g in range(GROUPS)]
+    model = PseModel()
+    model.run(setup + first + broken + second)
+    one = (6250 << 32) | 2047875
+    partial = model.closed_sets[0]
+    results.append(check("out_last of the broken and the next set",
+                         [n for n, (_, last) in enumerate(model.output) if last], [4095, 8191]))
+    results.append(check("partial sums at index 10",
+                         (partial[3][10], partial[4][10], partial[15][9]), (one, 0, one)))
+    results.append(check("next set whole", model.closed_sets[1][15][511], one))
+    results.append(check("in_error", model.error, True))
 
     failed = results.count(False)
     print(f"self-test: {len(results) - failed} passed, {failed} failed")
