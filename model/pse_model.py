@@ -29,7 +29,6 @@ OP_CLEAR_ERROR = 5
 
 MASK16 = (1 << 16) - 1
 MASK32 = (1 << 32) - 1
-MASK64 = (1 << 64) - 1
 
 
 def field(value, high, low):
@@ -182,7 +181,7 @@ class PseModel:
         self.apertures = [0] * CHANNELS
         self.error = False
 
-        # Set a cleared angle count field, which means N = 1
+        # Take a cleared angle count field as one angle
         self.angle_count = 1
         self.selected = None
         self.pending_select = None
