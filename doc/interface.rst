@@ -43,8 +43,8 @@ Core reset alone
    Every core register is cleared. The accumulator banks are swept to zero in
    128 cycles, all banks in parallel, and ``in_ready`` stays low until every
    partition reports ``idle`` after the sweep. The output FIFO is emptied on
-   both sides. Preset valid flags, the apertures, the angle count and the
-   selected preset are cleared, so data beats are dropped with ``in_error`` set
+   both sides. Preset valid flags, the apertures, the angle count field (0,
+   which means N = 1) and the selected preset are cleared, so data beats are dropped with ``in_error`` set
    until a preset is selected again. The output domain keeps running and sees
    an empty FIFO.
 
@@ -189,8 +189,9 @@ ignored.
      - ``WRITE_PRESET``
      - ``[138:128]`` first address A = {preset[2:0], channel[3:0], angle[3:0]};
        ``[121:120]`` count n (0 to 3); entry k at ``[39k+38:39k]``
-     - writes entry k to address A+k (modulo 2048) and marks that preset valid;
-       an entry whose slope is below 1.0 is not written and sets ``in_error``
+     - writes entries 0 to n-1, entry k to address A+k (modulo 2048); each
+       entry written marks its own preset valid; an entry whose slope is below
+       1.0 is not written, marks nothing and sets ``in_error``
    * - 2
      - ``WRITE_APERTURE``
      - ``[111:0]``, channel c's aperture start at ``[7c+6:7c]``
@@ -236,7 +237,8 @@ of the preset that is already active reloads it, which is how new apertures or
 rewritten entries take effect.
 
 Data beats that arrive while no preset has been loaded since reset are
-dropped and set ``in_error``.
+dropped and set ``in_error``. A ``SET_ANGLES`` then stays pending until the
+first load.
 
 Order errors
 ------------
@@ -247,8 +249,8 @@ progress, the parser then sends an end-of-set marker (``in_end_set``) to every
 partition behind the beats already sent, so that the broken set closes, drains
 in full with its partial sums and ends with ``out_last``. The parser then drops
 every data beat until one with index 0, angle 0 and group 0 arrives; the
-dropped beat itself never starts the new set. Configuration beats are handled
-as usual meanwhile.
+dropped beat itself never starts the new set. Every dropped data beat sets
+``in_error``. Configuration beats are handled as usual meanwhile.
 
 Delay law and rotation
 ----------------------
@@ -513,7 +515,7 @@ Test view
 ---------
 
 The partition bench reads the time of each bank write from the bank model
-(``fakeram7_128x64`` in ``tb/``), which logs every write with its cycle into a
+(``fakeram7_128x64`` in ``tb/models/``), which logs every write with its cycle into a
 bench package. The bank's hierarchical name holds ``g_channel[c]`` and
 ``g_quarter[q]``, so that the log tells channel and bank apart.
 
