@@ -1,0 +1,134 @@
+Design review
+=============
+
+Before design work the plan was reviewed against the requirements by
+engineers who had no part in it. Each fault was shown with a failing case and
+fixed in the plan as :doc:`plan` and :doc:`interface` now state. The table
+gives the test or run that covers each fix. Bench runs are named by bench and
+plusarg (``pse_part_tb +test=reset``, for example).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4, 30, 8, 30, 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The output FIFO was reset on one side only. With write pointer 5 and
+       read pointer 3, ``rst_n`` alone cleared the write pointer, the read
+       side then saw 13 entries in an eight-entry FIFO and sent stale beats.
+       ``out_rst_n`` alone sent entries 0 to 4 again.
+     - serious
+     - Each domain synchronizes both resets. The write side is reset by the
+       core reset or the synchronized output reset, the read side by the
+       output reset or the synchronized core reset.
+     - ``pse_top_tb +test=core_reset`` and ``+test=out_reset``, and the
+       sign-off ``crossings`` check of the reset crossings
+   * - 2
+     - A port accepted a transfer at the first edge of its reset. A beat
+       offered in the cycle in which ``rst_n`` fell was counted by the source
+       and lost, and ``out_valid`` stayed high after ``out_rst_n`` fell.
+     - serious
+     - ``in_ready`` and ``out_valid`` are gated by the asynchronously asserted
+       reset, with a bounded reset-to-port delay.
+     - ``pse_top_tb +test=reset_handshake``
+   * - 3
+     - Forwarding added the previous set's total into the next set when the
+       last write of one set and the first update of the next hit the same
+       word after a wait.
+     - serious
+     - The select forwards only when the previous update of the channel was
+       read four cycles earlier, in the same set, wrote, and wrote the same
+       word. Each update carries its set parity.
+     - ``pse_part_tb +test=set_boundary`` and ``+test=set_boundary_wait``
+   * - 4
+     - A missing or out-of-order beat hung the block. No partition saw the
+       set's last sample, the tail was not drained, the merge window
+       stopped and credits ran out until a reset.
+     - serious
+     - The parser sets ``in_error`` and sends ``in_end_set`` to all
+       partitions behind the beats already sent. The broken set drains in full
+       with partial sums and ends with ``out_last``.
+     - ``pse_top_tb +test=dropped_beat`` and ``pse_part_tb +test=end_marker``
+   * - 5
+     - Under output backpressure a stall at the position stage held samples
+       that were already in the staging FIFO for 17 cycles or more, beyond
+       the 14-cycle bound.
+     - serious
+     - Flow control moved to admission. Credits are returned only while the
+       newest set stays 4 x (``STAGING_DEPTH`` + 2) words below the older
+       set's drain pointer and no third set would go live. Nothing waits after
+       entry, and the old stall is now an assertion.
+     - ``pse_part_tb +test=drain_stall`` with ``FIGURE sample_latency`` in
+       each partition run, and ``pse_top_tb +test=backpressure``
+   * - 6
+     - The partition drained without knowing the merge window. With channel
+       starts 0 and 20 it sent depths 16 to 19 before depth 0 of a slower
+       channel, and these words had no slot and blocked the output. A word of
+       the next set could also take an older set's slot.
+     - serious
+     - The top broadcasts ``drain_base`` and ``drain_set``. A channel drains
+       only words inside that window of that set, lowest depth first.
+     - ``pse_part_tb +test=far_starts`` and ``pse_top_tb +test=far_starts``
+   * - 7
+     - The right-hand bank column ran into the pin corner. Six banks
+       (129.6 um) and the 20 um corner did not fit a 136.5 um side, and the
+       corner had no room for the FIFOs, law macros and port registers.
+     - serious
+     - The banks form a U with one on the top edge, six on the left, four
+       along the bottom and five on the right ending at least 8 um below the
+       pin corner. Each channel's four banks are consecutive.
+     - partition floorplan run through placement, and
+       ``make check-floorplan-part`` in CI (keep-outs, pin sides, macro
+       orientation)
+   * - 8
+     - The top's IR share could not hold. About 2.4 W/mm2 over the partitions
+       with one source point per 50 um bump gave an estimated 3 to 4% in the
+       top against a share of 1.75%.
+     - serious
+     - The budget is split into 0.5% in the partition and 2.0% in the top.
+       Each bump is taken as source points along the M9 strap under its
+       16 um pad, and the M8 and M9 mesh is sized for the density.
+     - sign-off ``ir`` check of ``pse_part`` and of ``pse_top``, and the
+       supply section of :doc:`integration`
+   * - 9
+     - The outline had about 1% of area margin. Scan, repair and the clock
+       tree put the partition 6% over its slot.
+     - minor
+     - The partition is sized from about 4,300 um2 of routed cells, giving
+       about 137 x 141 um and an outline of about 441 x 294 um.
+     - first synthesis and placement of the partition, recorded in
+       ``runs/``. The outline joins the limits at RTL freeze.
+   * - 10
+     - A slope below 1.0 overflowed the 32-bit sum. At slope 0.5 one word
+       took 32 additions of up to 2^27.
+     - minor
+     - A preset entry with a slope below 1.0 is not written and sets
+       ``in_error``.
+     - ``pse_top_tb +test=config_errors``
+   * - 11
+     - With three angles or fewer the merge (one depth per 16 cycles) is
+       slower than the input, and credits are withheld after all.
+     - minor
+     - The set period is stated as 8,192 cycles for four angles or fewer,
+       set by the merge, with admission holding the input.
+     - ``pse_top_tb +test=few_angles`` and ``pse_part_tb +test=few_angles``
+   * - 12
+     - The reset sweep was given as 256 cycles, but the banks are 128 deep.
+     - minor
+     - The sweep takes 128 cycles, and ``in_ready`` rises when it ends.
+     - ``pse_top_tb +test=core_reset`` and ``pse_part_tb +test=reset``, each
+       with a beat in the first cycle after
+
+The reviewers also checked these points and found them sound: the count of
+75 macros and 37 scan ports, the bank port schedule, one forwarding
+comparison within a set, the frontier taken at the write stage, the
+unstalled latency of 13 cycles, 32,768 cycles per 16-angle set, drain credits
+of four or more against the round trip, the output bandwidth, the preset copy
+behind ``idle``, the top's pin counts against its edges, and the port timing
+of ``in_ready`` and the output registers.
+
+A later change to the architecture gets the same review before it is built.
