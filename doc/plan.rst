@@ -95,9 +95,9 @@ corners listed under `Timing`_.
 Partition pipeline
 ------------------
 
-The partition retires one update per cycle. Channel slots are fixed. In
-cycle t it serves local channel t mod 4, and two consecutive angles of one
-channel are therefore four cycles apart. A beat enters when it is written into the four
+The partition retires one update per cycle. Channel slots are fixed. In cycle t
+it serves local channel t mod 4, and two consecutive angles of one channel are
+therefore four cycles apart. A beat enters when it is written into the four
 staging FIFOs. Each channel pops its head in its next slot, s cycles later,
 where s is 1 to 4.
 
@@ -128,10 +128,10 @@ where s is 1 to 4.
      - bank written
 
 The worst case is s = 4, which gives 13 cycles from entry to bank write. The
-specification's bound is 14 cycles. The spare cycle is kept for a third
-rotator stage in case the multiplies do not close under the SLVT cap.
-Admission (below) guarantees that no admitted sample waits after entry, and
-the bound therefore also holds under backpressure. The partition bench reports the largest
+specification's bound is 14 cycles. The spare cycle is kept for a third rotator
+stage in case the multiplies do not close under the SLVT cap. Admission (below)
+guarantees that no admitted sample waits after entry, and the bound therefore
+also holds under backpressure. The partition bench reports the largest
 entry-to-write time of each run as ``FIGURE sample_latency``, taken from the
 write log of the bank model.
 
@@ -145,13 +145,12 @@ Frequency Synthesizer). The table values and the folding are given in
 
 Forwarding
    The bank read at s+4 and the write at s+9 are five cycles apart. The next
-   update of the same channel reads at s+8, one cycle before the previous
-   write lands, and the bank word can then be stale. Each channel has a separate add
+   update of the same channel reads at s+8, one cycle before the previous write
+   lands, and the bank word can then be stale. Each channel has a separate add
    unit, used once in four cycles, and its sum register still holds the
-   previous result at that point. The select takes that sum only under the
-   rule in :doc:`interface`. Because no older update can be in flight, one
-   comparison is enough. The add and the select together must fit in one
-   cycle.
+   previous result at that point. The select takes that sum only under the rule
+   in :doc:`interface`. Because no older update can be in flight, one
+   comparison is enough. The add and the select together must fit in one cycle.
 
 Bank phases
    Per channel the bank cycles run in four fixed phases: update read, update
@@ -210,10 +209,10 @@ ready signal across the die. A partition returns a credit only while admission
 allows it. In each channel the newest set's highest position so far, plus a
 margin of 4 x (``STAGING_DEPTH`` + 2) depth words, must lie below the older
 set's drain pointer, and a new set must not make three sets live. Slopes are
-below 4.0 in their format, and a beat therefore moves a channel's position
-by less than four words. The margin of 40 words (with ``STAGING_DEPTH`` = 8) covers
-the beats in the staging FIFO and the two beats that can be in flight between
-a credit decision and the position stage.
+below 4.0 in their format, and a beat therefore moves a channel's position by
+less than four words. The margin of 40 words (with ``STAGING_DEPTH`` = 8)
+covers the beats in the staging FIFO and the two beats that can be in flight
+between a credit decision and the position stage.
 
 Because admission holds the input before entry, nothing stalls after the
 staging FIFO write, and the position stage carries only an assertion that no
@@ -470,14 +469,14 @@ Pin corners
 
 The partition's 306 signal pins stand in one corner, which is the right third
 of its top edge (45.7 um) and the top 20 um of its right edge in R0. At four
-tracks apart (0.19 um on M4 and M5) these 65.7 um hold about 340 pins. With
-the orientations above, all four pin corners face the horizontal centre channel.
+tracks apart (0.19 um on M4 and M5) these 65.7 um hold about 340 pins. With the
+orientations above, all four pin corners face the horizontal centre channel.
 The corners of ``u_part1`` and ``u_part3`` meet at its right end next to the
 top region, which is where the hub sits. The corners of ``u_part0`` and
 ``u_part2`` meet at its middle, about 150 um from the hub, which is why their
 beats pass one more register stage in the centre channel. Because ``u_part1``
-is mirrored, its corner lies at the bottom of its right edge (y from 153 to
-173 um), below the notch.
+is mirrored, its corner lies at the bottom of its right edge (y from 153 to 173
+um), below the notch.
 
 Banks
 ~~~~~
@@ -522,9 +521,9 @@ Power
 -----
 
 The specification allows a static IR drop of 2.5% per rail. Drops at the two
-levels add, and the budget is therefore split into 0.5% inside the partition, measured
-from its M5 pins, and 2.0% in the top, measured from the bumps. The macro
-powers are the specification's figures.
+levels add, and the budget is therefore split into 0.5% inside the partition,
+measured from its M5 pins, and 2.0% in the top, measured from the bumps. The
+macro powers are the specification's figures.
 
 .. list-table::
    :header-rows: 1
@@ -539,12 +538,12 @@ powers are the specification's figures.
      - 3 mW + 2 x 2 mW = 7 mW, plus four partitions
      - 2.0%
 
-Over a partition's 19,300 um2 the macros alone draw 1.8 W/mm2, and about
-2.4 W/mm2 with the logic. The M8 and M9 mesh is sized for that density. The
-chip feeds the block from its bump array with bumps at a 50 um pitch on each rail,
-and each bump is taken as source points along the M9 strap under its 16 um
-pad. Sign-off's ``ir`` check at each level holds the drop to its share. The
-logic power is an estimate until the workload run gives the activity.
+Over a partition's 19,300 um2 the macros alone draw 1.8 W/mm2, and about 2.4
+W/mm2 with the logic. The M8 and M9 mesh is sized for that density. The chip
+feeds the block from its bump array with bumps at a 50 um pitch on each rail,
+and each bump is taken as source points along the M9 strap under its 16 um pad.
+Sign-off's ``ir`` check at each level holds the drop to its share. The logic
+power is an estimate until the workload run gives the activity.
 
 Clocking
 --------
