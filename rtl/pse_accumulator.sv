@@ -57,12 +57,17 @@ module pse_accumulator
     end
   end
 
-  // Write stage registers, loaded in phase 3 and written in phase 1
+  // Last update of the channel, loaded in phase 3
+  logic                   last_wrote;
+  logic [DEPTH_W-1:0]     last_depth;
+  logic                   last_parity;
+  logic                   last_close;
+  logic [WORD_W-1:0]      sum;
+
+  // Write register next to the banks, loaded in phase 0
   logic                   write_valid;
   logic [DEPTH_W-1:0]     write_depth;
-  logic                   write_parity;
-  logic                   write_close;
-  logic [WORD_W-1:0]      sum;
+  logic [WORD_W-1:0]      write_word;
 
   // Drain state
   logic                   drain_go;
@@ -90,7 +95,7 @@ module pse_accumulator
         2'd1: begin
           bank_write = 1'b1;
           bank_address = write_depth[6:0];
-          bank_write_data = sum;
+          bank_write_data = write_word;
           bank_enable[write_depth[8:7]] = write_valid;
         end
         2'd2: begin
@@ -130,7 +135,7 @@ module pse_accumulator
 
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
-      forward <= select_adds && write_valid && write_parity == select_parity && write_depth == select_depth;
+      forward <= select_adds && last_wrote && last_parity == select_parity && last_depth == select_depth;
     end
   end
 
@@ -157,18 +162,41 @@ module pse_accumulator
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_valid <= 1'b0;
-      write_close <= 1'b0;
+      last_wrote <= 1'b0;
+      last_close <= 1'b0;
     end else if (phase == 2'd3) begin
-      write_valid <= add_adds;
-      write_close <= add_close;
+      last_wrote <= add_adds;
+      last_close <= add_close;
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == 2'd3) begin
-      write_depth <= add_depth;
-      write_parity <= add_parity;
+      last_depth <= add_depth;
+      last_parity <= add_parity;
+    end
+  end
+
+  // Move the sum to the write register
+  logic write_clk;
+
+  pse_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (phase == 2'd0 && last_wrote),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_depth <= last_depth;
+    write_word <= sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end else if (phase == 2'd0) begin
+      write_valid <= last_wrote;
     end
   end
 
@@ -223,7 +251,7 @@ module pse_accumulator
       frontier <= '0;
       write_set_count <= '0;
     end else if (phase == 2'd1) begin
-      if (write_close) begin
+      if (last_close) begin
         frontier <= '0;
         write_set_count <= write_set_count + 1'b1;
       end else if (frontier_load) begin
