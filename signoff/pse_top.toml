@@ -1,6 +1,9 @@
 include = "signoff/pse_top.limits.toml"
 design = "design.json"
 
+[vars]
+part_views = "build/pse_top/part"
+
 [files]
 synth = "build/pse_top/synth/pse_top.v"
 def = "build/pse_top/final/pse_top.def"
@@ -17,3 +20,39 @@ model = ["tb/models/fakeram_32x46.sv"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "pse_part"
+lef = "$part_views/pse_part.lef"
+lib = { slow = "$part_views/pse_part.lib", typical = "$part_views/pse_part.lib", fast = "$part_views/pse_part.lib" }
+gds = "build/pse_part/final/pse_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pse_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pse_top.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "out_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized in both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "out_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.write_gray", "u_output_fifo.read_gray"]
+reason = "output FIFO pointers in Gray code, one bit changing at a time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_fifo.entries"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
