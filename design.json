@@ -43,6 +43,7 @@
     "top": "pse_top_tb",
     "files": [
       "tb/models/pse_bank_log.sv",
+      "tb/pse_top_reference.sv",
       "tb/pse_top_tb.sv"
     ],
     "inc": [],
@@ -52,7 +53,16 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=out_reset",
+      "+test=reset_handshake",
+      "+test=backpressure",
+      "+test=few_angles",
+      "+test=preset_switch",
+      "+test=config_errors",
+      "+test=dropped_beat",
+      "+test=far_starts"
     ]
   },
   "spec": "doc/interface.rst",

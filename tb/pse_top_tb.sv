@@ -1,0 +1,1290 @@
+// Pegmatite-PSE top bench
+module pse_top_tb;
+
+  import pse_top_reference::*;
+
+  localparam int SLOTS = 4;
+  localparam int FIFO_DEPTH = 8;
+  localparam int SWEEP_CYCLES = 128;
+  localparam int READY_LIMIT = 160;
+  localparam int ERROR_SETTLE = 16;
+  localparam int STALL_LIMIT = 40000;
+  localparam int MAX_FAILURES = 20;
+  localparam int CASE_LINES = 4096;
+  localparam longint FULL_SET_CYCLES = 32768;
+
+  localparam int LAW_REALISTIC = 0;
+  localparam int LAW_DENSE = 1;
+  localparam int LAW_FAR = 2;
+  localparam int LAW_STEEP = 3;
+  localparam int LAW_SPREAD = 4;
+
+  // Clocks and ports
+  real period_ns = 1.0;
+  real out_period_ns = 1.333;
+
+  logic         clk = 1'b0;
+  logic         out_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         out_rst_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [36:0]  scan_in = '0;
+  wire  [36:0]  scan_out;
+  logic         in_valid = 1'b0;
+  logic [143:0] in_data = '0;
+  wire          in_ready;
+  wire          in_error;
+  wire          out_valid;
+  logic         out_ready = 1'b0;
+  wire  [127:0] out_data;
+  wire          out_last;
+
+  pse_top dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out),
+    .in_valid  (in_valid),
+    .in_ready  (in_ready),
+    .in_data   (in_data),
+    .in_error  (in_error),
+    .out_clk   (out_clk),
+    .out_rst_n (out_rst_n),
+    .out_valid (out_valid),
+    .out_ready (out_ready),
+    .out_data  (out_data),
+    .out_last  (out_last)
+  );
+
+  // Run state
+  string  test_name = "workload";
+  longint cycle = 0;
+  longint out_cycle = 0;
+  longint last_progress = 0;
+  int     failures = 0;
+  bit     checking = 1'b0;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d out_cycle %0d: %s", cycle, out_cycle, message);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  // Drive the core clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // Drive the output clock
+  // The first edge is offset by an odd fraction of a nanosecond so that the two clocks
+  // drift through every phase against each other.
+  initial begin
+    real high_ns;
+    real core_ns;
+    core_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", core_ns));
+    out_period_ns = 1.333 * core_ns;
+    high_ns = $floor(out_period_ns * 500.0) / 1000.0;
+    #0.377;
+    forever begin
+      out_clk = 1'b1;
+      #(high_ns);
+      out_clk = 1'b0;
+      #(out_period_ns - high_ns);
+    end
+  end
+
+  // Scan inputs carry noise while scan_en is low
+  always @(negedge clk) scan_in <= {5'($urandom), $urandom};
+
+  // ------------------------------------------------------------------
+  // Reference of the parser and the sums
+  // ------------------------------------------------------------------
+
+  logic [38:0] preset_memory [2048];
+  bit          preset_valid [8];
+  logic [6:0]  aperture_register [16];
+  bit          select_pending = 1'b0;
+  int          pending_preset = 0;
+  bit          angles_pending = 1'b0;
+  int          pending_angles = 1;
+  bit          preset_selected = 1'b0;
+  bit          preset_loaded = 1'b0;
+  int          active_preset = 0;
+  int          active_angles = 1;
+  logic [38:0] active_law [16][16];
+  logic [6:0]  active_aperture [16];
+  bit          in_set = 1'b0;
+  bit          resync = 1'b0;
+  int          expect_index = 0;
+  int          expect_angle = 0;
+  int          expect_group = 0;
+  int          input_slot = 0;
+  bit          error_expected = 1'b0;
+  int          error_age = 0;
+  bit          error_reported = 1'b0;
+  int          loads = 0;
+
+  logic [31:0]  expected_i [SLOTS][16][DEPTHS];
+  logic [31:0]  expected_q [SLOTS][16][DEPTHS];
+  logic [128:0] received [SLOTS][SET_BEATS];
+  bit           received_valid [SLOTS][SET_BEATS];
+  bit           slot_busy [SLOTS];
+  bit           slot_closed [SLOTS];
+  bit           slot_drained [SLOTS];
+  bit           slot_partial [SLOTS];
+  int           slot_label [SLOTS];
+  int           slot_lost [SLOTS];
+  int           output_queue [$];
+  int           output_beat = 0;
+  int           set_counter = 0;
+  int           sets_checked = 0;
+  longint       set_start_cycle [$];
+  longint       received_beats = 0;
+  longint       output_position = 0;
+  longint       accepted_beats = 0;
+
+  bit           core_flush = 1'b0;
+  bit           core_window = 1'b1;
+  int           core_window_edges = 0;
+  bit           out_window = 1'b1;
+  int           out_reset_edges = 0;
+  int           out_window_edges = 0;
+  bit           loss_allowed = 1'b0;
+  bit           reset_fell = 1'b0;
+
+  logic [127:0] workload_capture [2 * SET_BEATS];
+
+  initial begin
+    for (int i = 0; i < 2048; i++) preset_memory[i] = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_busy[s] = 1'b0;
+      slot_closed[s] = 1'b0;
+      slot_drained[s] = 1'b0;
+      slot_partial[s] = 1'b0;
+      slot_label[s] = 0;
+      slot_lost[s] = 0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      for (int a = 0; a < 16; a++) active_law[c][a] = '0;
+      active_aperture[c] = '0;
+    end
+  end
+
+  function automatic void raise_error(string reason);
+    $display("bench: cycle %0d expects in_error (%s)", cycle, reason);
+    if (!error_expected) begin
+      error_expected = 1'b1;
+      error_age = 0;
+      error_reported = 1'b0;
+    end
+  endfunction
+
+  function automatic void clear_error();
+    if (error_expected) begin
+      error_expected = 1'b0;
+      error_age = 0;
+      error_reported = 1'b0;
+    end
+  endfunction
+
+  // Clear the parser state as the core reset does
+  // The preset memory keeps its words; only the valid flags go.
+  function automatic void reset_reference();
+    for (int p = 0; p < 8; p++) preset_valid[p] = 1'b0;
+    for (int c = 0; c < 16; c++) aperture_register[c] = '0;
+    select_pending = 1'b0;
+    angles_pending = 1'b0;
+    preset_selected = 1'b0;
+    preset_loaded = 1'b0;
+    active_angles = 1;
+    resync = 1'b0;
+    expect_index = 0;
+    expect_angle = 0;
+    expect_group = 0;
+    if (in_set) begin
+      slot_closed[input_slot] = 1'b1;
+      slot_partial[input_slot] = 1'b1;
+    end
+    in_set = 1'b0;
+    error_expected = 1'b0;
+    error_age = 0;
+    error_reported = 1'b0;
+  endfunction
+
+  function automatic logic [128:0] expected_beat(int slot, int beat);
+    int depth;
+    int pair;
+    depth = beat >> 3;
+    pair = beat & 7;
+    return {beat == SET_BEATS - 1,
+            expected_q[slot][2 * pair + 1][depth], expected_i[slot][2 * pair + 1][depth],
+            expected_q[slot][2 * pair][depth], expected_i[slot][2 * pair][depth]};
+  endfunction
+
+  function automatic int open_set();
+    int slot;
+    slot = -1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (!slot_busy[s] && slot < 0) slot = s;
+    end
+    if (slot < 0) begin
+      fail("more than four sets live in the bench");
+      slot = 0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      for (int d = 0; d < DEPTHS; d++) begin
+        expected_i[slot][c][d] = '0;
+        expected_q[slot][c][d] = '0;
+      end
+    end
+    for (int b = 0; b < SET_BEATS; b++) received_valid[slot][b] = 1'b0;
+    slot_busy[slot] = 1'b1;
+    slot_closed[slot] = 1'b0;
+    slot_drained[slot] = 1'b0;
+    slot_partial[slot] = 1'b0;
+    slot_lost[slot] = 0;
+    slot_label[slot] = set_counter;
+    set_start_cycle.push_back(cycle);
+    $display("bench: cycle %0d set %0d starts (%0d angles, preset %0d)", cycle, set_counter,
+             active_angles, active_preset);
+    set_counter++;
+    output_queue.push_back(slot);
+    return slot;
+  endfunction
+
+  // Compare every kept beat again once the set can take no more samples
+  function automatic void retire_if_done(int slot);
+    int wrong;
+    if (!slot_busy[slot] || !slot_closed[slot] || !slot_drained[slot]) return;
+    wrong = 0;
+    for (int b = 0; b < SET_BEATS; b++) begin
+      if (received_valid[slot][b] && received[slot][b] !== expected_beat(slot, b)) begin
+        if (wrong == 0) fail($sformatf("set %0d beat %0d left before its last sample arrived", slot_label[slot], b));
+        wrong++;
+      end
+    end
+    slot_busy[slot] = 1'b0;
+    sets_checked++;
+    $display("bench: cycle %0d set %0d checked, %0d beats lost to an output reset%s", cycle,
+             slot_label[slot], slot_lost[slot], slot_partial[slot] ? string'(", partial") : string'(""));
+  endfunction
+
+  function automatic void close_set(bit partial);
+    slot_closed[input_slot] = 1'b1;
+    slot_partial[input_slot] = partial;
+    in_set = 1'b0;
+    $display("bench: cycle %0d set %0d closed%s", cycle, slot_label[input_slot],
+             partial ? string'(" early by an order error") : string'(""));
+    retire_if_done(input_slot);
+  endfunction
+
+  // Load at a set start; an angle count waits for the first preset after reset
+  function automatic void load_preset();
+    if (!select_pending && !preset_selected) return;
+    if (select_pending) begin
+      active_preset = pending_preset;
+      preset_selected = 1'b1;
+    end
+    if (angles_pending) active_angles = pending_angles;
+    select_pending = 1'b0;
+    angles_pending = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      for (int a = 0; a < 16; a++) active_law[c][a] = preset_memory[active_preset * 256 + c * 16 + a];
+      active_aperture[c] = aperture_register[c];
+    end
+    preset_loaded = 1'b1;
+    loads++;
+  endfunction
+
+  function automatic void parse_config(logic [143:0] beat);
+    int address;
+    int count;
+    int target;
+    logic [38:0] entry;
+    case (beat[142:140])
+      3'd1: begin
+        address = int'(beat[138:128]);
+        count = int'(beat[121:120]);
+        for (int k = 0; k < count; k++) begin
+          entry = beat[39 * k +: 39];
+          target = (address + k) % 2048;
+          if (entry[17:16] == 2'b00) begin
+            raise_error("preset entry with a slope below 1.0");
+          end else begin
+            preset_memory[target] = entry;
+            preset_valid[target >> 8] = 1'b1;
+          end
+        end
+      end
+      3'd2: for (int c = 0; c < 16; c++) aperture_register[c] = beat[7 * c +: 7];
+      3'd3: begin
+        angles_pending = 1'b1;
+        pending_angles = int'(beat[3:0]) + 1;
+      end
+      3'd4: begin
+        if (preset_valid[beat[2:0]]) begin
+          select_pending = 1'b1;
+          pending_preset = int'(beat[2:0]);
+        end else begin
+          raise_error("select of a preset that is not valid");
+        end
+      end
+      3'd5: clear_error();
+      default: raise_error($sformatf("unknown opcode %0d", beat[142:140]));
+    endcase
+  endfunction
+
+  function automatic void parse_data(logic [143:0] beat);
+    int group;
+    int angle;
+    int index;
+    int channel;
+    bit first;
+    update_t update;
+
+    group = int'(beat[142:141]);
+    angle = int'(beat[140:137]);
+    index = int'(beat[136:128]);
+    first = (index == 0 && angle == 0 && group == 0);
+
+    // Drop up to the next set start after an order error
+    if (resync) begin
+      if (!first) begin
+        raise_error("data beat dropped while waiting for a set start");
+        return;
+      end
+      resync = 1'b0;
+    end
+
+    // Start a set
+    if (!in_set) begin
+      if (!first) begin
+        raise_error($sformatf("beat (%0d, %0d, %0d) where a set must start", index, angle, group));
+        resync = 1'b1;
+        return;
+      end
+      if (select_pending || angles_pending) load_preset();
+      if (!preset_loaded) begin
+        raise_error("data beat with no preset loaded");
+        return;
+      end
+      input_slot = open_set();
+      in_set = 1'b1;
+      expect_index = 0;
+      expect_angle = 0;
+      expect_group = 0;
+    end
+
+    // Check the order
+    if (index != expect_index || angle != expect_angle || group != expect_group) begin
+      raise_error($sformatf("beat (%0d, %0d, %0d) where (%0d, %0d, %0d) was due", index, angle, group,
+                            expect_index, expect_angle, expect_group));
+      close_set(1'b1);
+      resync = 1'b1;
+      return;
+    end
+
+    // Add the four samples
+    for (int k = 0; k < 4; k++) begin
+      channel = 4 * group + k;
+      update = contribution(active_law[channel][angle], active_aperture[channel], index, beat[32 * k +: 32]);
+      if (update.hit) begin
+        expected_i[input_slot][channel][update.depth] += update.rotated_i;
+        expected_q[input_slot][channel][update.depth] += update.rotated_q;
+      end
+    end
+
+    // Step the expected position
+    expect_group++;
+    if (expect_group == 4) begin
+      expect_group = 0;
+      expect_angle++;
+      if (expect_angle == active_angles) begin
+        expect_angle = 0;
+        expect_index++;
+        if (expect_index == DEPTHS) close_set(1'b0);
+      end
+    end
+  endfunction
+
+  function automatic void parse_beat(logic [143:0] beat);
+    if (beat[143]) parse_config(beat);
+    else parse_data(beat);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Input side
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    bit           idle;
+    int           cycles;
+    logic [143:0] beat;
+  } item_t;
+
+  item_t send_queue [$];
+  bit    in_taken = 1'b0;
+  int    gap_percent = 0;
+  bit    reset_wait = 1'b0;
+  int    ready_wait = 0;
+  longint held_cycles = 0;
+
+  // Present the next beat on the falling edge
+  always @(negedge clk) begin
+    if (in_taken) begin
+      if (send_queue.size() > 0) send_queue.delete(0);
+      in_taken = 1'b0;
+      in_valid = 1'b0;
+    end
+    if (!in_valid) begin
+      while (send_queue.size() > 0 && send_queue[0].idle && send_queue[0].cycles <= 0) send_queue.delete(0);
+      if (send_queue.size() > 0 && send_queue[0].idle) begin
+        send_queue[0].cycles = send_queue[0].cycles - 1;
+      end else if (send_queue.size() > 0 && $urandom_range(99) >= gap_percent) begin
+        in_valid = 1'b1;
+        in_data = send_queue[0].beat;
+      end
+    end
+  end
+
+  // Check the input port on the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    if (checking) begin
+      if ($isunknown(in_ready) || $isunknown(in_error)) fail("in_ready or in_error is unknown");
+
+      // Port held while the core reset is low
+      if (rst_n !== 1'b1) begin
+        if (in_ready !== 1'b0) fail("in_ready is high while rst_n is low");
+      end else if (reset_wait) begin
+        if (in_ready === 1'b1) begin
+          $display("bench: cycle %0d in_ready rose %0d cycles after the core reset", cycle, ready_wait);
+          if (ready_wait < SWEEP_CYCLES) fail($sformatf("in_ready rose %0d cycles after the core reset, before the bank sweep could end", ready_wait));
+          reset_wait = 1'b0;
+        end else begin
+          ready_wait++;
+          if (ready_wait == READY_LIMIT) fail($sformatf("in_ready still low %0d cycles after the core reset", READY_LIMIT));
+        end
+      end
+
+      // Sticky error flag
+      if (in_ready === 1'b1 && error_age < ERROR_SETTLE) error_age++;
+      if (error_age >= ERROR_SETTLE && in_error !== error_expected && !error_reported) begin
+        fail($sformatf("in_error is %b where %b is due", in_error, error_expected));
+        error_reported = 1'b1;
+      end
+
+      if (in_valid && in_ready !== 1'b1) held_cycles++;
+      if (cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no transfer at either port for %0d cycles: in_valid %b in_ready %b out_valid %b, %0d beats queued, %0d sets due, next beat %0d",
+                       STALL_LIMIT, in_valid, in_ready, out_valid, send_queue.size(), output_queue.size(), output_beat));
+        $finish;
+      end
+    end
+
+    // Take a beat
+    if (in_valid && in_ready === 1'b1) begin
+      if (rst_n !== 1'b1) begin
+        fail("a beat was taken while rst_n was low");
+      end else begin
+        in_taken = 1'b1;
+        accepted_beats++;
+        last_progress = cycle;
+        parse_beat(in_data);
+      end
+    end
+  end
+
+  // Follow the core reset
+  always @(negedge rst_n) begin
+    reset_reference();
+    reset_wait = 1'b0;
+    core_flush = 1'b1;
+    core_window = 1'b1;
+    reset_fell = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    reset_wait = 1'b1;
+    ready_wait = 0;
+    core_window_edges = 0;
+  end
+
+  // ------------------------------------------------------------------
+  // Output side
+  // ------------------------------------------------------------------
+
+  typedef struct {
+    int percent;
+    int cycles;
+  } ready_step_t;
+
+  ready_step_t ready_plan [$];
+
+  logic [127:0] previous_data = '0;
+  logic         previous_last = 1'b0;
+  logic         previous_valid = 1'b0;
+  logic         previous_ready = 1'b0;
+
+  // Set out_ready on the falling edge
+  always @(negedge out_clk) begin
+    int percent;
+    percent = 100;
+    if (ready_plan.size() > 0) begin
+      percent = ready_plan[0].percent;
+      if (ready_plan[0].cycles <= 1) ready_plan.delete(0);
+      else ready_plan[0].cycles = ready_plan[0].cycles - 1;
+    end
+    out_ready = $urandom_range(99) < percent;
+  end
+
+  function automatic bit peek_expected(int offset, output logic [128:0] beat);
+    int position;
+    int index;
+    position = output_beat + offset;
+    index = 0;
+    while (position >= SET_BEATS) begin
+      position -= SET_BEATS;
+      index++;
+    end
+    beat = '0;
+    if (index >= output_queue.size()) return 1'b0;
+    beat = expected_beat(output_queue[index], position);
+    return 1'b1;
+  endfunction
+
+  function automatic void step_output();
+    int slot;
+    slot = output_queue[0];
+    output_beat++;
+    output_position++;
+    if (output_beat == SET_BEATS) begin
+      slot_drained[slot] = 1'b1;
+      output_queue.delete(0);
+      output_beat = 0;
+      retire_if_done(slot);
+    end
+  endfunction
+
+  function automatic void take_beat(logic [128:0] beat);
+    logic [128:0] want;
+    int slot;
+    int skip;
+    last_progress = cycle;
+    received_beats++;
+
+    // Find the first beat after an output reset
+    if (loss_allowed) begin
+      loss_allowed = 1'b0;
+      skip = -1;
+      for (int m = 0; m <= FIFO_DEPTH; m++) begin
+        if (skip < 0 && peek_expected(m, want) && want === beat) skip = m;
+      end
+      if (skip < 0) begin
+        fail("the first beat after the output reset is none of the next nine in order");
+      end else begin
+        $display("bench: out_cycle %0d output reset lost %0d beats", out_cycle, skip);
+        for (int m = 0; m < skip; m++) begin
+          slot_lost[output_queue[0]]++;
+          step_output();
+        end
+      end
+    end
+
+    if (output_queue.size() == 0) begin
+      fail($sformatf("beat %h with no set due", beat[127:0]));
+      return;
+    end
+    slot = output_queue[0];
+    want = expected_beat(slot, output_beat);
+    if (beat !== want) begin
+      fail($sformatf("set %0d beat %0d (depth %0d, channels %0d and %0d): out_last %b out_data %h, expected %b %h",
+                     slot_label[slot], output_beat, output_beat >> 3, 2 * (output_beat & 7) + 1,
+                     2 * (output_beat & 7), beat[128], beat[127:0], want[128], want[127:0]));
+    end
+    received[slot][output_beat] = beat;
+    received_valid[slot][output_beat] = 1'b1;
+    if (slot_label[slot] < 2) workload_capture[slot_label[slot] * SET_BEATS + output_beat] = beat[127:0];
+    step_output();
+  endfunction
+
+  // Check the output port on the rising edge
+  always @(posedge out_clk) begin
+    bit relaxed;
+    out_cycle++;
+    relaxed = core_window || out_window;
+    if (checking) begin
+      if ($isunknown(out_valid)) fail("out_valid is unknown");
+      if (out_valid === 1'b1 && $isunknown({out_last, out_data})) fail("out_data or out_last is unknown with out_valid high");
+
+      if (out_rst_n !== 1'b1) begin
+        if (out_valid !== 1'b0) fail("out_valid is high while out_rst_n is low");
+        if (out_reset_edges >= 1 && (out_data !== '0 || out_last !== 1'b0)) fail("out_data or out_last not cleared by the output reset");
+      end else if (reset_fell) begin
+        // A beat loaded on the last edge may lose its valid to a reset before this sample
+      end else if (!relaxed) begin
+        if (previous_valid && !previous_ready && (out_valid !== 1'b1 || out_data !== previous_data || out_last !== previous_last))
+          fail("a beat changed or was withdrawn before it was taken");
+        if (out_valid !== 1'b1 && (out_data !== previous_data || out_last !== previous_last))
+          fail("out_data or out_last changed while out_valid was low");
+      end else if (out_valid !== 1'b1) begin
+        if ((out_data !== previous_data && out_data !== '0) || (out_last !== previous_last && out_last !== 1'b0))
+          fail("out_data or out_last changed to a value other than zero around a reset");
+      end
+
+      if (out_valid === 1'b1 && out_ready === 1'b1 && out_rst_n === 1'b1) begin
+        take_beat({out_last, out_data});
+      end else if (out_valid === 1'b1 && output_queue.size() == 0 && !core_flush) begin
+        fail("out_valid is high with no set due");
+      end
+    end
+
+    previous_data = out_data;
+    previous_last = out_last;
+    previous_valid = out_valid;
+    previous_ready = out_ready;
+    reset_fell = 1'b0;
+
+    // Drop every set that the core reset ended, after the one edge that may still move a beat
+    if (core_flush) begin
+      for (int s = 0; s < SLOTS; s++) slot_busy[s] = 1'b0;
+      output_queue.delete();
+      output_beat = 0;
+      loss_allowed = 1'b0;
+      core_flush = 1'b0;
+    end
+
+    // Reset windows
+    if (out_rst_n !== 1'b1) out_reset_edges++;
+    if (rst_n === 1'b1 && core_window) begin
+      core_window_edges++;
+      if (core_window_edges >= 3) core_window = 1'b0;
+    end
+    if (out_rst_n === 1'b1 && out_window) begin
+      out_window_edges++;
+      if (out_window_edges >= 3) out_window = 1'b0;
+    end
+  end
+
+  // Follow the output reset
+  always @(negedge out_rst_n) begin
+    out_reset_edges = 0;
+    out_window = 1'b1;
+    loss_allowed = 1'b1;
+    reset_fell = 1'b1;
+  end
+
+  always @(posedge out_rst_n) begin
+    out_window_edges = 0;
+  end
+
+  // ------------------------------------------------------------------
+  // Stimulus
+  // ------------------------------------------------------------------
+
+  logic [6:0] aperture_choice [16];
+
+  function automatic logic [38:0] law_value(int kind, int variant, int channel, int angle);
+    real start;
+    real slope;
+    int paired;
+    // Channels 4p+1 repeat each even angle's delay, so two updates meet on one word
+    paired = (channel % 4 == 1) ? (angle & ~1) : angle;
+    case (kind)
+      LAW_DENSE: begin
+        start = real'((channel * 7 + angle * 3 + variant) % 16) / 16.0;
+        slope = 1.0 + real'((channel + angle) % 4) / 65536.0;
+      end
+      LAW_FAR: begin
+        start = -200.0 + 33.0 * real'(channel) + 0.3 * real'(angle);
+        slope = 1.0 + 0.05 * real'(angle % 4);
+      end
+      LAW_SPREAD: begin
+        start = -30.0 + 6.0 * real'(channel) + 0.25 * real'(paired);
+        slope = 1.0 + 0.03 * real'(angle % 4);
+      end
+      LAW_STEEP: begin
+        start = -120.0 + 7.0 * real'(channel) + 0.45 * real'(paired);
+        slope = 2.5 + 0.09 * real'(channel) + 0.02 * real'(paired);
+      end
+      default: begin
+        start = 20.0 + (real'(channel) - 7.5) * (real'(paired) - 7.5) * 0.7
+              + real'((channel * 37 + paired * 11 + variant * 5) % 64) / 64.0;
+        slope = 1.0 + 0.02 * real'(paired % 8) + 0.015 * real'(channel) + 0.01 * real'(variant % 8);
+      end
+    endcase
+    return law_entry(start, slope);
+  endfunction
+
+  function automatic void choose_apertures(int variant);
+    for (int c = 0; c < 16; c++) begin
+      case (variant)
+        0: aperture_choice[c] = '0;
+        1: aperture_choice[c] = (c % 5 == 0) ? 7'(c / 2 + 1) : '0;
+        default: aperture_choice[c] = 7'((c * 3 + variant) % 7);
+      endcase
+    end
+  endfunction
+
+  task automatic push_beat(logic [143:0] beat);
+    item_t item;
+    item.idle = 1'b0;
+    item.cycles = 0;
+    item.beat = beat;
+    send_queue.push_back(item);
+  endtask
+
+  task automatic push_idle(int cycles);
+    item_t item;
+    item.idle = 1'b1;
+    item.cycles = cycles;
+    item.beat = '0;
+    send_queue.push_back(item);
+  endtask
+
+  // Write one preset, one to three entries a beat
+  task automatic write_laws(int preset, int kind, int variant, int angles);
+    logic [38:0] entries [3];
+    int count;
+    int angle;
+    for (int c = 0; c < 16; c++) begin
+      angle = 0;
+      while (angle < angles) begin
+        count = 1 + $urandom_range(2);
+        if (angle + count > angles) count = angles - angle;
+        for (int k = 0; k < 3; k++) entries[k] = law_value(kind, variant, c, angle + k);
+        push_beat(preset_beat(preset * 256 + c * 16 + angle, count, entries));
+        angle += count;
+      end
+    end
+  endtask
+
+  task automatic write_apertures(int variant);
+    choose_apertures(variant);
+    push_beat(aperture_beat(aperture_choice));
+  endtask
+
+  task automatic configure(int preset, int kind, int variant, int angles, int aperture_variant);
+    write_laws(preset, kind, variant, angles);
+    write_apertures(aperture_variant);
+    push_beat(angles_beat(angles));
+    push_beat(select_beat(preset));
+  endtask
+
+  // Queue the data beats of a set, leaving out one beat when asked
+  task automatic push_set(int set_number, int angles, int skip_index = -1, int skip_angle = 0, int skip_group = 0);
+    for (int s = 0; s < DEPTHS; s++) begin
+      for (int a = 0; a < angles; a++) begin
+        for (int g = 0; g < 4; g++) begin
+          if (!(s == skip_index && a == skip_angle && g == skip_group)) push_beat(data_beat(set_number, s, a, g));
+        end
+      end
+    end
+  endtask
+
+  // Give the error flag time to settle before the next change
+  task automatic settle_error();
+    push_idle(ERROR_SETTLE + 8);
+  endtask
+
+  task automatic wait_input_idle();
+    while (send_queue.size() > 0 || in_valid) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(longint count);
+    while (accepted_beats < count) @(posedge clk);
+  endtask
+
+  task automatic wait_received(longint count);
+    while (received_beats < count) @(posedge out_clk);
+  endtask
+
+  task automatic wait_position(longint count);
+    while (output_position < count) @(posedge out_clk);
+  endtask
+
+  function automatic int closed_sets_due();
+    int due;
+    due = 0;
+    foreach (output_queue[i]) if (slot_closed[output_queue[i]]) due++;
+    return due;
+  endfunction
+
+  task automatic wait_output();
+    while (closed_sets_due() > 0) @(posedge clk);
+    repeat (64) @(posedge out_clk);
+  endtask
+
+  task automatic wait_quiet();
+    wait_input_idle();
+    wait_output();
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    $display("bench: cycle %0d rst_n asserted", cycle);
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    $display("bench: cycle %0d rst_n released", cycle);
+  endtask
+
+  task automatic pulse_out_reset(int cycles);
+    @(negedge out_clk);
+    #(out_period_ns / 4.0);
+    out_rst_n = 1'b0;
+    $display("bench: out_cycle %0d out_rst_n asserted", out_cycle);
+    repeat (cycles) @(negedge out_clk);
+    #(out_period_ns / 3.0);
+    out_rst_n = 1'b1;
+    $display("bench: out_cycle %0d out_rst_n released", out_cycle);
+  endtask
+
+  // Keep only the beat on the port, as a front end does after its own reset
+  task automatic drop_queued(bit keep_presented);
+    if (keep_presented && in_valid && send_queue.size() > 0) begin
+      while (send_queue.size() > 1) send_queue.delete(1);
+    end else begin
+      send_queue.delete();
+      in_valid = 1'b0;
+      in_taken = 1'b0;
+    end
+  endtask
+
+  function automatic void report_period(string what, int first, int second, longint limit);
+    longint period;
+    if (second >= set_start_cycle.size()) begin
+      fail($sformatf("%s: set %0d never started", what, second));
+      return;
+    end
+    period = set_start_cycle[second] - set_start_cycle[first];
+    $display("bench: %s, sets %0d to %0d took %0d cycles", what, first, second, period);
+    if (period > limit) fail($sformatf("%s: set period %0d cycles above %0d", what, period, limit));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  logic [143:0] case_config [CASE_LINES];
+  logic [127:0] case_expected [2 * SET_BEATS];
+
+  task automatic load_case(output int lines, output bit found);
+    int handle;
+    found = 1'b0;
+    lines = 0;
+    handle = $fopen("tests/cases/workload/config.hex", "r");
+    if (handle == 0) return;
+    $fclose(handle);
+    handle = $fopen("tests/cases/workload/expected.hex", "r");
+    if (handle == 0) return;
+    $fclose(handle);
+    for (int i = 0; i < CASE_LINES; i++) case_config[i] = '0;
+    for (int i = 0; i < 2 * SET_BEATS; i++) case_expected[i] = '0;
+    $readmemh("tests/cases/workload/config.hex", case_config);
+    $readmemh("tests/cases/workload/expected.hex", case_expected);
+    while (lines < CASE_LINES && case_config[lines][143] === 1'b1) lines++;
+    found = 1'b1;
+  endtask
+
+  task automatic run_workload();
+    int lines;
+    bit found;
+    int wrong;
+
+    // Load the reference model's case
+    load_case(lines, found);
+    if (found) begin
+      $display("bench: %0d configuration beats from tests/cases/workload/config.hex", lines);
+      for (int i = 0; i < lines; i++) push_beat(case_config[i]);
+    end else begin
+      fail("tests/cases/workload/config.hex or expected.hex is missing, so the bench's own laws stand in");
+      configure(0, LAW_REALISTIC, 0, 16, 1);
+    end
+
+    // Run two sets and start a third
+    push_set(0, 16);
+    push_set(1, 16);
+    push_beat(data_beat(2, 0, 0, 0));
+    wait_quiet();
+
+    // Throughput
+    if (set_start_cycle.size() >= 3) begin
+      $display("bench: set 0 took %0d cycles with its preset load", set_start_cycle[1] - set_start_cycle[0]);
+      $display("FIGURE set_cycles %0d", set_start_cycle[2] - set_start_cycle[1]);
+    end
+    report_period("workload", 1, 2, FULL_SET_CYCLES);
+
+    // Cross-check against the reference model
+    if (found) begin
+      wrong = 0;
+      for (int i = 0; i < 2 * SET_BEATS; i++) begin
+        if (workload_capture[i] !== case_expected[i]) begin
+          if (wrong < 5) fail($sformatf("set %0d beat %0d differs from expected.hex: %h, file %h", i / SET_BEATS,
+                                        i % SET_BEATS, workload_capture[i], case_expected[i]));
+          wrong++;
+        end
+      end
+      $display("bench: %0d of %0d beats differ from tests/cases/workload/expected.hex", wrong, 2 * SET_BEATS);
+    end
+  endtask
+
+  task automatic run_core_reset();
+    longint start;
+
+    // Configure and start a set
+    configure(0, LAW_REALISTIC, 0, 2, 1);
+    push_set(10, 2);
+    start = accepted_beats;
+    wait_accepted(start + 2600);
+    wait_received(200);
+
+    // Reset the core alone with a beat on the port
+    pulse_core_reset(7);
+    drop_queued(1'b0);
+    write_apertures(2);
+
+    // Data before any preset, then a select that reset made invalid
+    push_beat(data_beat(11, 0, 0, 0));
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+    push_beat(select_beat(0));
+    settle_error();
+    push_beat(clear_beat());
+
+    // Configure again and run a set
+    write_laws(0, LAW_REALISTIC, 4, 1);
+    push_beat(angles_beat(1));
+    push_beat(select_beat(0));
+    push_set(12, 1);
+    wait_quiet();
+
+    // Reset again while the set drains, with backpressure on the output
+    push_set(13, 1);
+    ready_plan.push_back(ready_step_t'{60, 4000});
+    wait_input_idle();
+    wait_received(received_beats + 700);
+    pulse_core_reset(3);
+    write_laws(1, LAW_DENSE, 2, 1);
+    write_apertures(0);
+    push_beat(angles_beat(1));
+    push_beat(select_beat(1));
+    push_set(14, 1);
+    wait_quiet();
+  endtask
+
+  task automatic run_out_reset();
+    longint base;
+
+    configure(2, LAW_DENSE, 0, 1, 0);
+    push_set(20, 1);
+    push_set(21, 1);
+    push_set(22, 1);
+
+    // Output reset alone in mid-set
+    wait_received(1000);
+    pulse_out_reset(9);
+
+    // Output reset over the end of a set
+    wait_position(SET_BEATS - 6);
+    pulse_out_reset(4);
+
+    // Output reset with the FIFO full behind a low out_ready
+    base = received_beats;
+    wait_received(base + 1500);
+    ready_plan.push_back(ready_step_t'{0, 300});
+    repeat (200) @(posedge out_clk);
+    pulse_out_reset(6);
+    wait_quiet();
+  endtask
+
+  task automatic run_reset_handshake();
+    configure(1, LAW_DENSE, 1, 1, 0);
+    push_set(30, 1);
+    push_set(31, 1);
+
+    // Output reset in the same cycle as a transfer
+    wait_received(600);
+    do @(negedge out_clk); while (!(out_valid === 1'b1 && out_ready === 1'b1));
+    #(out_period_ns / 4.0);
+    out_rst_n = 1'b0;
+    $display("bench: out_cycle %0d out_rst_n asserted with a beat on the port", out_cycle);
+    repeat (5) @(negedge out_clk);
+    out_rst_n = 1'b1;
+
+    // Core reset in the same cycle as a transfer
+    while (set_counter < 2) @(posedge clk);
+    wait_accepted(accepted_beats + 700);
+    do @(negedge clk); while (!(in_valid === 1'b1 && in_ready === 1'b1));
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    $display("bench: cycle %0d rst_n asserted with a beat on the port", cycle);
+    repeat (3) @(negedge clk);
+    drop_queued(1'b1);
+    rst_n = 1'b1;
+
+    // The held beat is taken first and dropped for want of a preset
+    settle_error();
+    push_beat(clear_beat());
+    configure(1, LAW_DENSE, 3, 1, 2);
+    push_set(32, 1);
+    wait_quiet();
+
+    // Both resets together while a set drains
+    push_set(33, 1);
+    wait_input_idle();
+    wait_received(received_beats + 300);
+    fork
+      pulse_core_reset(4);
+      pulse_out_reset(4);
+    join
+    configure(1, LAW_REALISTIC, 5, 1, 1);
+    push_set(34, 1);
+    wait_quiet();
+  endtask
+
+  task automatic run_backpressure();
+    configure(0, LAW_REALISTIC, 2, 2, 1);
+    ready_plan.push_back(ready_step_t'{100, 3500});
+    ready_plan.push_back(ready_step_t'{0, 4000});
+    ready_plan.push_back(ready_step_t'{100, 300});
+    ready_plan.push_back(ready_step_t'{0, 2500});
+    ready_plan.push_back(ready_step_t'{30, 3000});
+    ready_plan.push_back(ready_step_t'{0, 1500});
+    ready_plan.push_back(ready_step_t'{70, 3000});
+    push_set(40, 2);
+    push_set(41, 2);
+    push_set(42, 2);
+    wait_quiet();
+    $display("bench: beats waited %0d cycles on in_ready", held_cycles);
+  endtask
+
+  task automatic run_few_angles();
+    int first;
+
+    // One angle
+    configure(3, LAW_REALISTIC, 1, 1, 1);
+    first = set_counter;
+    for (int n = 0; n < 4; n++) push_set(100 + n, 1);
+    wait_input_idle();
+    report_period("one angle", first + 2, first + 3, 8192);
+    $display("FIGURE set_cycles_one_angle %0d", set_start_cycle[first + 3] - set_start_cycle[first + 2]);
+
+    // Three angles
+    push_beat(angles_beat(3));
+    first = set_counter;
+    for (int n = 0; n < 4; n++) push_set(110 + n, 3);
+    wait_input_idle();
+    report_period("three angles", first + 2, first + 3, 8192);
+
+    // Sixteen angles
+    write_laws(3, LAW_REALISTIC, 1, 16);
+    push_beat(angles_beat(16));
+    push_beat(select_beat(3));
+    push_set(120, 16);
+    wait_quiet();
+  endtask
+
+  task automatic run_preset_switch();
+    // Two presets, the first active
+    write_laws(0, LAW_REALISTIC, 0, 2);
+    write_laws(1, LAW_STEEP, 1, 3);
+    write_apertures(1);
+    push_beat(angles_beat(2));
+    push_beat(select_beat(0));
+
+    // Rewrite the active preset and the apertures in mid-set, which must wait for a reload
+    for (int s = 0; s < DEPTHS; s++) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int g = 0; g < 4; g++) push_beat(data_beat(60, s, a, g));
+      end
+      if (s == 200) begin
+        write_laws(0, LAW_DENSE, 6, 3);
+        write_apertures(3);
+      end
+    end
+    push_set(61, 2);
+
+    // Switch presets and angle count
+    push_beat(select_beat(1));
+    push_beat(angles_beat(3));
+    push_set(62, 3);
+
+    // Reselect the same preset to take up new apertures
+    write_apertures(2);
+    push_beat(select_beat(1));
+    push_set(63, 3);
+
+    // Back to the rewritten preset, with entries written across the end of the memory
+    begin
+      logic [38:0] entries [3];
+      entries[0] = law_value(LAW_REALISTIC, 9, 0, 15);
+      entries[1] = law_value(LAW_REALISTIC, 9, 0, 0);
+      entries[2] = law_value(LAW_REALISTIC, 9, 0, 1);
+      push_beat(preset_beat(2047, 3, entries));
+    end
+    push_beat(select_beat(0));
+    push_set(64, 3);
+    wait_quiet();
+  endtask
+
+  task automatic run_config_errors();
+    logic [38:0] entries [3];
+
+    // Data before any preset
+    push_beat(data_beat(70, 0, 0, 0));
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+
+    // Unknown opcodes
+    for (int op = 0; op < 8; op++) begin
+      if (op == 0 || op == 6 || op == 7) begin
+        push_beat(junk_config(3'(op)));
+        settle_error();
+        push_beat(clear_beat());
+        settle_error();
+      end
+    end
+
+    // A preset, then an entry with a slope below 1.0 between two good ones
+    write_laws(5, LAW_REALISTIC, 3, 1);
+    entries[0] = law_value(LAW_DENSE, 1, 4, 0);
+    entries[1] = law_entry(7.25, 0.5);
+    entries[2] = law_value(LAW_DENSE, 1, 6, 0);
+    push_beat(preset_beat(5 * 256 + 4 * 16, 1, entries));
+    push_beat(preset_beat(5 * 256 + 6 * 16 - 1, 3, entries));
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+
+    // Select of a preset never written
+    push_beat(select_beat(6));
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+
+    // Clear followed at once by an error, which must stand
+    push_beat(clear_beat());
+    push_beat(junk_config(3'd7));
+    settle_error();
+    push_beat(clear_beat());
+
+    // Run a set on the surviving entries
+    write_apertures(1);
+    push_beat(angles_beat(1));
+    push_beat(select_beat(5));
+    push_set(71, 1);
+    wait_quiet();
+  endtask
+
+  task automatic run_dropped_beat();
+    configure(0, LAW_REALISTIC, 7, 2, 1);
+
+    // A beat missing in mid-set closes the set early, then a good set
+    push_set(80, 2, 150, 1, 2);
+    push_set(81, 2);
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+
+    // A stray beat where a set must start
+    push_beat(data_beat(82, 3, 0, 0));
+    settle_error();
+    push_beat(clear_beat());
+    settle_error();
+
+    // Two beats swapped near the end of a set, then a good set
+    for (int s = 0; s < DEPTHS; s++) begin
+      for (int a = 0; a < 2; a++) begin
+        for (int g = 0; g < 4; g++) begin
+          if (s == 500 && a == 0 && g == 1) push_beat(data_beat(82, s, a, 2));
+          else if (s == 500 && a == 0 && g == 2) push_beat(data_beat(82, s, a, 1));
+          else push_beat(data_beat(82, s, a, g));
+        end
+      end
+    end
+    push_set(83, 2);
+    wait_quiet();
+  endtask
+
+  task automatic run_far_starts();
+    // Starts six depths apart from channel to channel
+    configure(4, LAW_SPREAD, 0, 2, 0);
+    push_set(90, 2);
+    push_set(91, 2);
+    wait_quiet();
+
+    // Starts 33 depths apart, so channel 0 leaves a long tail at each set end
+    configure(5, LAW_FAR, 0, 2, 0);
+    push_set(92, 2);
+    push_set(93, 2);
+    wait_quiet();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin
+    build_quarter_wave();
+    pse_bank_log::enabled = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    reset_reference();
+    #0.1;
+    $display("bench: test %s, clk %.3f ns, out_clk %.3f ns", test_name, period_ns, out_period_ns);
+
+    // Power-on reset of both domains
+    repeat (4) @(posedge clk);
+    checking = 1'b1;
+    repeat (6) @(posedge clk);
+    @(negedge out_clk);
+    out_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    last_progress = cycle;
+
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "out_reset": run_out_reset();
+      "reset_handshake": run_reset_handshake();
+      "backpressure": run_backpressure();
+      "few_angles": run_few_angles();
+      "preset_switch": run_preset_switch();
+      "config_errors": run_config_errors();
+      "dropped_beat": run_dropped_beat();
+      "far_starts": run_far_starts();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Close the run
+    repeat (ERROR_SETTLE + 8) @(posedge clk);
+    $display("bench: %0d beats taken, %0d beats received, %0d sets checked, %0d preset loads", accepted_beats,
+             received_beats, sets_checked, loads);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #(2000000.0 * period_ns);
+    fail("watchdog: run longer than 2,000,000 cycles");
+    $finish;
+  end
+
+endmodule
