@@ -82,6 +82,15 @@ set_input_delay {*}$outside -min 0 $output_inputs
 set_output_delay {*}$outside -max $output_max $output_outputs
 set_output_delay {*}$outside -min 0 $output_outputs
 
+# Scan ports
+if {!$shift} {
+    # Outside shift the chains are closed and the tester samples no scan output, so the
+    # scan ports get no setup check there. In shift they have 2 ns of the 10 ns cycle.
+    # Their hold checks stay.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # The flow times scan_en against clk, so its paths into the out_clk chain would be
 # timed as a crossing of two unrelated clocks. Bound them by one core cycle instead.
 if {$mode eq "flow"} {
