@@ -1,0 +1,58 @@
+# Top-level layout settings
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+include $(TOP_ROOT)/build/kit/macros.mk
+
+export DESIGN_NAME = pse_top
+export DESIGN_NICKNAME = pse_top
+export PLATFORM = asap7
+export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
+
+# Netlist and corners
+export SDC_FILE = $(TOP_ROOT)/constraints/pse_top.sdc
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Partitions and memories
+# Until the partition's abstract exists, a placeholder of its planned size stands in.
+PART_VIEWS ?= $(TOP_ROOT)/build/pse_top/part
+export ADDITIONAL_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) \
+                         $(PART_VIEWS)/pse_part.lef
+export ADDITIONAL_LIBS = $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) \
+                         $(PART_VIEWS)/pse_part.lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
+
+# Scan
+# Four chains on clk and one on out_clk, each with its own ports, so no chain crosses
+# between the clocks. TOP_SCAN=0 leaves scan out for a trial layout.
+ifneq ($(TOP_SCAN),0)
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_DOMAINS = clk:32:4 out_clk:36:1
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+endif

@@ -1,0 +1,85 @@
+# Top-level flow
+
+TOP_DIR := build/pse_top
+TOP_ORFS := $(TOP_DIR)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/pse_top/base
+TOP_NETLIST := $(TOP_DIR)/synth/pse_top.v
+TOP_RTL := $(wildcard rtl/*.sv)
+TOP_THREADS := 4
+TOP_SCAN ?= 1
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_MACRO_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lef
+TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
+	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lib
+
+# Take the partition's abstract once it exists, else a placeholder of its planned size
+PART_ABSTRACT := build/pse_part/abstract
+PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(TOP_DIR)/part)
+
+.PHONY: synth-top part-views-top floorplan-top place-top check-outline early-top
+
+synth-top floorplan-top place-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
+
+# Synthesis with the partitions kept as black boxes
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(KIT_DIR)/macros.list design.json $(TOP_RTL) constraints/pse_top.sdc tools/synth.tcl
+	$(call synthesize,design.json,$(KIT_DIR),$(TOP_DIR)/synth,pse_part)
+	@parts=$$(grep -c '^ *pse_part ' $@); echo "synth-top: $$parts partitions kept"; test $$parts -eq 4
+	grep -E '^(cells|registers|area|worst slack)' $(TOP_DIR)/synth/synth.log
+	tclsh scripts/slvt_share.tcl $@
+
+part-views-top: $(TOP_DIR)/part/pse_part.lef
+
+$(TOP_DIR)/part/pse_part.lef: flow/pse_top/placeholder_part.py flow/pse_part/config.mk rtl/pse_part.sv rtl/pse_pkg.sv
+	python3 flow/pse_top/placeholder_part.py --out $(TOP_DIR)/part
+
+# Layout through the stock flow with the top's own hooks
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/pse_top/config.mk) \
+	WORK_HOME=$(abspath $(TOP_ORFS)) \
+	PART_VIEWS=$(abspath $(PART_VIEWS)) \
+	TOP_SCAN=$(TOP_SCAN) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	$(call pnr_flow_vars,$(abspath $(TOP_NETLIST)))
+
+# Hand the netlist over once, then keep the flow from synthesizing again at each call
+TOP_FLOW_NEXT = $(TOP_FLOW) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/pse_top.sdc $(PART_VIEWS)/pse_part.lef
+	rm -f $(TOP_RESULTS)/1_*
+	$(TOP_FLOW) synth
+
+floorplan-top: $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW_NEXT) floorplan
+	mkdir -p $(TOP_DIR)/floorplan
+	STAGE_ODB=$(TOP_RESULTS)/2_floorplan.odb STAGE_DEF=$(TOP_DIR)/floorplan/pse_top.def \
+		$(call pnr_script,flow/pse_top/write_def.tcl,$(TOP_DIR)/floorplan/write_def.log)
+
+place-top: floorplan-top
+	$(TOP_FLOW_NEXT) place
+	mkdir -p $(TOP_DIR)/place
+	STAGE_ODB=$(TOP_RESULTS)/3_place.odb STAGE_DEF=$(TOP_DIR)/place/pse_top.def \
+		$(call pnr_script,flow/pse_top/write_def.tcl,$(TOP_DIR)/place/write_def.log)
+	STAGE_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=constraints/pse_top.sdc \
+		REPORT_DIR=$(TOP_DIR)/place TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(TOP_DIR)/place/timing.log)
+	grep -E '^(wns|tns)' $(TOP_DIR)/place/timing.rpt
+	mkdir -p doc/images
+	PLATFORM_DIR=$(KIT_PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+		STAGE_DEF=$(TOP_DIR)/place/pse_top.def PICTURE=doc/images/pse_top_place.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
+		flow/pse_top/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
+
+# Outline, notch and channels on the placed DEF, and a bad case that must fail
+OUTLINE_LEFS = $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
+
+check-outline:
+	python3 scripts/check_outline.py $(OUTLINE_LEFS) $(TOP_DIR)/place/pse_top.def
+	@echo "check-outline: the wide-channel case must fail"
+	! python3 scripts/check_outline.py --lef tests/cases/outline/pse_part.lef \
+		tests/cases/outline/wide_channel.def
+
+early-top:
+	$(SIGNOFF) run signoff/pse_top.toml --early $(TOP_DIR)/place/pse_top.def

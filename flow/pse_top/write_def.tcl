@@ -1,0 +1,4 @@
+# Write a layout stage as DEF
+
+read_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
