@@ -33,7 +33,8 @@ module pse_part
 
   localparam int FIFO_W = 49;
   localparam int COUNT_W = $clog2(STAGING_DEPTH + 1);
-  localparam int NEAR_END_INDEX = 511 - (STAGING_DEPTH + 2);
+  localparam int REMAINING_W = $clog2(STAGING_DEPTH + 2);
+  localparam int OUTSTANDING_W = $clog2(STAGING_DEPTH + 1);
   localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
   localparam int OWED_W = $clog2(STAGING_DEPTH + 1);
   localparam int DRAIN_CREDIT_W = $clog2(DRAIN_CREDITS + 1);
@@ -122,17 +123,45 @@ module pse_part
   // Mark set ends at entry
   logic       entry_close;
   logic [1:0] entry_set;
-  logic       near_end;
 
   assign entry_close = in_end_set_q || (in_index_q == 9'd511 && in_last_angle_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_set <= '0;
-      near_end <= 1'b0;
     end else if (in_valid_q) begin
       entry_set <= entry_set + 2'(entry_close);
-      near_end <= !entry_close && in_index_q >= 9'(NEAR_END_INDEX);
+    end
+  end
+
+  // Count the beats left in the newest set, saturating
+  localparam logic [REMAINING_W-1:0] REMAINING_MAX = '1;
+
+  logic [4:0]             angle_count;
+  logic [4:0]             beat_angle_count;
+  logic [8:0]             rows_left;
+  logic [4:0]             angles_left;
+  logic [9:0]             beats_left;
+  logic [REMAINING_W-1:0] remaining;
+
+  assign beat_angle_count = in_last_angle_q ? 5'(in_angle_q) + 5'd1 : angle_count;
+  assign rows_left = 9'd511 - in_index_q;
+  assign angles_left = 5'(in_angle_q) < beat_angle_count ? beat_angle_count - 5'(in_angle_q) - 5'd1 : '0;
+  assign beats_left = 10'(rows_left[4:0]) * 10'(beat_angle_count) + 10'(angles_left);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      angle_count <= 5'd16;
+      remaining <= REMAINING_MAX;
+    end else if (in_valid_q) begin
+      if (!in_end_set_q) begin
+        angle_count <= beat_angle_count;
+      end
+      if (entry_close || rows_left[8:5] != '0 || beats_left > 10'(REMAINING_MAX)) begin
+        remaining <= REMAINING_MAX;
+      end else begin
+        remaining <= REMAINING_W'(beats_left);
+      end
     end
   end
 
@@ -405,38 +434,53 @@ module pse_part
   end
 
   // Admit while no granted beat can reach an undrained word
-  logic [CHANNELS-1:0] channel_admits;
-  logic                admit;
+  // A channel is free when even the next set's first beats are safe. Otherwise
+  // a credit is returned only for a beat that must still belong to the newest
+  // set, so a set end never lets the next set in behind the drain.
+  logic [CHANNELS-1:0] channel_free;
+  logic [CHANNELS-1:0] channel_blocked;
+  logic                all_free;
+  logic                any_blocked;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
+      channel_free[c] = 1'b0;
+      channel_blocked[c] = 1'b0;
       case (2'(entry_set - drain_set_count[c]))
-        2'd0: channel_admits[c] = !near_end || 10'(start_high[c]) + 10'(MARGIN) < drain_pointer[c];
-        2'd1: channel_admits[c] = !near_end && 10'(newest_high[c]) + 10'(MARGIN) < drain_pointer[c];
-        default: channel_admits[c] = 1'b0;
+        2'd0: channel_free[c] = 10'(start_high[c]) + 10'(MARGIN) < drain_pointer[c];
+        2'd1: channel_blocked[c] = 10'(newest_high[c]) + 10'(MARGIN) >= drain_pointer[c];
+        default: channel_blocked[c] = 1'b1;
       endcase
     end
   end
 
+  // Hold credits for a cycle after a set end, until the flags have seen it
   always_ff @(posedge clk) begin
     if (reset) begin
-      admit <= 1'b0;
+      all_free <= 1'b0;
+      any_blocked <= 1'b1;
     end else begin
-      admit <= &channel_admits && !sweep_active;
+      all_free <= &channel_free;
+      any_blocked <= |channel_blocked || sweep_active || (in_valid_q && entry_close);
     end
   end
 
-  // Return owed staging credits one a cycle
-  logic [OWED_W-1:0] owed;
-  logic              credit_return;
+  // Track the beats granted but not yet entered
+  logic [OUTSTANDING_W-1:0] outstanding;
+  logic [OWED_W-1:0]        owed;
+  logic                     within_set;
+  logic                     credit_return;
 
-  assign credit_return = owed != '0 && admit;
+  assign within_set = REMAINING_W'(outstanding) < remaining;
+  assign credit_return = owed != '0 && !any_blocked && (all_free || within_set);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      outstanding <= OUTSTANDING_W'(STAGING_DEPTH);
       owed <= '0;
       in_credit <= 1'b0;
     end else begin
+      outstanding <= outstanding + OUTSTANDING_W'(credit_return) - OUTSTANDING_W'(in_valid_q);
       owed <= owed + OWED_W'(entry_freed) - OWED_W'(credit_return);
       in_credit <= credit_return;
     end
