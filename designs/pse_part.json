@@ -10,6 +10,7 @@
     "rtl/pse_sincos.sv",
     "rtl/pse_rotator.sv",
     "rtl/pse_accumulator.sv",
+    "rtl/pse_part_admission.sv",
     "rtl/pse_part.sv"
   ],
   "inc": [],

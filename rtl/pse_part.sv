@@ -33,10 +33,6 @@ module pse_part
 
   localparam int FIFO_W = 49;
   localparam int COUNT_W = $clog2(STAGING_DEPTH + 1);
-  localparam int REMAINING_W = $clog2(STAGING_DEPTH + 2);
-  localparam int OUTSTANDING_W = $clog2(STAGING_DEPTH + 1);
-  localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
-  localparam int OWED_W = $clog2(STAGING_DEPTH + 1);
   localparam int DRAIN_CREDIT_W = $clog2(DRAIN_CREDITS + 1);
 
   // Scan chains are stitched in the layout
@@ -120,52 +116,9 @@ module pse_part
     end
   end
 
-  // Mark set ends at entry
-  logic       entry_close;
-  logic [1:0] entry_set;
-
-  assign entry_close = in_end_set_q || (in_index_q == 9'd511 && in_last_angle_q);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_set <= '0;
-    end else if (in_valid_q) begin
-      entry_set <= entry_set + 2'(entry_close);
-    end
-  end
-
-  // Count the beats left in the newest set, saturating
-  localparam logic [REMAINING_W-1:0] REMAINING_MAX = '1;
-
-  logic [4:0]             angle_count;
-  logic [4:0]             beat_angle_count;
-  logic [8:0]             rows_left;
-  logic [4:0]             angles_left;
-  logic [9:0]             beats_left;
-  logic [REMAINING_W-1:0] remaining;
-
-  assign beat_angle_count = in_last_angle_q ? 5'(in_angle_q) + 5'd1 : angle_count;
-  assign rows_left = 9'd511 - in_index_q;
-  assign angles_left = 5'(in_angle_q) < beat_angle_count ? beat_angle_count - 5'(in_angle_q) - 5'd1 : '0;
-  assign beats_left = 10'(rows_left[4:0]) * 10'(beat_angle_count) + 10'(angles_left);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      angle_count <= 5'd16;
-      remaining <= REMAINING_MAX;
-    end else if (in_valid_q) begin
-      if (!in_end_set_q) begin
-        angle_count <= beat_angle_count;
-      end
-      if (entry_close || rows_left[8:5] != '0 || beats_left > 10'(REMAINING_MAX)) begin
-        remaining <= REMAINING_MAX;
-      end else begin
-        remaining <= REMAINING_W'(beats_left);
-      end
-    end
-  end
-
   // Channels: staging FIFO, accumulator and four banks each
+  logic                   entry_close;
+  logic                   entry_parity;
   logic [FIFO_W-1:0]      fifo_head [CHANNELS];
   logic [CHANNELS-1:0]    fifo_empty;
   logic [COUNT_W-1:0]     fifo_count [CHANNELS];
@@ -206,7 +159,7 @@ module pse_part
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     logic [FIFO_W-1:0] entry;
 
-    assign entry = {entry_set[0], entry_close, in_end_set_q, in_last_angle_q, in_angle_q, in_index_q, in_sample_q[32*c+:32]};
+    assign entry = {entry_parity, entry_close, in_end_set_q, in_last_angle_q, in_angle_q, in_index_q, in_sample_q[32*c+:32]};
     assign fifo_read[c] = slot == 2'(c) && !fifo_empty[c];
 
     pse_staging_fifo #(
@@ -391,100 +344,29 @@ module pse_part
     add_parity <= select_parity;
   end
 
-  // Track each channel's reach at the position stage
-  logic [DEPTH_W-1:0] position_clamped;
-  logic [DEPTH_W-1:0] start_high [CHANNELS];
-  logic [DEPTH_W-1:0] newest_high [CHANNELS];
-  logic               position_data;
-
-  assign position_data = position_valid && !position_marker;
-
-  always_comb begin
-    if (position_raw < 0) begin
-      position_clamped = '0;
-    end else if (position_raw > 13'sd511) begin
-      position_clamped = 9'd511;
-    end else begin
-      position_clamped = position_raw[8:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        start_high[c] <= '0;
-        newest_high[c] <= '0;
-      end
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (position_data && position_channel == 2'(c) && position_index_zero) begin
-          if (position_first_angle || position_clamped > start_high[c]) begin
-            start_high[c] <= position_clamped;
-          end
-        end
-        if (in_valid_q && entry_close) begin
-          newest_high[c] <= start_high[c];
-        end else if (position_data && position_channel == 2'(c) && position_parity == entry_set[0]) begin
-          if (position_clamped > newest_high[c]) begin
-            newest_high[c] <= position_clamped;
-          end
-        end
-      end
-    end
-  end
-
-  // Admit while no granted beat can reach an undrained word
-  // A channel is free when even the next set's first beats are safe. Otherwise
-  // a credit is returned only for a beat that must still belong to the newest
-  // set, so a set end never lets the next set in behind the drain.
-  logic [CHANNELS-1:0] channel_free;
-  logic [CHANNELS-1:0] channel_blocked;
-  logic                all_free;
-  logic                any_blocked;
-
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      channel_free[c] = 1'b0;
-      channel_blocked[c] = 1'b0;
-      case (2'(entry_set - drain_set_count[c]))
-        2'd0: channel_free[c] = 10'(start_high[c]) + 10'(MARGIN) < drain_pointer[c];
-        2'd1: channel_blocked[c] = 10'(newest_high[c]) + 10'(MARGIN) >= drain_pointer[c];
-        default: channel_blocked[c] = 1'b1;
-      endcase
-    end
-  end
-
-  // Hold credits for a cycle after a set end, until the flags have seen it
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      all_free <= 1'b0;
-      any_blocked <= 1'b1;
-    end else begin
-      all_free <= &channel_free;
-      any_blocked <= |channel_blocked || sweep_active || (in_valid_q && entry_close);
-    end
-  end
-
-  // Track the beats granted but not yet entered
-  logic [OUTSTANDING_W-1:0] outstanding;
-  logic [OWED_W-1:0]        owed;
-  logic                     within_set;
-  logic                     credit_return;
-
-  assign within_set = REMAINING_W'(outstanding) < remaining;
-  assign credit_return = owed != '0 && !any_blocked && (all_free || within_set);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      outstanding <= OUTSTANDING_W'(STAGING_DEPTH);
-      owed <= '0;
-      in_credit <= 1'b0;
-    end else begin
-      outstanding <= outstanding + OUTSTANDING_W'(credit_return) - OUTSTANDING_W'(in_valid_q);
-      owed <= owed + OWED_W'(entry_freed) - OWED_W'(credit_return);
-      in_credit <= credit_return;
-    end
-  end
+  // Return staging credits while admission allows
+  pse_part_admission u_admission (
+    .clk                  (clk),
+    .reset                (reset),
+    .sweep_active         (sweep_active),
+    .entry_valid          (in_valid_q),
+    .entry_marker         (in_end_set_q),
+    .entry_last_angle     (in_last_angle_q),
+    .entry_angle          (in_angle_q),
+    .entry_index          (in_index_q),
+    .entry_close          (entry_close),
+    .entry_parity         (entry_parity),
+    .entry_freed          (entry_freed),
+    .position_data        (position_valid && !position_marker),
+    .position_channel     (position_channel),
+    .position_index_zero  (position_index_zero),
+    .position_first_angle (position_first_angle),
+    .position_parity      (position_parity),
+    .position_raw         (position_raw),
+    .drain_pointer        (drain_pointer),
+    .drain_set_count      (drain_set_count),
+    .in_credit            (in_credit)
+  );
 
   // Count drain credits
   logic [DRAIN_CREDIT_W-1:0] drain_credits;

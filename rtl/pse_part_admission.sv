@@ -1,0 +1,178 @@
+// Staging credit admission
+module pse_part_admission
+  import pse_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   sweep_active,
+
+  input  logic                   entry_valid,
+  input  logic                   entry_marker,
+  input  logic                   entry_last_angle,
+  input  logic [ANGLE_W-1:0]     entry_angle,
+  input  logic [INDEX_W-1:0]     entry_index,
+  output logic                   entry_close,
+  output logic                   entry_parity,
+  input  logic                   entry_freed,
+
+  input  logic                   position_data,
+  input  logic [1:0]             position_channel,
+  input  logic                   position_index_zero,
+  input  logic                   position_first_angle,
+  input  logic                   position_parity,
+  input  logic signed [12:0]     position_raw,
+
+  input  logic [9:0]             drain_pointer [CHANNELS],
+  input  logic [1:0]             drain_set_count [CHANNELS],
+
+  output logic                   in_credit
+);
+
+  localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
+  localparam int REMAINING_W = $clog2(STAGING_DEPTH + 2);
+  localparam int OUTSTANDING_W = $clog2(STAGING_DEPTH + 1);
+  localparam logic [REMAINING_W-1:0] REMAINING_MAX = '1;
+
+  // Count sets at entry
+  logic [1:0] entry_set;
+
+  assign entry_parity = entry_set[0];
+  assign entry_close = entry_marker || (entry_index == 9'd511 && entry_last_angle);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_set <= '0;
+    end else if (entry_valid) begin
+      entry_set <= entry_set + 2'(entry_close);
+    end
+  end
+
+  // Count the beats left in the newest set
+  // The angle count is learnt from the last angle of each sample index. The
+  // count saturates, because only the last few beats of a set matter.
+  logic [4:0]             angle_count;
+  logic [4:0]             beat_angle_count;
+  logic [8:0]             rows_left;
+  logic [4:0]             angles_left;
+  logic [9:0]             beats_left;
+  logic [REMAINING_W-1:0] remaining;
+
+  assign beat_angle_count = entry_last_angle ? 5'(entry_angle) + 5'd1 : angle_count;
+  assign rows_left = 9'd511 - entry_index;
+  assign angles_left = 5'(entry_angle) < beat_angle_count ? beat_angle_count - 5'(entry_angle) - 5'd1 : '0;
+  assign beats_left = 10'(rows_left[4:0]) * 10'(beat_angle_count) + 10'(angles_left);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      angle_count <= 5'd16;
+      remaining <= REMAINING_MAX;
+    end else if (entry_valid) begin
+      if (!entry_marker) begin
+        angle_count <= beat_angle_count;
+      end
+      if (entry_close || rows_left[8:5] != '0 || beats_left > 10'(REMAINING_MAX)) begin
+        remaining <= REMAINING_MAX;
+      end else begin
+        remaining <= REMAINING_W'(beats_left);
+      end
+    end
+  end
+
+  // Clamp the position to the depth range
+  logic [DEPTH_W-1:0] position_clamped;
+
+  always_comb begin
+    if (position_raw < 0) begin
+      position_clamped = '0;
+    end else if (position_raw > 13'sd511) begin
+      position_clamped = 9'd511;
+    end else begin
+      position_clamped = position_raw[8:0];
+    end
+  end
+
+  // Track each channel's reach
+  // start_high is the highest depth at sample index 0, which bounds the first
+  // beats of the next set because the law stays the same between loads.
+  logic [DEPTH_W-1:0] start_high [CHANNELS];
+  logic [DEPTH_W-1:0] newest_high [CHANNELS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        start_high[c] <= '0;
+        newest_high[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (position_data && position_channel == 2'(c) && position_index_zero) begin
+          if (position_first_angle || position_clamped > start_high[c]) begin
+            start_high[c] <= position_clamped;
+          end
+        end
+        if (entry_valid && entry_close) begin
+          newest_high[c] <= start_high[c];
+        end else if (position_data && position_channel == 2'(c) && position_parity == entry_set[0]) begin
+          if (position_clamped > newest_high[c]) begin
+            newest_high[c] <= position_clamped;
+          end
+        end
+      end
+    end
+  end
+
+  // Compare each channel's reach with its drain
+  // A channel is free when even the next set's first beats would land on
+  // drained words. Otherwise a credit is returned only for a beat that must
+  // still belong to the newest set, so that a set end never lets the next set
+  // in behind the drain.
+  logic [CHANNELS-1:0] channel_free;
+  logic [CHANNELS-1:0] channel_blocked;
+  logic                all_free;
+  logic                any_blocked;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_free[c] = 1'b0;
+      channel_blocked[c] = 1'b0;
+      case (2'(entry_set - drain_set_count[c]))
+        2'd0: channel_free[c] = 10'(start_high[c]) + 10'(MARGIN) < drain_pointer[c];
+        2'd1: channel_blocked[c] = 10'(newest_high[c]) + 10'(MARGIN) >= drain_pointer[c];
+        default: channel_blocked[c] = 1'b1;
+      endcase
+    end
+  end
+
+  // Block credits in the cycle after a set end, which the flags have not yet seen
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      all_free <= 1'b0;
+      any_blocked <= 1'b1;
+    end else begin
+      all_free <= &channel_free;
+      any_blocked <= |channel_blocked || sweep_active || (entry_valid && entry_close);
+    end
+  end
+
+  // Return owed credits one a cycle
+  logic [OUTSTANDING_W-1:0] outstanding;
+  logic [OUTSTANDING_W-1:0] owed;
+  logic                     within_set;
+  logic                     credit_return;
+
+  assign within_set = REMAINING_W'(outstanding) < remaining;
+  assign credit_return = owed != '0 && !any_blocked && (all_free || within_set);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= OUTSTANDING_W'(STAGING_DEPTH);
+      owed <= '0;
+      in_credit <= 1'b0;
+    end else begin
+      outstanding <= outstanding + OUTSTANDING_W'(credit_return) - OUTSTANDING_W'(entry_valid);
+      owed <= owed + OUTSTANDING_W'(entry_freed) - OUTSTANDING_W'(credit_return);
+      in_credit <= credit_return;
+    end
+  end
+
+endmodule
