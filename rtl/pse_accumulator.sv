@@ -46,7 +46,9 @@ module pse_accumulator
   output logic [1:0]               drain_set_count
 );
 
-  // Bank phase, 0 update read, 1 update write, 2 drain read, 3 drain clear
+  // Count the bank phase (update read, update write, drain read, drain clear)
+  // The count starts at minus the channel number, so phase 0 falls in the
+  // channel's own slot.
   logic [1:0] phase;
 
   always_ff @(posedge clk) begin
@@ -57,19 +59,17 @@ module pse_accumulator
     end
   end
 
-  // Last update of the channel, loaded in phase 3
+  // Hold the last update, the write and the drain
   logic                   last_wrote;
   logic [DEPTH_W-1:0]     last_depth;
   logic                   last_parity;
   logic                   last_close;
   logic [WORD_W-1:0]      sum;
 
-  // Write register next to the banks, loaded in phase 0
   logic                   write_valid;
   logic [DEPTH_W-1:0]     write_depth;
   logic [WORD_W-1:0]      write_word;
 
-  // Drain state
   logic                   drain_go;
   logic                   drain_word_pending;
   logic [DEPTH_W-1:0]     drain_address;
@@ -111,7 +111,7 @@ module pse_accumulator
     end
   end
 
-  // Register the bank outputs next to each bank
+  // Register each bank's output
   logic [WORD_W-1:0] bank_data [4];
 
   always_ff @(posedge clk) begin
@@ -120,7 +120,7 @@ module pse_accumulator
     end
   end
 
-  // Select the update's bank in phase 2 and the drain's bank in phase 0
+  // Select the update's bank in phase 2, the drain's in phase 0
   logic [1:0]        word_select;
   logic [WORD_W-1:0] word;
 
@@ -130,7 +130,7 @@ module pse_accumulator
     word <= bank_data[word_select];
   end
 
-  // Compare with the previous update one round earlier
+  // Compare with the update one round earlier
   logic forward;
 
   always_ff @(posedge clk) begin
@@ -139,7 +139,7 @@ module pse_accumulator
     end
   end
 
-  // Add I and Q in phase 3
+  // Add I and Q
   logic [WORD_W-1:0] base;
   logic [SUM_W-1:0]  sum_i;
   logic [SUM_W-1:0]  sum_q;
@@ -177,7 +177,7 @@ module pse_accumulator
     end
   end
 
-  // Move the sum to the write register
+  // Load the write register
   logic write_clk;
 
   pse_clock_gate u_gate_write (
@@ -200,7 +200,7 @@ module pse_accumulator
     end
   end
 
-  // Track the lowest position of the current sample index
+  // Track the lowest position of each index
   logic signed [12:0]   running_min;
   logic signed [12:0]   min_next;
   logic [DEPTH_W-1:0]   candidate;
@@ -245,7 +245,7 @@ module pse_accumulator
     end
   end
 
-  // Take the frontier at the write; a closed set drains to the end
+  // Take the frontier at the write
   always_ff @(posedge clk) begin
     if (reset) begin
       frontier <= '0;
@@ -260,7 +260,7 @@ module pse_accumulator
     end
   end
 
-  // Decide a drain read in phase 1
+  // Decide a drain read
   logic [9:0] drain_limit;
   logic [9:0] window_end;
   logic       in_window;
@@ -304,7 +304,7 @@ module pse_accumulator
     end
   end
 
-  // The drained word sits in the word register during phase 1
+  // Offer the drained word
   assign drain_out_valid = phase == 2'd1 && drain_word_pending;
   assign drain_out_word = word;
   assign drain_out_depth = drain_address;

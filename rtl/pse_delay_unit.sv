@@ -37,7 +37,7 @@ module pse_delay_unit
   output logic [PHASE_W-1:0]       position_phase
 );
 
-  // Law memories, channels 0 and 1 in the first
+  // Share the law memories by channel pairs
   logic [1:0]       law_enable;
   logic [4:0]       law_macro_address;
   logic [LAW_W-1:0] law_read_data [2];
@@ -57,7 +57,7 @@ module pse_delay_unit
     );
   end
 
-  // Pop stage
+  // Register the popped beat
   logic                   pop_stage_clk;
   logic                   read_valid;
   logic [1:0]             read_channel;
@@ -95,7 +95,7 @@ module pse_delay_unit
     read_sample <= pop_sample;
   end
 
-  // Law stage
+  // Register the law entry
   logic                   law_stage_clk;
   logic                   law_valid;
   logic [1:0]             law_channel;
@@ -135,7 +135,7 @@ module pse_delay_unit
     law_entry <= read_channel[1] ? law_read_data[1] : law_read_data[0];
   end
 
-  // Product stage, slope times index in two halves
+  // Multiply slope by index in halves
   logic [APERTURE_W-1:0]  law_aperture;
   logic signed [START_W-1:0] law_start;
   logic [SLOPE_W-1:0]     law_slope;
@@ -189,7 +189,7 @@ module pse_delay_unit
     product_high <= law_slope * law_index[8:5];
   end
 
-  // Position stage, P = start x 32 + slope x index in 2^-16 words
+  // Add the start and check range and aperture
   logic signed [28:6]     position;
   logic [5:0]             unused_position_fraction;
   logic                   position_stage_clk;
@@ -226,7 +226,7 @@ module pse_delay_unit
     position_phase <= position[15:6];
   end
 
-  // Law memory is busy from the pop until its word is taken
+  // Keep law writes out while a read is pending
   assign read_busy = read_valid;
 
 endmodule

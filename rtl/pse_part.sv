@@ -35,7 +35,7 @@ module pse_part
   localparam int COUNT_W = $clog2(STAGING_DEPTH + 1);
   localparam int DRAIN_CREDIT_W = $clog2(DRAIN_CREDITS + 1);
 
-  // Scan chains are stitched in the layout
+  // Tie off the scan outputs
   assign scan_out = '0;
 
   logic unused_test;
@@ -89,7 +89,7 @@ module pse_part
     drain_set_q <= drain_set;
   end
 
-  // Count channel slots, cycle t serves channel t mod 4
+  // Count channel slots
   logic [1:0] slot;
 
   always_ff @(posedge clk) begin
@@ -116,7 +116,7 @@ module pse_part
     end
   end
 
-  // Channels: staging FIFO, accumulator and four banks each
+  // Build each channel's FIFO, accumulator and banks
   logic                   entry_close;
   logic                   entry_parity;
   logic [FIFO_W-1:0]      fifo_head [CHANNELS];
@@ -241,7 +241,7 @@ module pse_part
   assign pop_valid = |fifo_read;
   assign pop_entry = fifo_head[slot];
 
-  // Owe a credit once the last channel has popped an entry
+  // Free an entry at its last pop
   logic entry_freed;
 
   always_comb begin
@@ -253,7 +253,7 @@ module pse_part
     end
   end
 
-  // Delay law, position and checks
+  // Read the law and place the sample
   logic law_read_busy;
 
   pse_delay_unit u_delay (
@@ -288,7 +288,7 @@ module pse_part
     .position_phase       (position_phase)
   );
 
-  // Sine, cosine and rotation
+  // Rotate by the fine delay
   logic [13:0] sine_magnitude;
   logic [13:0] cosine_magnitude;
 
@@ -382,14 +382,29 @@ module pse_part
   end
 
   // Register the drained word at the pins
+  logic drain_output_clk;
+
+  pse_clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (reset || |drain_out_valid),
+    .test_enable (scan_en),
+    .gated_clk   (drain_output_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset) begin
       drain_valid <= 1'b0;
+    end else begin
+      drain_valid <= |drain_out_valid;
+    end
+  end
+
+  always_ff @(posedge drain_output_clk) begin
+    if (reset) begin
       drain_word <= '0;
       drain_channel <= '0;
       drain_depth <= '0;
     end else begin
-      drain_valid <= |drain_out_valid;
       for (int c = 0; c < CHANNELS; c++) begin
         if (drain_out_valid[c]) begin
           drain_word <= drain_out_word[c];
@@ -400,7 +415,7 @@ module pse_part
     end
   end
 
-  // Report idle once the sweep is over and no beat is in flight
+  // Report idle
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b0;
@@ -409,7 +424,7 @@ module pse_part
     end
   end
 
-  // An update of the newest set must find the older set drained
+  // Check that updates find drained words
   logic [9:0] position_drain_pointer;
   logic       position_older_live;
 

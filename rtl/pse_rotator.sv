@@ -22,8 +22,8 @@ module pse_rotator
   assign cosine_negative = quadrant[1] ^ quadrant[0];
 
   // Fold the coefficient signs into the samples
-  // I' = (+/-I) |C| + (-/+Q) |S| and Q' = (+/-I) |S| + (+/-Q) |C|, so the table
-  // path needs no negation.
+  // Negating I and Q here keeps the negation off the table path, which is the
+  // longer of the two.
   logic signed [16:0] operand_ic;
   logic signed [16:0] operand_qs;
   logic signed [16:0] operand_is;

@@ -7,7 +7,7 @@ module pse_sincos (
   output logic [13:0] cosine_magnitude
 );
 
-  // Quarter-wave table, T[k] = round(16383 sin(2 pi (k + 0.5) / 1024))
+  // List T[k] = round(16383 sin(2 pi (k + 0.5) / 1024))
   function automatic logic [13:0] table_value(input logic [7:0] index);
     case (index)
       8'd0: table_value = 14'd50;
@@ -277,7 +277,7 @@ module pse_sincos (
   assign direct_value = table_value(offset);
   assign mirror_value = table_value(~offset);
 
-  // Swap the two in odd quadrants; the rotator applies the signs
+  // Swap the two in odd quadrants, leaving the signs to the rotator
   always_ff @(posedge clk) begin
     sine_magnitude <= odd_quadrant ? mirror_value : direct_value;
     cosine_magnitude <= odd_quadrant ? direct_value : mirror_value;

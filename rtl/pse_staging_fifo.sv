@@ -20,7 +20,7 @@ module pse_staging_fifo #(
   logic [POINTER_W-1:0] read_pointer;
   logic [WIDTH-1:0]     entry [DEPTH];
 
-  // Entries, each behind its own clock gate
+  // Gate each entry's clock
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] value;
@@ -63,7 +63,7 @@ module pse_staging_fifo #(
     end
   end
 
-  // A write into a full FIFO means the credits were miscounted
+  // Check that credits never overfill the FIFO
   assert property (@(posedge clk) disable iff (reset) write |-> count != ($clog2(DEPTH+1))'(DEPTH) || read);
 
 endmodule
