@@ -45,6 +45,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# A buffered trunk runs along the centre channel. The tree builder works only below
+# its region tap, and timing repair waits until the constraints are read again.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.01
+
 # Scan
 # Four chains on clk and one on out_clk, each with its own ports, so no chain crosses
 # between the clocks. TOP_SCAN=0 leaves scan out for a trial layout.

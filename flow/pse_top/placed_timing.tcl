@@ -1,9 +1,15 @@
-# Placed timing at the slow corner
+# Layout timing at the slow corner
 
 foreach lib $::env(TIMING_LIBS) { read_liberty $lib }
 read_db $::env(STAGE_ODB)
 set ::env(SIGNOFF_MODE) func
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(TOP_SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+}
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 estimate_parasitics -placement
 

@@ -17,9 +17,9 @@ TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT
 PART_ABSTRACT := build/pse_part/abstract
 PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(TOP_DIR)/part)
 
-.PHONY: synth-top part-views-top floorplan-top place-top check-outline early-top
+.PHONY: synth-top part-views-top floorplan-top place-top cts-top check-outline early-top
 
-synth-top floorplan-top place-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
+synth-top floorplan-top place-top cts-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
 
 # Synthesis with the partitions kept as black boxes
 synth-top: $(TOP_NETLIST)
@@ -57,20 +57,27 @@ floorplan-top: $(TOP_RESULTS)/1_synth.odb
 	STAGE_ODB=$(TOP_RESULTS)/2_floorplan.odb STAGE_DEF=$(TOP_DIR)/floorplan/pse_top.def \
 		$(call pnr_script,flow/pse_top/write_def.tcl,$(TOP_DIR)/floorplan/write_def.log)
 
+# Write a stage's DEF and its timing at the slow corner: $(call stage_reports,STAGE,FOLDER,TREE)
+stage_reports = mkdir -p $(2) && \
+	STAGE_ODB=$(TOP_RESULTS)/$(1).odb STAGE_DEF=$(2)/pse_top.def \
+		$(call pnr_script,flow/pse_top/write_def.tcl,$(2)/write_def.log) && \
+	STAGE_ODB=$(TOP_RESULTS)/$(1).odb TOP_SDC=constraints/pse_top.sdc $(3) \
+		REPORT_DIR=$(2) TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(2)/timing.log) && \
+	grep -E '^(wns|tns|hold)' $(2)/timing.rpt
+
 place-top: floorplan-top
 	$(TOP_FLOW_NEXT) place
-	mkdir -p $(TOP_DIR)/place
-	STAGE_ODB=$(TOP_RESULTS)/3_place.odb STAGE_DEF=$(TOP_DIR)/place/pse_top.def \
-		$(call pnr_script,flow/pse_top/write_def.tcl,$(TOP_DIR)/place/write_def.log)
-	STAGE_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC=constraints/pse_top.sdc \
-		REPORT_DIR=$(TOP_DIR)/place TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
-		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(TOP_DIR)/place/timing.log)
-	grep -E '^(wns|tns)' $(TOP_DIR)/place/timing.rpt
+	$(call stage_reports,3_place,$(TOP_DIR)/place)
 	mkdir -p doc/images
 	PLATFORM_DIR=$(KIT_PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' \
 		STAGE_DEF=$(TOP_DIR)/place/pse_top.def PICTURE=doc/images/pse_top_place.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
 		flow/pse_top/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
+
+cts-top: place-top
+	$(TOP_FLOW_NEXT) cts
+	$(call stage_reports,4_cts,$(TOP_DIR)/cts,CLOCK_TREE_BUILT=1)
 
 # Outline, notch and channels on the placed DEF, and a bad case that must fail
 OUTLINE_LEFS = $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))

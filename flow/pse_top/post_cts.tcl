@@ -1,0 +1,13 @@
+# Timing repair after the clock tree
+
+# Read the constraints again with the tree built, so that port budgets count from
+# the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
