@@ -9,13 +9,17 @@ module fakeram7_128x64 (
 );
 
   logic [63:0] mem [0:127];
+  string where;
 
-  // Read old data on a write, like the kit's macros
-  always_ff @(posedge clk) begin
+  initial where = $sformatf("%m");
+
+  // Read old data on a write, like the kit's macros. A plain always block is
+  // used because the log queue is also emptied by the bench.
+  always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        pse_bank_log::record($sformatf("%m"), int'(addr_in), wd_in, $realtime);
+        pse_bank_log::record(where, int'(addr_in), wd_in);
       end
       rd_out <= mem[addr_in];
     end
