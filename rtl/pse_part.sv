@@ -31,7 +31,16 @@ module pse_part
   input  logic                   drain_set
 );
 
-  localparam int FIFO_W = 49;
+  typedef struct packed {
+    logic               parity;
+    logic               marker;
+    logic               last_angle;
+    logic [ANGLE_W-1:0] angle;
+    logic [INDEX_W-1:0] index;
+    logic [31:0]        sample;
+  } staging_entry_t;
+
+  localparam int FIFO_W = $bits(staging_entry_t);
   localparam int COUNT_W = $clog2(STAGING_DEPTH + 1);
   localparam int DRAIN_CREDIT_W = $clog2(DRAIN_CREDITS + 1);
 
@@ -117,7 +126,6 @@ module pse_part
   end
 
   // Build each channel's FIFO, accumulator and banks
-  logic                   entry_close;
   logic                   entry_parity;
   logic [FIFO_W-1:0]      fifo_head [CHANNELS];
   logic [CHANNELS-1:0]    fifo_empty;
@@ -157,9 +165,16 @@ module pse_part
   logic [1:0]             drain_set_count [CHANNELS];
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic [FIFO_W-1:0] entry;
+    staging_entry_t entry;
 
-    assign entry = {entry_parity, entry_close, in_end_set_q, in_last_angle_q, in_angle_q, in_index_q, in_sample_q[32*c+:32]};
+    assign entry = '{
+      parity: entry_parity,
+      marker: in_end_set_q,
+      last_angle: in_last_angle_q,
+      angle: in_angle_q,
+      index: in_index_q,
+      sample: in_sample_q[32*c+:32]
+    };
     assign fifo_read[c] = slot == 2'(c) && !fifo_empty[c];
 
     pse_staging_fifo #(
@@ -236,10 +251,12 @@ module pse_part
 
   // Pop the head of the slot's channel
   logic              pop_valid;
-  logic [FIFO_W-1:0] pop_entry;
+  staging_entry_t    pop_entry;
+  logic              pop_close;
 
   assign pop_valid = |fifo_read;
   assign pop_entry = fifo_head[slot];
+  assign pop_close = pop_entry.marker || (pop_entry.index == 9'd511 && pop_entry.last_angle);
 
   // Free an entry at its last pop
   logic entry_freed;
@@ -265,13 +282,13 @@ module pse_part
     .law_data             (law_data_q),
     .pop_valid            (pop_valid),
     .pop_channel          (slot),
-    .pop_angle            (pop_entry[44:41]),
-    .pop_index            (pop_entry[40:32]),
-    .pop_marker           (pop_entry[46]),
-    .pop_close            (pop_entry[47]),
-    .pop_last_angle       (pop_entry[45]),
-    .pop_parity           (pop_entry[48]),
-    .pop_sample           (pop_entry[31:0]),
+    .pop_angle            (pop_entry.angle),
+    .pop_index            (pop_entry.index),
+    .pop_marker           (pop_entry.marker),
+    .pop_close            (pop_close),
+    .pop_last_angle       (pop_entry.last_angle),
+    .pop_parity           (pop_entry.parity),
+    .pop_sample           (pop_entry.sample),
     .read_busy            (law_read_busy),
     .position_valid       (position_valid),
     .position_channel     (position_channel),
@@ -354,7 +371,6 @@ module pse_part
     .entry_last_angle     (in_last_angle_q),
     .entry_angle          (in_angle_q),
     .entry_index          (in_index_q),
-    .entry_close          (entry_close),
     .entry_parity         (entry_parity),
     .entry_freed          (entry_freed),
     .position_data        (position_valid && !position_marker),

@@ -11,7 +11,6 @@ module pse_part_admission
   input  logic                   entry_last_angle,
   input  logic [ANGLE_W-1:0]     entry_angle,
   input  logic [INDEX_W-1:0]     entry_index,
-  output logic                   entry_close,
   output logic                   entry_parity,
   input  logic                   entry_freed,
 
@@ -34,6 +33,8 @@ module pse_part_admission
   localparam logic [REMAINING_W-1:0] REMAINING_MAX = '1;
 
   // Count sets at entry
+  logic       entry_close;
+  logic       close_entered;
   logic [1:0] entry_set;
 
   assign entry_parity = entry_set[0];
@@ -42,8 +43,12 @@ module pse_part_admission
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_set <= '0;
-    end else if (entry_valid) begin
-      entry_set <= entry_set + 2'(entry_close);
+      close_entered <= 1'b0;
+    end else begin
+      close_entered <= entry_valid && entry_close;
+      if (entry_valid) begin
+        entry_set <= entry_set + 2'(entry_close);
+      end
     end
   end
 
@@ -93,7 +98,9 @@ module pse_part_admission
 
   // Track each channel's reach
   // start_high is the highest depth at sample index 0, which bounds the first
-  // beats of the next set because the law stays the same between loads.
+  // beats of the next set because the law stays the same between loads. The
+  // newest set takes it as its reach one cycle after a set end, before any of
+  // its own updates can reach the position stage.
   logic [DEPTH_W-1:0] start_high [CHANNELS];
   logic [DEPTH_W-1:0] newest_high [CHANNELS];
 
@@ -110,7 +117,7 @@ module pse_part_admission
             start_high[c] <= position_clamped;
           end
         end
-        if (entry_valid && entry_close) begin
+        if (close_entered) begin
           newest_high[c] <= start_high[c];
         end else if (position_data && position_channel == 2'(c) && position_parity == entry_set[0]) begin
           if (position_clamped > newest_high[c]) begin
@@ -143,25 +150,27 @@ module pse_part_admission
     end
   end
 
-  // Block credits in the cycle after a set end, which the flags have not yet seen
+  // Register the flags
   always_ff @(posedge clk) begin
     if (reset) begin
       all_free <= 1'b0;
       any_blocked <= 1'b1;
     end else begin
       all_free <= &channel_free;
-      any_blocked <= |channel_blocked || sweep_active || (entry_valid && entry_close);
+      any_blocked <= |channel_blocked || sweep_active;
     end
   end
 
   // Return owed credits one a cycle
+  // No credit leaves in the cycle after a set end, because the registered
+  // flags have not yet seen the new set count.
   logic [OUTSTANDING_W-1:0] outstanding;
   logic [OUTSTANDING_W-1:0] owed;
   logic                     within_set;
   logic                     credit_return;
 
   assign within_set = REMAINING_W'(outstanding) < remaining;
-  assign credit_return = owed != '0 && !any_blocked && (all_free || within_set);
+  assign credit_return = owed != '0 && !close_entered && !any_blocked && (all_free || within_set);
 
   always_ff @(posedge clk) begin
     if (reset) begin
