@@ -18,12 +18,23 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "pse_part_tb",
-    "files": ["tb/models/pse_bank_log.sv", "tb/pse_part_tb.sv"],
+    "files": ["rtl/pse_pkg.sv", "tb/models/pse_bank_log.sv", "tb/pse_part_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=forwarding",
+      "+test=set_boundary",
+      "+test=set_boundary_wait",
+      "+test=drain_stall",
+      "+test=far_starts",
+      "+test=end_marker",
+      "+test=few_angles",
+      "+test=reset",
+      "+test=law_ranges"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pse_model.py",
