@@ -250,7 +250,10 @@ partition behind the beats already sent, so that the broken set closes, drains
 in full with its partial sums and ends with ``out_last``. The parser then drops
 every data beat until one with index 0, angle 0 and group 0 arrives; the
 dropped beat itself never starts the new set. Every dropped data beat sets
-``in_error``. Configuration beats are handled as usual meanwhile.
+``in_error``. Configuration beats are handled as usual meanwhile. The first
+beat of the next set waits until every partition has returned all its staging
+credits, because the broken set may still be draining where the next set
+starts.
 
 Delay law and rotation
 ----------------------
@@ -386,7 +389,7 @@ its last value, zero after reset.
      - out
      - 1
      - no beat in the port register, the staging FIFOs or the law read stage,
-       and the reset sweep is over
+       no closed set still draining, and the reset sweep is over
    * - ``drain_valid``
      - out
      - 1
@@ -463,9 +466,20 @@ Admission
    Owed staging credits are returned only while, in every channel, the newest
    set's highest position so far plus 4 x (``STAGING_DEPTH`` + 2) depth words
    lies below the older set's drain pointer, and while a closed newest set
-   would not meet a still-draining older one (three live sets). So an admitted
-   sample never finds an undrained word, and nothing waits after the staging
-   FIFO write. An assertion at the position stage checks this.
+   would not meet a still-draining older one (three live sets). Near the end of
+   a set (the partition counts the beats left from the sample index and the
+   angle count, which it learns from ``in_last_angle``), a credit is returned
+   only for a beat that must still belong to the current set, unless the next
+   set's first positions (those of sample index 0 under the same law) already
+   lie below the drain pointer. So an admitted sample never finds an undrained
+   word, and nothing waits after the staging FIFO write. An assertion at the
+   position stage checks this.
+
+   Two cases fall outside what the partition can see, and the top covers them.
+   After an end-of-set marker the top holds the next set's first beat until
+   every partition has returned all its credits. A preset load changes the
+   law, so ``idle`` also requires that no closed set is still draining, and the
+   load waits for it.
 
 Outcomes where requests meet
 ----------------------------
