@@ -2,7 +2,7 @@
 package pse_pkg;
 
   // Sizing
-  localparam int STAGING_DEPTH = 8;
+  localparam int STAGING_DEPTH = 16;
   localparam int DRAIN_CREDITS = 4;
   localparam int CHANNELS = 4;
   localparam int PARTITIONS = 4;
