@@ -53,6 +53,7 @@ foreach {tap net} [list middle $middle_tap hub_parts $hub_tap hub_region $region
         $iterm connect $net
     }
 }
+global_connect
 
 # Leave the trunk and the taps to the tree builder
 # It keeps them, builds the region's tree below its tap with the gated branches
