@@ -9,6 +9,9 @@ TOP_THREADS := 4
 TOP_SCAN ?= 1
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_MACRO_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lef
+TOP_TYPICAL_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
+	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lib
 TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
 	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lib
@@ -17,9 +20,9 @@ TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT
 PART_ABSTRACT := build/pse_part/abstract
 PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(TOP_DIR)/part)
 
-.PHONY: synth-top part-views-top floorplan-top place-top cts-top check-outline early-top
+.PHONY: synth-top part-views-top floorplan-top place-top cts-top ir-top check-outline early-top
 
-synth-top floorplan-top place-top cts-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
+synth-top floorplan-top place-top cts-top ir-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
 
 # Synthesis with the partitions kept as black boxes
 synth-top: $(TOP_NETLIST)
@@ -78,6 +81,15 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_FLOW_NEXT) cts
 	$(call stage_reports,4_cts,$(TOP_DIR)/cts,CLOCK_TREE_BUILT=1)
+
+# Static drop from the chip's bumps at the typical corner, before routing
+ir-top: cts-top
+	mkdir -p $(TOP_DIR)/ir
+	python3 flow/pse_top/bumps.py $(TOP_DIR)/cts/pse_top.def --vsrc $(TOP_DIR)/ir --toml $(TOP_DIR)/ir/sources.toml
+	STAGE_ODB=$(TOP_RESULTS)/4_cts.odb TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(TOP_DIR)/ir \
+		TIMING_LIBS='$(TOP_TYPICAL_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/ir_estimate.tcl,$(TOP_DIR)/ir/ir.log)
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(TOP_DIR)/ir/ir.log
 
 # Outline, notch and channels on the placed DEF, and a bad case that must fail
 OUTLINE_LEFS = $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef))
