@@ -17,7 +17,9 @@
     "rtl/pse_sram_2048x39.sv",
     "rtl/pse_input_skid.sv",
     "rtl/pse_parser.sv",
+    "rtl/pse_presets.sv",
     "rtl/pse_hub.sv",
+    "rtl/pse_drain_queue.sv",
     "rtl/pse_merge.sv",
     "rtl/pse_async_fifo.sv",
     "rtl/pse_top.sv"
