@@ -65,7 +65,8 @@
       "+test=preset_switch",
       "+test=config_errors",
       "+test=dropped_beat",
-      "+test=far_starts"
+      "+test=far_starts",
+      "+test=mixed"
     ]
   },
   "spec": "doc/interface.rst",

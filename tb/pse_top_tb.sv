@@ -438,6 +438,7 @@ module pse_top_tb;
   int    gap_percent = 0;
   bit    reset_wait = 1'b0;
   int    ready_wait = 0;
+  int    ready_delay = 0;
   longint held_cycles = 0;
 
   // Present the next beat on the falling edge
@@ -471,6 +472,7 @@ module pse_top_tb;
         if (in_ready === 1'b1) begin
           $display("bench: cycle %0d in_ready rose %0d cycles after the core reset", cycle, ready_wait);
           if (ready_wait < SWEEP_CYCLES) fail($sformatf("in_ready rose %0d cycles after the core reset, before the bank sweep could end", ready_wait));
+          ready_delay = ready_wait;
           reset_wait = 1'b0;
         end else begin
           ready_wait++;
@@ -984,6 +986,24 @@ module pse_top_tb;
     push_beat(select_beat(1));
     push_set(14, 1);
     wait_quiet();
+
+    // Bypass the synchronizers, which must take exactly two cycles off the wait for in_ready
+    begin
+      int synchronized_delay;
+      synchronized_delay = ready_delay;
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(negedge clk);
+      test_mode = 1'b1;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      $display("bench: cycle %0d rst_n released with test_mode high", cycle);
+      while (in_ready !== 1'b1) @(posedge clk);
+      @(posedge clk);
+      if (ready_delay != synchronized_delay - 2)
+        fail($sformatf("in_ready rose %0d cycles after a reset in test_mode against %0d through the synchronizer",
+                       ready_delay, synchronized_delay));
+    end
   endtask
 
   task automatic run_out_reset();
@@ -1057,6 +1077,7 @@ module pse_top_tb;
   endtask
 
   task automatic run_backpressure();
+    gap_percent = 10;
     configure(0, LAW_REALISTIC, 2, 2, 1);
     ready_plan.push_back(ready_step_t'{100, 3500});
     ready_plan.push_back(ready_step_t'{0, 4000});
@@ -1083,7 +1104,8 @@ module pse_top_tb;
     report_period("one angle", first + 2, first + 3, 8192);
     $display("FIGURE set_cycles_one_angle %0d", set_start_cycle[first + 3] - set_start_cycle[first + 2]);
 
-    // Three angles
+    // Three angles, reloading the same preset for the count alone
+    write_laws(3, LAW_REALISTIC, 1, 3);
     push_beat(angles_beat(3));
     first = set_counter;
     for (int n = 0; n < 4; n++) push_set(110 + n, 3);
@@ -1099,6 +1121,8 @@ module pse_top_tb;
   endtask
 
   task automatic run_preset_switch();
+    gap_percent = 20;
+
     // Two presets, the first active
     write_laws(0, LAW_REALISTIC, 0, 2);
     write_laws(1, LAW_STEEP, 1, 3);
@@ -1121,11 +1145,18 @@ module pse_top_tb;
     // Switch presets and angle count
     push_beat(select_beat(1));
     push_beat(angles_beat(3));
-    push_set(62, 3);
 
-    // Reselect the same preset to take up new apertures
-    write_apertures(2);
-    push_beat(select_beat(1));
+    // Reselect the same preset in mid-set to take up new apertures
+    // The load then meets the last beats of the set still in the hub.
+    for (int s = 0; s < DEPTHS; s++) begin
+      for (int a = 0; a < 3; a++) begin
+        for (int g = 0; g < 4; g++) push_beat(data_beat(62, s, a, g));
+      end
+      if (s == 300) begin
+        write_apertures(2);
+        push_beat(select_beat(1));
+      end
+    end
     push_set(63, 3);
 
     // Back to the rewritten preset, with entries written across the end of the memory
@@ -1171,7 +1202,8 @@ module pse_top_tb;
     push_beat(clear_beat());
     settle_error();
 
-    // Select of a preset never written
+    // Select of a preset that a zero-count write left invalid
+    push_beat(preset_beat(6 * 256, 0, entries));
     push_beat(select_beat(6));
     settle_error();
     push_beat(clear_beat());
@@ -1182,6 +1214,18 @@ module pse_top_tb;
     push_beat(junk_config(3'd7));
     settle_error();
     push_beat(clear_beat());
+    settle_error();
+
+    // Errors followed at once by a clear, which must leave the flag low
+    push_beat(junk_config(3'd6));
+    push_beat(clear_beat());
+    settle_error();
+    push_beat(preset_beat(5 * 256 + 6 * 16 - 1, 3, entries));
+    push_beat(clear_beat());
+    settle_error();
+    push_beat(select_beat(6));
+    push_beat(clear_beat());
+    settle_error();
 
     // Run a set on the surviving entries
     write_apertures(1);
@@ -1192,6 +1236,7 @@ module pse_top_tb;
   endtask
 
   task automatic run_dropped_beat();
+    gap_percent = 5;
     configure(0, LAW_REALISTIC, 7, 2, 1);
 
     // A beat missing in mid-set closes the set early, then a good set
@@ -1235,6 +1280,58 @@ module pse_top_tb;
     wait_quiet();
   endtask
 
+  // Queue one configuration beat of a random kind that sets no error
+  task automatic push_random_config();
+    logic [38:0] entries [3];
+    int preset;
+    int channel;
+    int kind;
+    preset = $urandom_range(7);
+    channel = $urandom_range(15);
+    case ($urandom_range(3))
+      0: begin
+        kind = ($urandom_range(1) == 0) ? LAW_DENSE : LAW_SPREAD;
+        for (int k = 0; k < 3; k++) entries[k] = law_value(kind, $urandom_range(20), channel, k);
+        push_beat(preset_beat(preset * 256 + channel * 16 + $urandom_range(15), 1 + $urandom_range(2), entries));
+      end
+      1: write_apertures(2 + $urandom_range(5));
+      2: push_beat(clear_beat());
+      default: push_idle(1 + $urandom_range(6));
+    endcase
+  endtask
+
+  task automatic run_mixed();
+    int angles [3] = '{3, 5, 2};
+    int presets [3] = '{6, 7, 6};
+    int switch_index;
+
+    gap_percent = 15;
+    ready_plan.push_back(ready_step_t'{75, 60000});
+    write_laws(6, LAW_REALISTIC, 11, 5);
+    write_laws(7, LAW_STEEP, 12, 5);
+    write_apertures(4);
+    push_beat(angles_beat(angles[0]));
+    push_beat(select_beat(presets[0]));
+
+    // Three sets with configuration beats in between their data beats
+    for (int n = 0; n < 3; n++) begin
+      switch_index = 100 + $urandom_range(300);
+      for (int s = 0; s < DEPTHS; s++) begin
+        for (int a = 0; a < angles[n]; a++) begin
+          for (int g = 0; g < 4; g++) begin
+            push_beat(data_beat(130 + n, s, a, g));
+            if ($urandom_range(299) == 0) push_random_config();
+          end
+        end
+        if (n < 2 && s == switch_index) begin
+          push_beat(angles_beat(angles[n + 1]));
+          push_beat(select_beat(presets[n + 1]));
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -1268,6 +1365,7 @@ module pse_top_tb;
       "config_errors": run_config_errors();
       "dropped_beat": run_dropped_beat();
       "far_starts": run_far_starts();
+      "mixed": run_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
