@@ -12,6 +12,7 @@ module pse_async_fifo #(
   // Read side
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_pin_rst_n,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
@@ -118,8 +119,8 @@ module pse_async_fifo #(
     end
   end
 
-  // Gate the valid with the reset as it asserts
-  assign read_valid = valid_q & read_rst_n;
+  // Gate the valid with the reset pins, as they assert
+  assign read_valid = valid_q & read_pin_rst_n;
 
   // Never write into a full FIFO
   a_full : assert property (@(posedge write_clk) disable iff (!write_rst_n) write |-> write_used != 4'd8);

@@ -103,6 +103,8 @@ module pse_hub
   // Credit and spacing state
   logic [3:0][CREDIT_W-1:0] credits;
   logic [3:0][1:0]          gap;
+  logic [3:0][CREDIT_W-1:0] credits_kept;
+  logic [3:0][CREDIT_W-1:0] credits_spent;
 
   // Register beats at the hub
   always_ff @(posedge clk) begin
@@ -247,6 +249,14 @@ module pse_hub
     end
   end
 
+  // Prepare both credit counts so that a send only picks one
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      credits_kept[p] = credit_return[p] ? credits[p] + 1'b1 : credits[p];
+      credits_spent[p] = credit_return[p] ? credits[p] : credits[p] - 1'b1;
+    end
+  end
+
   // Count staging credits and space beats four cycles apart
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -257,11 +267,7 @@ module pse_hub
       send_ready <= 4'd0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (send_valid[p] && !credit_return[p]) begin
-          credits[p] <= credits[p] - 1'b1;
-        end else if (!send_valid[p] && credit_return[p]) begin
-          credits[p] <= credits[p] + 1'b1;
-        end
+        credits[p] <= send_valid[p] ? credits_spent[p] : credits_kept[p];
         if (send_valid[p]) begin
           gap[p] <= 2'd3;
           send_ready[p] <= 1'b0;

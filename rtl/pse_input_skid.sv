@@ -2,6 +2,7 @@
 module pse_input_skid (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pin_rst_n,
   input  logic         scan_en,
   input  logic         accept_enable,
 
@@ -20,24 +21,23 @@ module pse_input_skid (
   logic         read_pointer;
   logic [1:0]   count;
   logic [1:0]   count_next;
+  logic [1:0]   count_kept;
+  logic [1:0]   count_taken;
   logic [1:0]   entry_load;
   logic [1:0]   entry_clk;
   logic [143:0] entry0;
   logic [143:0] entry1;
 
-  // Gate ready with the reset as it asserts
-  assign in_ready = ready_q & rst_n;
+  // Gate ready with the reset pin rather than the synchronizer, whose output also
+  // drives every synchronous reset and is too slow to reach the port. The pin
+  // asserts together with the synchronizer, and ready_q is cleared at the first edge.
+  assign in_ready = ready_q & pin_rst_n;
   assign push = in_valid & in_ready;
 
-  // Track occupancy
-  always_comb begin
-    count_next = count;
-    if (push && !head_take) begin
-      count_next = count + 2'd1;
-    end else if (!push && head_take) begin
-      count_next = count - 2'd1;
-    end
-  end
+  // Track occupancy, with the late take picking between prepared counts
+  assign count_kept = push ? count + 2'd1 : count;
+  assign count_taken = push ? count : count - 2'd1;
+  assign count_next = head_take ? count_taken : count_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -24,7 +24,8 @@ module pse_parser
   input  logic [7:0]   preset_valid,
   input  logic         presets_busy,
   output logic         preset_write,
-  output logic [10:0]  preset_address,
+  output logic [10:0]  preset_base,
+  output logic [1:0]   preset_step,
   output logic [38:0]  preset_entry,
   output logic         aperture_write,
   output logic [111:0] aperture_data,
@@ -97,7 +98,8 @@ module pse_parser
     endcase
   end
 
-  assign preset_address = head_data[138:128] + {9'd0, write_step};
+  assign preset_base = head_data[138:128];
+  assign preset_step = write_step;
   assign entry_ok = preset_entry[17:16] != 2'd0;
   assign last_step = write_step == write_count - 2'd1;
 

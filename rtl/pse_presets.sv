@@ -8,7 +8,8 @@ module pse_presets
 
   // Configuration from the parser
   input  logic         preset_write,
-  input  logic [10:0]  preset_address,
+  input  logic [10:0]  preset_base,
+  input  logic [1:0]   preset_step,
   input  logic [38:0]  preset_entry,
   output logic [7:0]   preset_valid,
   input  logic         aperture_write,
@@ -41,6 +42,13 @@ module pse_presets
   logic [2:0]  copy_preset;
   logic        copy_read;
 
+  // Write requests
+  logic        write_request;
+  logic [10:0] write_base;
+  logic [1:0]  write_step;
+  logic [38:0] write_entry;
+  logic [10:0] write_address;
+
   // Memory port registers
   logic        memory_enable;
   logic        memory_write;
@@ -60,8 +68,8 @@ module pse_presets
   logic [111:0] apertures;
   logic [6:0]   aperture;
 
-  // Sequence a preset load
-  assign busy = state != LOAD_IDLE;
+  // Hold the parser for a cycle after each entry so that a select sees the valid flag
+  assign busy = state != LOAD_IDLE || write_request;
   assign copy_read = state == LOAD_COPY;
 
   always_ff @(posedge clk) begin
@@ -104,14 +112,33 @@ module pse_presets
     end
   end
 
+  // Take a write request, adding the step after the register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_request <= 1'b0;
+    end else begin
+      write_request <= preset_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (preset_write) begin
+      write_base <= preset_base;
+      write_step <= preset_step;
+      write_entry <= preset_entry;
+    end
+  end
+
+  assign write_address = write_base + {9'd0, write_step};
+
   // Register the memory port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end else begin
-      memory_enable <= preset_write | copy_read;
-      memory_write <= preset_write;
+      memory_enable <= write_request | copy_read;
+      memory_write <= write_request;
     end
   end
 
@@ -119,9 +146,9 @@ module pse_presets
     if (copy_read) begin
       memory_address <= {copy_preset, copy_address};
     end else begin
-      memory_address <= preset_address;
+      memory_address <= write_address;
     end
-    memory_write_data <= preset_entry;
+    memory_write_data <= write_entry;
   end
 
   pse_sram_2048x39 u_presets (
@@ -137,8 +164,8 @@ module pse_presets
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       preset_valid <= 8'd0;
-    end else if (preset_write) begin
-      preset_valid[preset_address[10:8]] <= 1'b1;
+    end else if (write_request) begin
+      preset_valid[write_address[10:8]] <= 1'b1;
     end
   end
 

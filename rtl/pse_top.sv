@@ -32,6 +32,7 @@ module pse_top
   logic out_core_rst_n;
   logic fifo_write_rst_n;
   logic fifo_read_rst_n;
+  logic fifo_read_pin_rst_n;
 
   // Skid buffer to parser
   logic         head_valid;
@@ -51,7 +52,8 @@ module pse_top
   logic [7:0]   preset_valid;
   logic         presets_busy;
   logic         preset_write;
-  logic [10:0]  preset_address;
+  logic [10:0]  preset_base;
+  logic [1:0]   preset_step;
   logic [38:0]  preset_entry;
   logic         aperture_write;
   logic [111:0] aperture_data;
@@ -136,11 +138,13 @@ module pse_top
   // Reset each FIFO side by either reset
   assign fifo_write_rst_n = core_rst_n & core_out_rst_n;
   assign fifo_read_rst_n = out_own_rst_n & out_core_rst_n;
+  assign fifo_read_pin_rst_n = out_rst_n & rst_n;
 
   // Input
   pse_input_skid u_skid (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .pin_rst_n     (rst_n),
     .scan_en       (scan_en),
     .accept_enable (partitions_started),
     .in_valid      (in_valid),
@@ -168,7 +172,8 @@ module pse_top
     .preset_valid    (preset_valid),
     .presets_busy    (presets_busy),
     .preset_write    (preset_write),
-    .preset_address  (preset_address),
+    .preset_base     (preset_base),
+    .preset_step     (preset_step),
     .preset_entry    (preset_entry),
     .aperture_write  (aperture_write),
     .aperture_data   (aperture_data),
@@ -182,7 +187,8 @@ module pse_top
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .preset_write    (preset_write),
-    .preset_address  (preset_address),
+    .preset_base     (preset_base),
+    .preset_step     (preset_step),
     .preset_entry    (preset_entry),
     .preset_valid    (preset_valid),
     .aperture_write  (aperture_write),
@@ -376,16 +382,17 @@ module pse_top
   pse_async_fifo #(
     .WIDTH (129)
   ) u_output_fifo (
-    .write_clk   (clk),
-    .write_rst_n (fifo_write_rst_n),
-    .write       (fifo_write),
-    .write_data  (fifo_data),
-    .write_used  (fifo_used),
-    .read_clk    (out_clk),
-    .read_rst_n  (fifo_read_rst_n),
-    .read_valid  (out_valid),
-    .read_ready  (out_ready),
-    .read_data   (fifo_read_data)
+    .write_clk      (clk),
+    .write_rst_n    (fifo_write_rst_n),
+    .write          (fifo_write),
+    .write_data     (fifo_data),
+    .write_used     (fifo_used),
+    .read_clk       (out_clk),
+    .read_rst_n     (fifo_read_rst_n),
+    .read_pin_rst_n (fifo_read_pin_rst_n),
+    .read_valid     (out_valid),
+    .read_ready     (out_ready),
+    .read_data      (fifo_read_data)
   );
 
   assign out_data = fifo_read_data[127:0];
