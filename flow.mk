@@ -1,0 +1,71 @@
+# Partition flow
+
+KIT_DIR := build/kit
+PART_DIR := build/pse_part
+PART_JSON := designs/pse_part.json
+PART_RTL := $(wildcard rtl/*.sv)
+PART_ORFS := $(PART_DIR)/orfs
+PART_RESULTS := $(PART_ORFS)/results/asap7/pse_part/base
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+include tools/tools.mk
+-include $(KIT_DIR)/macros.mk
+
+.PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
+	check-floorplan-part check-no256 early-part abstract-part
+
+# Kit views without the withdrawn macro
+kit:
+	tclsh flow/kit/kit.tcl $(KIT_DIR)
+
+$(KIT_DIR)/macros.mk: flow/kit/kit.tcl
+	tclsh flow/kit/kit.tcl $(KIT_DIR)
+	touch $@
+
+# Withdrawn macro
+# The case instances fakeram_256x64, so its synthesis must stop and name the macro.
+NO256_DIR := build/check_no256
+
+check-no256: kit
+	@echo "check-no256: kit list and platform copy"
+	! grep -n fakeram_256x64 $(KIT_DIR)/macros.list
+	test -z "$$(find $(KIT_PLATFORM_DIR) -name 'fakeram_256x64*')"
+	@echo "check-no256: synthesizing tests/cases/no_256x64"
+	rm -rf $(NO256_DIR)
+	@if ( $(call synthesize,tests/cases/no_256x64/design.json,$(KIT_DIR),$(NO256_DIR)) ); then \
+		echo "check-no256: FAIL, the withdrawn macro was synthesized"; exit 1; fi
+	grep fakeram_256x64 $(NO256_DIR)/synth.log
+	@echo "check-no256: PASS, synthesis refused fakeram_256x64"
+
+# Synthesis
+synth-part: $(PART_DIR)/synth/pse_part.v | kit
+
+$(PART_DIR)/synth/pse_part.v: $(KIT_DIR)/macros.mk $(PART_JSON) $(PART_RTL) constraints/pse_part.sdc tools/synth.tcl
+	$(call synthesize,$(PART_JSON),$(KIT_DIR),$(PART_DIR)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(PART_DIR)/synth/synth.log
+	tclsh scripts/slvt_share.tcl $@
+
+# Layout through the stock flow with the partition's own hooks
+PART_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/pse_part/config.mk) \
+	WORK_HOME=$(abspath $(PART_ORFS)) \
+	PROJECT_ROOT=$(abspath .) \
+	KIT_PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+	KIT_LEF_fakeram7_128x64=$(KIT_LEF_fakeram7_128x64) KIT_LIB_fakeram7_128x64=$(KIT_LIB_fakeram7_128x64) \
+	KIT_LEF_fakeram_32x46=$(KIT_LEF_fakeram_32x46) KIT_LIB_fakeram_32x46=$(KIT_LIB_fakeram_32x46) \
+	DONT_USE_CELLS='$(PART_DONT_USE)' \
+	$(call pnr_flow_vars,$(abspath $(PART_DIR)/synth/pse_part.v))
+
+# Hand the netlist over once, then keep the flow from synthesizing again at each call
+PART_FLOW_NEXT = $(PART_FLOW) -o $(abspath $(PART_RESULTS))/1_2_yosys.v -o $(abspath $(PART_RESULTS))/1_2_yosys.sdc
+
+$(PART_RESULTS)/1_synth.odb: $(PART_DIR)/synth/pse_part.v constraints/pse_part.sdc
+	rm -f $(PART_RESULTS)/1_*
+	$(PART_FLOW) synth
+
+floorplan-part: $(PART_RESULTS)/1_synth.odb
+	$(PART_FLOW_NEXT) floorplan
+
+place-part: floorplan-part
+	$(PART_FLOW_NEXT) place
+	$(call pnr_script,flow/pse_part/export.tcl,$(PART_DIR)/export.log)

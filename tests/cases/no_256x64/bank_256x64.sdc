@@ -1,0 +1,2 @@
+# Withdrawn bank clock
+create_clock -name clk -period 1000 [get_ports clk]
