@@ -107,9 +107,7 @@ module pse_top_tb;
   // Scan inputs carry noise while scan_en is low
   always @(negedge clk) scan_in <= {5'($urandom), $urandom};
 
-  // ------------------------------------------------------------------
-  // Reference of the parser and the sums
-  // ------------------------------------------------------------------
+  // Parser and sum reference
 
   logic [38:0] preset_memory [2048];
   bit          preset_valid [8];
@@ -423,9 +421,7 @@ module pse_top_tb;
     else parse_data(beat);
   endfunction
 
-  // ------------------------------------------------------------------
   // Input side
-  // ------------------------------------------------------------------
 
   typedef struct {
     bit           idle;
@@ -523,9 +519,7 @@ module pse_top_tb;
     core_window_edges = 0;
   end
 
-  // ------------------------------------------------------------------
   // Output side
-  // ------------------------------------------------------------------
 
   typedef struct {
     int percent;
@@ -691,9 +685,7 @@ module pse_top_tb;
     out_window_edges = 0;
   end
 
-  // ------------------------------------------------------------------
   // Stimulus
-  // ------------------------------------------------------------------
 
   logic [6:0] aperture_choice [16];
 
@@ -876,9 +868,7 @@ module pse_top_tb;
     if (period > limit) fail($sformatf("%s: set period %0d cycles above %0d", what, period, limit));
   endfunction
 
-  // ------------------------------------------------------------------
   // Tests
-  // ------------------------------------------------------------------
 
   logic [143:0] case_config [CASE_LINES];
   logic [127:0] case_expected [2 * SET_BEATS];
@@ -1332,9 +1322,7 @@ module pse_top_tb;
     wait_quiet();
   endtask
 
-  // ------------------------------------------------------------------
   // Main
-  // ------------------------------------------------------------------
 
   initial begin
     build_quarter_wave();
@@ -1371,6 +1359,7 @@ module pse_top_tb;
 
     // Close the run
     repeat (ERROR_SETTLE + 8) @(posedge clk);
+    if (closed_sets_due() > 0) fail($sformatf("%0d closed sets never fully sent", closed_sets_due()));
     $display("bench: %0d beats taken, %0d beats received, %0d sets checked, %0d preset loads", accepted_beats,
              received_beats, sets_checked, loads);
     if (failures == 0) $display("BENCH PASS");
