@@ -33,7 +33,9 @@
       "+test=end_marker",
       "+test=few_angles",
       "+test=reset",
-      "+test=law_ranges"
+      "+test=law_ranges",
+      "+test=marker_reach",
+      "+test=law_switch"
     ]
   },
   "spec": "doc/interface.rst",

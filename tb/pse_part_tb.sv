@@ -804,7 +804,12 @@ module pse_part_tb;
 
   // Stalls of the drain side in drain_stall
   function automatic void plan_stalls(int index, int angle);
-    if (test_name != "drain_stall" || angle != 0) return;
+    if (angle != 0) return;
+    if (test_name == "law_switch" && input_set == 0 && index == 300) begin
+      window_hold_until = cycle + 2500;
+      note("merge window held for 2500 cycles");
+    end
+    if (test_name != "drain_stall") return;
     if (input_set == 0 && index == 100) begin
       window_hold_until = cycle + 1200;
       note("merge window held for 1200 cycles");
@@ -990,6 +995,17 @@ module pse_part_tb;
     send_beat(0, 1, 1'b1);
     send_set_from(1, 2);
     drain_all();
+    // Reset in each phase of a drain burst, so that every channel has a word on its way out
+    for (int phase = 0; phase < 4; phase++) begin
+      credit_hold_until = cycle + 300;
+      send_set(2, 25, 1);
+      while (cycle < credit_hold_until + 6 + phase) tick();
+      note($sformatf("reset %0d cycles into a drain burst", 6 + phase));
+      apply_reset(2);
+      wait_idle();
+    end
+    send_set(2);
+    drain_all();
   endtask
 
   task automatic send_set_from(int first_index, int angles);
@@ -1026,6 +1042,38 @@ module pse_part_tb;
     send_set(3, 180, 1);
     send_marker();
     drain_all();
+    // Steep single-angle sets behind a held drain, so that admission works at its margin
+    note("steep sets behind a held window");
+    merge_interval = 8;
+    spacing_max = 4;
+    for (int c = 0; c < CHANNELS; c++) law_table[law_slot(c, 0)] = law_entry(0.3 + 1.7 * c, 3.99 - 0.002 * c, 0);
+    write_laws();
+    window_hold_until = cycle + 2500;
+    repeat (3) send_set(1);
+    drain_all();
+  endtask
+
+  // The next set's first beats need credits that were granted before the set end was known
+  task automatic run_marker_reach();
+    realistic_laws(0.0);
+    write_laws();
+    window_hold_until = cycle + 1800;
+    note("merge window held for 1800 cycles");
+    send_set(2, 150, 1);
+    send_marker();
+    send_set(2);
+    drain_all();
+  endtask
+
+  task automatic run_law_switch();
+    realistic_laws(0.0);
+    write_laws();
+    send_set(2);
+    note("new laws start 300 depths deeper");
+    realistic_laws(300.0);
+    write_laws();
+    send_set(2);
+    drain_all();
   endtask
 
   initial begin
@@ -1048,6 +1096,8 @@ module pse_part_tb;
       "few_angles": run_few_angles();
       "reset": run_reset();
       "law_ranges": run_law_ranges();
+      "marker_reach": run_marker_reach();
+      "law_switch": run_law_switch();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
