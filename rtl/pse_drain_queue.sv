@@ -5,53 +5,108 @@ module pse_drain_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+
+  // Words from the partition
   input  logic             push,
+  input  logic             push_odd,
   input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic             credit,
+
+  // Oldest-slot word for each merge buffer
+  output logic             even_valid,
+  output logic [WIDTH-1:0] even_data,
+  input  logic             even_pop,
+  output logic             odd_valid,
+  output logic [WIDTH-1:0] odd_data,
+  input  logic             odd_pop
 );
 
-  localparam int POINTER_W = $clog2(DEPTH);
+  localparam int INDEX_W = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]     entries [DEPTH];
-  logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W:0]   count;
+  logic [WIDTH-1:0]   entries [DEPTH];
+  logic [DEPTH-1:0]   full;
+  logic [DEPTH-1:0]   odd;
+  logic [INDEX_W-1:0] even_index;
+  logic [INDEX_W-1:0] odd_index;
+  logic [INDEX_W-1:0] free_index;
+  logic               even_stored;
+  logic               odd_stored;
+  logic               even_through;
+  logic               odd_through;
+  logic               store;
+  logic [1:0]         owed;
+  logic [2:0]         returns;
 
-  // Move the pointers
+  // Find the first entry of each parity and the first free entry
+  always_comb begin
+    even_stored = 1'b0;
+    odd_stored = 1'b0;
+    even_index = '0;
+    odd_index = '0;
+    free_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (full[i] && !odd[i]) begin
+        even_stored = 1'b1;
+        even_index = INDEX_W'(i);
+      end
+      if (full[i] && odd[i]) begin
+        odd_stored = 1'b1;
+        odd_index = INDEX_W'(i);
+      end
+      if (!full[i]) begin
+        free_index = INDEX_W'(i);
+      end
+    end
+  end
+
+  // Offer a stored word first, else pass the arriving one straight through.
+  // Words may leave out of order because each has its own merge slot.
+  assign even_through = push & ~push_odd & ~even_stored;
+  assign odd_through = push & push_odd & ~odd_stored;
+  assign even_valid = even_stored | even_through;
+  assign odd_valid = odd_stored | odd_through;
+  assign even_data = even_stored ? entries[even_index] : push_data;
+  assign odd_data = odd_stored ? entries[odd_index] : push_data;
+
+  assign store = push & ~(even_through & even_pop) & ~(odd_through & odd_pop);
+
+  // Keep the words
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      count <= '0;
+      full <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer == POINTER_W'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer == POINTER_W'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (!push && pop) begin
-        count <= count - 1'b1;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (store && free_index == INDEX_W'(i)) begin
+          full[i] <= 1'b1;
+        end else if ((even_pop && even_stored && even_index == INDEX_W'(i)) || (odd_pop && odd_stored && odd_index == INDEX_W'(i))) begin
+          full[i] <= 1'b0;
+        end
       end
     end
   end
 
-  // Store the words
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+    if (store) begin
+      entries[free_index] <= push_data;
+      odd[free_index] <= push_odd;
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_data = entries[read_pointer];
+  // Return one credit a cycle, owing any second one
+  assign returns = {1'b0, owed} + {2'd0, even_pop} + {2'd0, odd_pop};
+  assign credit = returns != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= 2'd0;
+    end else begin
+      owed <= 2'(returns - {2'd0, credit});
+    end
+  end
 
   // Catch a partition that overruns its drain credits
-  a_overrun : assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != (POINTER_W + 1)'(DEPTH) || pop));
-  a_underrun : assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  a_overrun : assert property (@(posedge clk) disable iff (!rst_n) store |-> !full[free_index]);
+  a_even_pop : assert property (@(posedge clk) disable iff (!rst_n) even_pop |-> even_valid);
+  a_odd_pop : assert property (@(posedge clk) disable iff (!rst_n) odd_pop |-> odd_valid);
 
 endmodule

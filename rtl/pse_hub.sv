@@ -212,42 +212,23 @@ module pse_hub
     if (!rst_n) begin
       credit_return <= 4'd0;
       idle <= 4'd0;
-      drain_valid <= 4'd0;
       outer_drain_credit <= 4'd0;
       outer_drain_base <= 9'd0;
       outer_drain_set <= 1'b0;
     end else begin
       credit_return <= {part_in_credit[3], centre_in_credit[1], part_in_credit[1], centre_in_credit[0]};
       idle <= {part_idle[3], centre_idle[1], part_idle[1], centre_idle[0]};
-      drain_valid <= {part_drain_valid[3], centre_drain_valid[1], part_drain_valid[1], centre_drain_valid[0]};
       outer_drain_credit <= drain_credit;
       outer_drain_base <= drain_base;
       outer_drain_set <= drain_set;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (centre_drain_valid[0]) begin
-      drain_word[0] <= centre_drain_word[0];
-      drain_channel[0] <= centre_drain_channel[0];
-      drain_depth[0] <= centre_drain_depth[0];
-    end
-    if (part_drain_valid[1]) begin
-      drain_word[1] <= part_drain_word[1];
-      drain_channel[1] <= part_drain_channel[1];
-      drain_depth[1] <= part_drain_depth[1];
-    end
-    if (centre_drain_valid[1]) begin
-      drain_word[2] <= centre_drain_word[1];
-      drain_channel[2] <= centre_drain_channel[1];
-      drain_depth[2] <= centre_drain_depth[1];
-    end
-    if (part_drain_valid[3]) begin
-      drain_word[3] <= part_drain_word[3];
-      drain_channel[3] <= part_drain_channel[3];
-      drain_depth[3] <= part_drain_depth[3];
-    end
-  end
+  // Hand drained words to the merge, whose queues register them at the hub
+  assign drain_valid = {part_drain_valid[3], centre_drain_valid[1], part_drain_valid[1], centre_drain_valid[0]};
+  assign drain_word = {part_drain_word[3], centre_drain_word[1], part_drain_word[1], centre_drain_word[0]};
+  assign drain_channel = {part_drain_channel[3], centre_drain_channel[1], part_drain_channel[1], centre_drain_channel[0]};
+  assign drain_depth = {part_drain_depth[3], centre_drain_depth[1], part_drain_depth[1], centre_drain_depth[0]};
 
   // Prepare both credit counts so that a send only picks one
   always_comb begin

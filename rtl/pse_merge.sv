@@ -21,18 +21,14 @@ module pse_merge
   output logic [128:0]       fifo_data
 );
 
-  // Queue heads
-  logic [3:0]        head_valid;
-  logic [3:0][69:0]  head_data;
-  logic [3:0][63:0]  head_word;
-  logic [3:0][1:0]   head_channel;
-  logic [3:0][3:0]   head_slot;
-  logic [3:0]        pop;
+  // Queue outputs
+  logic [3:0]        even_valid;
+  logic [3:0][69:0]  even_data;
+  logic [3:0]        odd_valid;
+  logic [3:0][69:0]  odd_data;
 
   // Buffer choice
   logic [1:0]        turn;
-  logic [3:0]        want_even;
-  logic [3:0]        want_odd;
   logic [3:0]        pick_even;
   logic [3:0]        pick_odd;
   logic [63:0]       even_word;
@@ -79,17 +75,16 @@ module pse_merge
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (drain_valid[p]),
+      .push_odd   (drain_channel[p][0]),
       .push_data  ({drain_word[p], drain_channel[p], drain_depth[p][3:0]}),
-      .pop        (pop[p]),
-      .head_valid (head_valid[p]),
-      .head_data  (head_data[p])
+      .credit     (drain_credit[p]),
+      .even_valid (even_valid[p]),
+      .even_data  (even_data[p]),
+      .even_pop   (pick_even[p]),
+      .odd_valid  (odd_valid[p]),
+      .odd_data   (odd_data[p]),
+      .odd_pop    (pick_odd[p])
     );
-
-    assign head_word[p] = head_data[p][69:6];
-    assign head_channel[p] = head_data[p][5:4];
-    assign head_slot[p] = head_data[p][3:0];
-    assign want_even[p] = head_valid[p] & ~head_channel[p][0];
-    assign want_odd[p] = head_valid[p] & head_channel[p][0];
   end
 
   // Pick the first requester from the turn on
@@ -115,10 +110,8 @@ module pse_merge
     end
   end
 
-  assign pick_even = read_go ? 4'd0 : first_from(want_even, turn);
-  assign pick_odd = read_go ? 4'd0 : first_from(want_odd, turn);
-  assign pop = pick_even | pick_odd;
-  assign drain_credit = pop;
+  assign pick_even = read_go ? 4'd0 : first_from(even_valid, turn);
+  assign pick_odd = read_go ? 4'd0 : first_from(odd_valid, turn);
 
   // Select the picked words and their slots
   always_comb begin
@@ -128,12 +121,12 @@ module pse_merge
     odd_address = 7'd0;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (pick_even[p]) begin
-        even_word = even_word | head_word[p];
-        even_address = even_address | {head_slot[p], 2'(p), head_channel[p][1]};
+        even_word = even_word | even_data[p][69:6];
+        even_address = even_address | {even_data[p][3:0], 2'(p), even_data[p][5]};
       end
       if (pick_odd[p]) begin
-        odd_word = odd_word | head_word[p];
-        odd_address = odd_address | {head_slot[p], 2'(p), head_channel[p][1]};
+        odd_word = odd_word | odd_data[p][69:6];
+        odd_address = odd_address | {odd_data[p][3:0], 2'(p), odd_data[p][5]};
       end
     end
   end
