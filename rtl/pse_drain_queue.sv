@@ -1,7 +1,7 @@
 // Drain word queue
 module pse_drain_queue #(
   parameter int DEPTH = 4,
-  parameter int WIDTH = 70
+  parameter int WIDTH = 69
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -23,9 +23,9 @@ module pse_merge
 
   // Queue outputs
   logic [3:0]        even_valid;
-  logic [3:0][69:0]  even_data;
+  logic [3:0][68:0]  even_data;
   logic [3:0]        odd_valid;
-  logic [3:0][69:0]  odd_data;
+  logic [3:0][68:0]  odd_data;
 
   // Buffer choice
   logic [1:0]        turn;
@@ -70,13 +70,13 @@ module pse_merge
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
     pse_drain_queue #(
       .DEPTH (DRAIN_CREDITS),
-      .WIDTH (70)
+      .WIDTH (69)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (drain_valid[p]),
       .push_odd   (drain_channel[p][0]),
-      .push_data  ({drain_word[p], drain_channel[p], drain_depth[p][3:0]}),
+      .push_data  ({drain_word[p], drain_channel[p][1], drain_depth[p][3:0]}),
       .credit     (drain_credit[p]),
       .even_valid (even_valid[p]),
       .even_data  (even_data[p]),
@@ -121,12 +121,12 @@ module pse_merge
     odd_address = 7'd0;
     for (int p = 0; p < PARTITIONS; p++) begin
       if (pick_even[p]) begin
-        even_word = even_word | even_data[p][69:6];
-        even_address = even_address | {even_data[p][3:0], 2'(p), even_data[p][5]};
+        even_word = even_word | even_data[p][68:5];
+        even_address = even_address | {even_data[p][3:0], 2'(p), even_data[p][4]};
       end
       if (pick_odd[p]) begin
-        odd_word = odd_word | odd_data[p][69:6];
-        odd_address = odd_address | {odd_data[p][3:0], 2'(p), odd_data[p][5]};
+        odd_word = odd_word | odd_data[p][68:5];
+        odd_address = odd_address | {odd_data[p][3:0], 2'(p), odd_data[p][4]};
       end
     end
   end
