@@ -74,7 +74,8 @@
   "macros": [
     "fakeram7_128x64",
     "fakeram_32x46",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "pse_part"
   ],
   "platform": "asap7",
   "flow": {
