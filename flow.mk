@@ -63,9 +63,27 @@ $(PART_RESULTS)/1_synth.odb: $(PART_DIR)/synth/pse_part.v constraints/pse_part.s
 	rm -f $(PART_RESULTS)/1_*
 	$(PART_FLOW) synth
 
-floorplan-part: $(PART_RESULTS)/1_synth.odb
+# Slow-corner views for reports outside the stock flow
+PART_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/*_LVT_SS_*.lib* $(KIT_PLATFORM_DIR)/lib/NLDM/*_SLVT_SS_*.lib*))) \
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_32x46)
+
+# The stock flow tracks no hook or setting, so a change to them restarts from the floorplan
+PART_SETTINGS := flow/pse_part/config.mk $(wildcard flow/pse_part/*.tcl flow/common/*.tcl) constraints/pse_part.sdc
+
+floorplan-part: $(PART_RESULTS)/2_floorplan.odb
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_SETTINGS)
+	rm -f $(PART_RESULTS)/2_* $(PART_RESULTS)/3_*
 	$(PART_FLOW_NEXT) floorplan
 
-place-part: floorplan-part
+place-part: $(PART_DIR)/place/pse_part.def
+
+$(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 	$(PART_FLOW_NEXT) place
-	$(call pnr_script,flow/pse_part/export.tcl,$(PART_DIR)/export.log)
+	mkdir -p $(PART_DIR)/place
+	EXPORT_ODB=$(PART_RESULTS)/3_place.odb EXPORT_DIR=$(PART_DIR)/place \
+		$(call pnr_script,flow/pse_part/export.tcl,$(PART_DIR)/place/export.log)
+	REPORT_ODB=$(PART_RESULTS)/3_place.odb REPORT_SDC=constraints/pse_part.sdc \
+		REPORT_LIBS='$(PART_LIBS)' REPORT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+		$(call pnr_script,flow/pse_part/report.tcl,$(PART_DIR)/place/timing.rpt)
+	grep -E '^(Design area|wns|tns|worst slack)' $(PART_DIR)/place/timing.rpt

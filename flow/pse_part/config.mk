@@ -1,0 +1,51 @@
+# Partition layout settings
+
+# Design
+export DESIGN_NAME = pse_part
+export PLATFORM = asap7
+export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pse_part.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pse_part.sdc
+export PART_SDC = $(SDC_FILE)
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export PART_MACROS = fakeram7_128x64 fakeram_32x46
+export ADDITIONAL_LEFS = $(foreach macro,$(PART_MACROS),$(KIT_LEF_$(macro)))
+export ADDITIONAL_LIBS = $(foreach macro,$(PART_MACROS),$(KIT_LIB_$(macro)))
+
+# Floorplan
+# The outline holds the macros and the placed cells at 53% of the core. Its derivation
+# is in the plan's floorplan section.
+export PART_WIDTH = 137.052
+export PART_HEIGHT = 141.48
+export PART_MARGIN = 1.08
+export DIE_AREA = 0 0 $(PART_WIDTH) $(PART_HEIGHT)
+export CORE_AREA = $(PART_MARGIN) $(PART_MARGIN) \
+	$(shell echo "$(PART_WIDTH) - $(PART_MARGIN)" | bc) $(shell echo "$(PART_HEIGHT) - $(PART_MARGIN)" | bc)
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pse_part/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/pse_part/channels.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(PROJECT_ROOT)/flow/pse_part/pdn.tcl
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CORNER = $(PART_WIDTH) $(shell echo "$(PART_HEIGHT) - 10" | bc)
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pse_part/pins.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
