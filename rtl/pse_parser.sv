@@ -23,6 +23,7 @@ module pse_parser
   // Presets and apertures
   input  logic [7:0]   preset_valid,
   input  logic         presets_busy,
+  input  logic         preset_write_pending,
   output logic         preset_write,
   output logic [10:0]  preset_base,
   output logic [1:0]   preset_step,
@@ -136,9 +137,10 @@ module pse_parser
             set_angles = 1'b1;
           end
           OP_SELECT_PRESET: begin
-            head_take = 1'b1;
-            select_preset = preset_valid[select_field];
-            raise_error = !preset_valid[select_field];
+            // Wait out a preset write still on its way, whose valid flag is not set yet
+            head_take = !preset_write_pending;
+            select_preset = !preset_write_pending && preset_valid[select_field];
+            raise_error = !preset_write_pending && !preset_valid[select_field];
           end
           OP_CLEAR_ERROR: begin
             head_take = 1'b1;

@@ -17,6 +17,7 @@ module pse_presets
   input  logic         load_start,
   input  logic [2:0]   load_preset,
   output logic         busy,
+  output logic         write_pending,
 
   // Hub state
   input  logic         hub_empty,
@@ -68,8 +69,9 @@ module pse_presets
   logic [111:0] apertures;
   logic [6:0]   aperture;
 
-  // Hold the parser for a cycle after each entry so that a select sees the valid flag
-  assign busy = state != LOAD_IDLE || write_request;
+  // Sequence a preset load
+  assign busy = state != LOAD_IDLE;
+  assign write_pending = write_request;
   assign copy_read = state == LOAD_COPY;
 
   always_ff @(posedge clk) begin

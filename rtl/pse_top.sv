@@ -51,6 +51,7 @@ module pse_top
   // Parser to presets
   logic [7:0]   preset_valid;
   logic         presets_busy;
+  logic         preset_write_pending;
   logic         preset_write;
   logic [10:0]  preset_base;
   logic [1:0]   preset_step;
@@ -156,30 +157,31 @@ module pse_top
   );
 
   pse_parser u_parser (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .head_valid      (head_valid),
-    .head_data       (head_data),
-    .head_take       (head_take),
-    .send_ready      (send_ready),
-    .credits_home    (credits_home),
-    .send_valid      (send_valid),
-    .send_end_set    (send_end_set),
-    .send_sample     (send_sample),
-    .send_angle      (send_angle),
-    .send_index      (send_index),
-    .send_last_angle (send_last_angle),
-    .preset_valid    (preset_valid),
-    .presets_busy    (presets_busy),
-    .preset_write    (preset_write),
-    .preset_base     (preset_base),
-    .preset_step     (preset_step),
-    .preset_entry    (preset_entry),
-    .aperture_write  (aperture_write),
-    .aperture_data   (aperture_data),
-    .load_start      (load_start),
-    .load_preset     (load_preset),
-    .in_error        (in_error)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .head_valid           (head_valid),
+    .head_data            (head_data),
+    .head_take            (head_take),
+    .send_ready           (send_ready),
+    .credits_home         (credits_home),
+    .send_valid           (send_valid),
+    .send_end_set         (send_end_set),
+    .send_sample          (send_sample),
+    .send_angle           (send_angle),
+    .send_index           (send_index),
+    .send_last_angle      (send_last_angle),
+    .preset_valid         (preset_valid),
+    .presets_busy         (presets_busy),
+    .preset_write_pending (preset_write_pending),
+    .preset_write         (preset_write),
+    .preset_base          (preset_base),
+    .preset_step          (preset_step),
+    .preset_entry         (preset_entry),
+    .aperture_write       (aperture_write),
+    .aperture_data        (aperture_data),
+    .load_start           (load_start),
+    .load_preset          (load_preset),
+    .in_error             (in_error)
   );
 
   pse_presets u_presets (
@@ -196,6 +198,7 @@ module pse_top
     .load_start      (load_start),
     .load_preset     (load_preset),
     .busy            (presets_busy),
+    .write_pending   (preset_write_pending),
     .hub_empty       (hub_empty),
     .partitions_idle (partitions_idle),
     .law_valid       (law_valid),
@@ -380,7 +383,7 @@ module pse_top
   );
 
   pse_async_fifo #(
-    .WIDTH (129)
+    .WIDTH          (129)
   ) u_output_fifo (
     .write_clk      (clk),
     .write_rst_n    (fifo_write_rst_n),
