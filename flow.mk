@@ -63,9 +63,10 @@ $(PART_RESULTS)/1_synth.odb: $(PART_DIR)/synth/pse_part.v constraints/pse_part.s
 	rm -f $(PART_RESULTS)/1_*
 	$(PART_FLOW) synth
 
-# Slow-corner views for reports outside the stock flow
-PART_LIBS = $(sort $(filter-out %FAKE.lib,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/*_LVT_SS_*.lib* $(KIT_PLATFORM_DIR)/lib/NLDM/*_SLVT_SS_*.lib*))) \
-	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_32x46)
+# Views for reports and abstracts outside the stock flow: $(call part_libs,SS) or FF
+part_libs = $(sort $(filter-out %FAKE.lib,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/*_LVT_$(1)_*.lib* \
+	$(KIT_PLATFORM_DIR)/lib/NLDM/*_SLVT_$(1)_*.lib*))) $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_32x46)
+PART_LIBS = $(call part_libs,SS)
 
 # The stock flow tracks no hook or setting, so a change to them restarts from the floorplan
 PART_SETTINGS := flow/pse_part/config.mk $(wildcard flow/pse_part/*.tcl flow/common/*.tcl) constraints/pse_part.sdc
@@ -87,3 +88,15 @@ $(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 		REPORT_LIBS='$(PART_LIBS)' REPORT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
 		$(call pnr_script,flow/pse_part/report.tcl,$(PART_DIR)/place/timing.rpt)
 	grep -E '^(Design area|wns|tns|worst slack)' $(PART_DIR)/place/timing.rpt
+
+# Abstract and timing views from the placed partition, so that the top can start
+abstract-part: $(PART_DIR)/abstract/pse_part_slow.lib
+
+$(PART_DIR)/abstract/pse_part_slow.lib: $(PART_DIR)/place/pse_part.def
+	mkdir -p $(PART_DIR)/abstract
+	ABSTRACT_ODB=$(PART_RESULTS)/3_place.odb ABSTRACT_DIR=$(PART_DIR)/abstract ABSTRACT_SDC=constraints/pse_part.sdc \
+		ABSTRACT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl ABSTRACT_CORNER=fast ABSTRACT_LIBS='$(call part_libs,FF)' \
+		$(call pnr_script,flow/pse_part/abstract.tcl,$(PART_DIR)/abstract/fast.log)
+	ABSTRACT_ODB=$(PART_RESULTS)/3_place.odb ABSTRACT_DIR=$(PART_DIR)/abstract ABSTRACT_SDC=constraints/pse_part.sdc \
+		ABSTRACT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(PART_LIBS)' \
+		$(call pnr_script,flow/pse_part/abstract.tcl,$(PART_DIR)/abstract/slow.log)
