@@ -17,3 +17,6 @@ pnr_flow_vars = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) SYNTH_NETLIST_F
 
 # Equivalence of a netlist with the RTL: $(call prove_equal,DESIGN_JSON,KIT_FOLDER,NETLIST,STAGES,OUT_FOLDER)
 prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
+
+# Constraints that matched nothing, in a layout log: $(call pnr_unmatched,LOG)
+pnr_unmatched = grep -E '\[WARNING STA-0(36[0-9]|47[0-9])\]' $(1)
