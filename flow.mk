@@ -100,3 +100,21 @@ $(PART_DIR)/abstract/pse_part_slow.lib: $(PART_DIR)/place/pse_part.def
 	ABSTRACT_ODB=$(PART_RESULTS)/3_place.odb ABSTRACT_DIR=$(PART_DIR)/abstract ABSTRACT_SDC=constraints/pse_part.sdc \
 		ABSTRACT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl ABSTRACT_CORNER=slow ABSTRACT_LIBS='$(PART_LIBS)' \
 		$(call pnr_script,flow/pse_part/abstract.tcl,$(PART_DIR)/abstract/slow.log)
+
+# CI: the flow through global placement, with its checks
+PART_GP := $(PART_DIR)/gp
+part_check = CHECK_LIBS='$(PART_LIBS)' CHECK_SDC=constraints/pse_part.sdc CHECK_STAGE=$(1) CHECK_ODB=$(2) \
+	$(call pnr_script,flow/pse_part/ci_checks.tcl,$(3))
+
+ci-part-flow: $(PART_RESULTS)/2_floorplan.odb
+	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/3_3_place_gp.odb
+	mkdir -p $(PART_GP)
+	$(call part_check,floorplan,$(PART_RESULTS)/2_floorplan.odb,$(PART_GP)/check_floorplan.log)
+	grep '^check:' $(PART_GP)/check_floorplan.log
+	$(call part_check,placed,$(PART_RESULTS)/3_3_place_gp.odb,$(PART_GP)/check_placed.log)
+	grep '^check:' $(PART_GP)/check_placed.log
+	@if $(call pnr_unmatched,$(PART_GP)/check_placed.log); then \
+		echo "ci-part-flow: FAIL, constraints above match nothing"; exit 1; fi
+	EXPORT_ODB=$(PART_RESULTS)/3_3_place_gp.odb EXPORT_DIR=$(PART_GP) \
+		$(call pnr_script,flow/pse_part/export.tcl,$(PART_GP)/export.log)
+	@echo "ci-part-flow: PASS"
