@@ -54,6 +54,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.01
 
+# Routing and final views
+# The placeholder partitions and the platform's SRAMs have no GDS of their own.
+export GDS_ALLOW_EMPTY = fakeram.*|pse_part
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+
 # Scan
 # Four chains on clk and one on out_clk, each with its own ports, so no chain crosses
 # between the clocks. TOP_SCAN=0 leaves scan out for a trial layout.

@@ -36,9 +36,12 @@ set presets [instances_of fakeram7_2048x39]
 set presets_master [[ord::get_db] findMaster fakeram7_2048x39]
 set presets_width [ord::dbu_to_microns [$presets_master getWidth]]
 set presets_height [ord::dbu_to_microns [$presets_master getHeight]]
+# SRAM pins sit on M4 tracks only when the origin is a multiple of the 0.048 um pitch,
+# so their corners are snapped to 2.16 um, which also holds whole rows.
+set sram_grid 2.16
 set core [[ord::get_db_block] getCoreArea]
-set presets_x [expr {[ord::dbu_to_microns [$core xMax]] - $presets_width}]
-set presets_y [expr {floor(($notch_y - $presets_height) / 2 / $row_height) * $row_height}]
+set presets_x [expr {floor(([ord::dbu_to_microns [$core xMax]] - $presets_width) / $track_pitch) * $track_pitch}]
+set presets_y [expr {floor(($notch_y - $presets_height) / 2 / $sram_grid) * $sram_grid}]
 place_macro -macro_name $presets -location [list $presets_x $presets_y] -orientation R0 -exact
 
 # Place the merge buffers under the notch edge, next to the output FIFO
@@ -47,23 +50,17 @@ set buffer_master [[ord::get_db] findMaster fakeram7_128x64]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 set buffer_gap 12.0
-set buffer_y [expr {floor(($notch_y - $buffer_height - 2.0) / $row_height) * $row_height}]
+set buffer_y [expr {floor(($notch_y - $buffer_height - 2.0) / $sram_grid) * $sram_grid}]
 set buffer_x [expr {$notch_x + 36.0}]
 foreach buffer [instances_of fakeram7_128x64] {
-    set x [expr {floor($buffer_x / $track_pitch) * $track_pitch}]
+    set x [expr {floor($buffer_x / $sram_grid) * $sram_grid}]
     place_macro -macro_name $buffer -location [list $x $buffer_y] -orientation R0 -exact
     set buffer_x [expr {$buffer_x + $buffer_width + $buffer_gap}]
 }
 
-# Keep the notch clear on every layer
-# The die polygon leaves the notch out, but tracks and the placer's bins still cover the
-# bounding box, so the notch also gets a placement blockage and an obstruction per layer.
+# Keep the placer out of the notch
+# The die polygon already keeps rows, grid and wires out of it, and the router treats
+# it as blocked, so no routing obstruction is added there.
 set block [ord::get_db_block]
-set notch_box [list [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
-                   [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]]
-odb::dbBlockage_create $block {*}$notch_box
-foreach layer [[$block getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer {*}$notch_box
-    }
-}
+odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
+    [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]

@@ -58,10 +58,8 @@ set input_ports [concat in_ready in_valid in_error [bus_bits in_data 0 143]]
 set start [on_track [expr {$notch_x + 8.0}] 0.012 $pitch_m5]
 place_row $input_ports M5 $start 0.042 $step 0
 
-# Put the output stream on the notch edges next to their corner
+# Put the output stream on the notch's lower edge, starting at its inner corner
+# The upright edge of the notch leaves only 1.4 um beside u_part1, too little for pin access.
+set output_ports [concat out_clk out_rst_n out_valid out_ready out_last [bus_bits out_data 0 127]]
 set start [on_track [expr {$notch_x + 1.0}] 0.012 $pitch_m5]
-place_row [bus_bits out_data 0 127] M5 $start [expr {$notch_y - 0.042}] $step 0
-set step [expr {4 * $pitch_m6}]
-set start [on_track [expr {$notch_y + 1.0}] 0.016 $pitch_m6]
-place_row {out_clk out_rst_n out_valid out_ready out_last} M6 [expr {$notch_x - 0.035}] \
-    $start 0 $step
+place_row $output_ports M5 $start [expr {$notch_y - 0.042}] $step 0

@@ -20,9 +20,9 @@ TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT
 PART_ABSTRACT := build/pse_part/abstract
 PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(TOP_DIR)/part)
 
-.PHONY: synth-top part-views-top floorplan-top place-top cts-top ir-top check-outline early-top
+.PHONY: synth-top part-views-top floorplan-top place-top cts-top route-top ir-top check-outline early-top
 
-synth-top floorplan-top place-top cts-top ir-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
+synth-top floorplan-top place-top cts-top route-top ir-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
 
 # Synthesis with the partitions kept as black boxes
 synth-top: $(TOP_NETLIST)
@@ -81,6 +81,14 @@ place-top: floorplan-top
 cts-top: place-top
 	$(TOP_FLOW_NEXT) cts
 	$(call stage_reports,4_cts,$(TOP_DIR)/cts,CLOCK_TREE_BUILT=1)
+
+# Route and write the final views that sign-off reads
+route-top: cts-top
+	$(TOP_FLOW_NEXT) finish
+	mkdir -p $(TOP_DIR)/final
+	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/pse_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/pse_top.gds
+	grep -E 'Violations left|violations are left|DRT-9910' $(TOP_ORFS)/logs/asap7/pse_top/base/5_2_route.log || true
 
 # Static drop from the chip's bumps at the typical corner, before routing
 ir-top: cts-top
