@@ -118,3 +118,11 @@ ci-part-flow: $(PART_RESULTS)/2_floorplan.odb
 	EXPORT_ODB=$(PART_RESULTS)/3_3_place_gp.odb EXPORT_DIR=$(PART_GP) \
 		$(call pnr_script,flow/pse_part/export.tcl,$(PART_GP)/export.log)
 	@echo "ci-part-flow: PASS"
+
+# CI: equivalence of the globally placed netlist with the RTL
+ci-eqcheck-part: ci-part-flow
+	$(call prove_equal,$(PART_JSON),$(KIT_DIR),$(PART_GP)/pse_part.v,$(PART_DIR)/synth/stages,$(PART_DIR)/eqcheck)
+
+# CI: early sign-off of the constraints and taps on the globally placed DEF
+early-part: ci-part-flow
+	signoff run signoff/pse_part.toml --early $(PART_GP)/pse_part.def
