@@ -15,16 +15,16 @@ export SDC_FILE = $(TOP_ROOT)/constraints/pse_top.sdc
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_VIEWS)/pse_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(PART_VIEWS)/pse_part_fast.lib
 
 # Partitions and memories
 # Until the partition's abstract exists, a placeholder of its planned size stands in.
 PART_VIEWS ?= $(TOP_ROOT)/build/pse_top/part
 export ADDITIONAL_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) \
                          $(PART_VIEWS)/pse_part.lef
-export ADDITIONAL_LIBS = $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) \
-                         $(PART_VIEWS)/pse_part.lib
+SRAM_LIBS = $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PART_VIEWS)/pse_part_slow.lib
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl

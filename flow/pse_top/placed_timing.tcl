@@ -11,7 +11,11 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set_propagated_clock [all_clocks]
 }
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)]} {
+    read_spef $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # Report slack per clock and the worst paths
 set report [file join $::env(REPORT_DIR) timing.rpt]

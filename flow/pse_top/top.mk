@@ -11,10 +11,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_MACRO_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lef
 TOP_TYPICAL_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
-	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lib
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part_slow.lib
 TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
-	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lib
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part_slow.lib
 
 # Take the partition's abstract once it exists, else a placeholder of its planned size
 PART_ABSTRACT := build/pse_part/abstract
@@ -89,6 +89,11 @@ route-top: cts-top
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/pse_top.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/pse_top.gds
 	grep -E 'Violations left|violations are left|DRT-9910' $(TOP_ORFS)/logs/asap7/pse_top/base/5_2_route.log || true
+	STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
+		TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(TOP_DIR)/final \
+		TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(TOP_DIR)/final/timing.log)
+	grep -E '^(wns|tns|hold)' $(TOP_DIR)/final/timing.rpt
 
 # Static drop from the chip's bumps at the typical corner, before routing
 ir-top: cts-top
