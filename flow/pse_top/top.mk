@@ -24,11 +24,21 @@ PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(
 
 synth-top floorplan-top place-top cts-top route-top ir-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
 
-# Synthesis with the partitions kept as black boxes
+# Synthesis with the partitions kept as hardened cells
+# The top's kit list adds the partition's views to the platform's macros.
+TOP_KIT := $(TOP_DIR)/kit
+
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(KIT_DIR)/macros.list design.json $(TOP_RTL) constraints/pse_top.sdc tools/synth.tcl
-	$(call synthesize,design.json,$(KIT_DIR),$(TOP_DIR)/synth,pse_part)
+$(TOP_KIT)/macros.list: $(KIT_DIR)/macros.list $(PART_VIEWS)/pse_part.lef
+	mkdir -p $(TOP_KIT)
+	ln -sfn $(abspath $(KIT_DIR))/asap7 $(TOP_KIT)/asap7
+	cp $(KIT_DIR)/macros.list $@
+	echo "pse_part lef $(abspath $(PART_VIEWS))/pse_part.lef" >> $@
+	echo "pse_part lib $(abspath $(PART_VIEWS))/pse_part_slow.lib" >> $@
+
+$(TOP_NETLIST): $(TOP_KIT)/macros.list design.json $(TOP_RTL) constraints/pse_top.sdc tools/synth.tcl
+	$(call synthesize,design.json,$(TOP_KIT),$(TOP_DIR)/synth)
 	@parts=$$(grep -c '^ *pse_part ' $@); echo "synth-top: $$parts partitions kept"; test $$parts -eq 4
 	grep -E '^(cells|registers|area|worst slack)' $(TOP_DIR)/synth/synth.log
 	tclsh scripts/slvt_share.tcl $@
