@@ -23,6 +23,8 @@ module pse_async_fifo #(
   // Write pointers and the synchronized read pointer
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
+  logic [3:0] used_kept;
+  logic [3:0] used_written;
   logic [3:0] write_gray;
   logic [3:0] read_gray_at_write;
   logic [3:0] read_binary_at_write;
@@ -51,23 +53,27 @@ module pse_async_fifo #(
     return binary;
   endfunction
 
-  // Store beats and advance the write pointer
-  assign write_binary_next = write_binary + {3'd0, write};
+  // Store beats and advance the write pointer, with both counts prepared ahead of the write
+  assign write_binary_next = write_binary + 4'd1;
+  assign used_kept = write_binary - read_binary_at_write;
+  assign used_written = write_binary_next - read_binary_at_write;
 
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_binary <= 4'd0;
       write_gray <= 4'd0;
       write_used <= 4'd0;
-    end else begin
+    end else if (write) begin
       write_binary <= write_binary_next;
       write_gray <= to_gray(write_binary_next);
-      write_used <= write_binary_next - read_binary_at_write;
+      write_used <= used_written;
+    end else begin
+      write_used <= used_kept;
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_rst_n && write) begin
+    if (write) begin
       entries[write_binary[2:0]] <= write_data;
     end
   end

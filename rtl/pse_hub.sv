@@ -103,6 +103,7 @@ module pse_hub
   // Credit and spacing state
   logic [3:0][CREDIT_W-1:0] credits;
   logic [3:0][1:0]          gap;
+  logic [3:0]               ready;
   logic [3:0][CREDIT_W-1:0] credits_kept;
   logic [3:0][CREDIT_W-1:0] credits_spent;
 
@@ -238,36 +239,40 @@ module pse_hub
     end
   end
 
-  // Count staging credits and space beats four cycles apart
+  // Count staging credits and space beats four cycles apart. The count follows the
+  // hub register rather than the parser's send, to keep the send off the adders, so
+  // a partition that was just sent to is masked for that one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < PARTITIONS; p++) begin
         credits[p] <= CREDIT_W'(STAGING_DEPTH);
         gap[p] <= 2'd0;
       end
-      send_ready <= 4'd0;
+      ready <= 4'd0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        credits[p] <= send_valid[p] ? credits_spent[p] : credits_kept[p];
-        if (send_valid[p]) begin
-          gap[p] <= 2'd3;
-          send_ready[p] <= 1'b0;
+        credits[p] <= beat_valid[p] ? credits_spent[p] : credits_kept[p];
+        if (beat_valid[p]) begin
+          gap[p] <= 2'd2;
+          ready[p] <= 1'b0;
         end else begin
           if (gap[p] != 2'd0) begin
             gap[p] <= gap[p] - 2'd1;
           end
-          send_ready[p] <= gap[p] <= 2'd1 && (credits[p] != '0 || credit_return[p]);
+          ready[p] <= gap[p] <= 2'd1 && (credits[p] != '0 || credit_return[p]);
         end
       end
     end
   end
+
+  assign send_ready = ready & ~beat_valid;
 
   // Report when every staging credit is back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits_home <= 1'b0;
     end else begin
-      credits_home <= send_valid == 4'd0 && credits == {4{CREDIT_W'(STAGING_DEPTH)}};
+      credits_home <= send_valid == 4'd0 && beat_valid == 4'd0 && credits == {4{CREDIT_W'(STAGING_DEPTH)}};
     end
   end
 
@@ -285,7 +290,7 @@ module pse_hub
 
   // Check the partition spacing and credit limits
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
-    a_credit : assert property (@(posedge clk) disable iff (!rst_n) send_valid[p] |-> credits[p] != '0);
+    a_credit : assert property (@(posedge clk) disable iff (!rst_n) beat_valid[p] |-> credits[p] != '0);
     a_overflow : assert property (@(posedge clk) disable iff (!rst_n) credit_return[p] |-> credits[p] != CREDIT_W'(STAGING_DEPTH));
   end
 

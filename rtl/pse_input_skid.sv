@@ -17,8 +17,6 @@ module pse_input_skid (
 
   logic         ready_q;
   logic         push;
-  logic         write_pointer;
-  logic         read_pointer;
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic [1:0]   count_kept;
@@ -42,20 +40,17 @@ module pse_input_skid (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       count <= count_next;
-      write_pointer <= write_pointer ^ push;
-      read_pointer <= read_pointer ^ head_take;
       ready_q <= accept_enable & (count_next != 2'd2);
     end
   end
 
-  // Clock each entry only when it is written
-  assign entry_load[0] = push & ~write_pointer;
-  assign entry_load[1] = push & write_pointer;
+  // Keep the oldest beat in entry0, so that the parser reads it straight from its
+  // registers, and move entry1 down when the head is taken
+  assign entry_load[0] = (push & (count == 2'd0 | head_take)) | (head_take & count == 2'd2);
+  assign entry_load[1] = push & count == 2'd1 & ~head_take;
 
   pse_clock_gate u_entry0_gate (
     .clk         (clk),
@@ -72,18 +67,18 @@ module pse_input_skid (
   );
 
   always_ff @(posedge entry_clk[0]) begin
-    entry0 <= in_data;
+    entry0 <= count == 2'd2 ? entry1 : in_data;
   end
 
   always_ff @(posedge entry_clk[1]) begin
     entry1 <= in_data;
   end
 
-  // Present the oldest entry
   assign head_valid = count != 2'd0;
-  assign head_data = read_pointer ? entry1 : entry0;
+  assign head_data = entry0;
 
-  // Take only what is there
+  // Take only what is there, and never push into a full buffer
   a_take_valid : assert property (@(posedge clk) disable iff (!rst_n) head_take |-> head_valid);
+  a_push_room : assert property (@(posedge clk) disable iff (!rst_n) push |-> count != 2'd2);
 
 endmodule
