@@ -106,7 +106,9 @@ PART_GP := $(PART_DIR)/gp
 part_check = CHECK_LIBS='$(PART_LIBS)' CHECK_SDC=constraints/pse_part.sdc CHECK_STAGE=$(1) CHECK_ODB=$(2) \
 	$(call pnr_script,flow/pse_part/ci_checks.tcl,$(3))
 
-ci-part-flow: $(PART_RESULTS)/2_floorplan.odb
+ci-part-flow: $(PART_GP)/pse_part.def
+
+$(PART_GP)/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/3_3_place_gp.odb
 	mkdir -p $(PART_GP)
 	$(call part_check,floorplan,$(PART_RESULTS)/2_floorplan.odb,$(PART_GP)/check_floorplan.log)
@@ -118,6 +120,22 @@ ci-part-flow: $(PART_RESULTS)/2_floorplan.odb
 	EXPORT_ODB=$(PART_RESULTS)/3_3_place_gp.odb EXPORT_DIR=$(PART_GP) \
 		$(call pnr_script,flow/pse_part/export.tcl,$(PART_GP)/export.log)
 	@echo "ci-part-flow: PASS"
+
+# Floorplan and scan targets on the globally placed design, after a bad input has failed
+PART_LEFS = $(KIT_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46)
+check_floorplan = CHECK_LEFS='$(PART_LEFS)' CHECK_DEF=$(PART_GP)/pse_part.def CHECK_CONFIG=flow/pse_part/config.mk \
+	CHECK_EDIT=$(1) openroad -no_init -no_splash -exit scripts/check_floorplan_part.tcl
+
+check-floorplan-part: $(PART_GP)/pse_part.def
+	@echo "check-floorplan-part: tests/cases/bad_floorplan must fail"
+	@if $(call check_floorplan,tests/cases/bad_floorplan/edit.tcl) > $(PART_GP)/bad_floorplan.log 2>&1; then \
+		grep '^floorplan:' $(PART_GP)/bad_floorplan.log; \
+		echo "check-floorplan-part: FAIL, the bad floorplan passed"; exit 1; fi
+	grep '^floorplan:' $(PART_GP)/bad_floorplan.log
+	@echo "check-floorplan-part: the partition"
+	$(call check_floorplan,) > $(PART_GP)/floorplan.log 2>&1 || { grep '^floorplan:' $(PART_GP)/floorplan.log; exit 1; }
+	grep '^floorplan:' $(PART_GP)/floorplan.log
 
 # CI: equivalence of the globally placed netlist with the RTL
 ci-eqcheck-part: ci-part-flow
