@@ -57,16 +57,20 @@ read_lef [file join $kit asap7 lef asap7sc7p5t_28_SL_1x_220121a.lef]
 foreach macro $macros { read_lef [dict get $views $macro lef] }
 source [file join $kit asap7 setRC.tcl]
 
-# Bar the platform's small cells, latches and every flop without a scan twin.
-# Scan flops and clock gates come only from the RTL and the scan swap.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# Bar the platform's small cells, latches and every flop without a scan twin. Scan flops and
+# clock gates come only from the RTL and the scan swap. The flop with an asynchronous clear
+# stays allowed for the reset synchronizers, which stand outside the scan chains.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
 
 # Keep registers as written
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $top -language 1800-2017 $rtl
+# A macro whose RTL is among the files, such as a hardened partition, stays a box
+set boxes {}
+foreach macro $macros { lappend boxes -blackbox $macro }
+read_rtl -top $top -language 1800-2017 {*}$boxes $rtl
 link_design $top
 
 # Keep the instantiated clock gates, also those always enabled
