@@ -2,6 +2,14 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+
+proc excluded {name} {
+    foreach pattern $::exclude {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set enable [$block findNet $::env(SCAN_ENABLE)]
 if {$enable eq "NULL"} {
     utl::error FLW 201 "no scan enable net $::env(SCAN_ENABLE)"
@@ -13,6 +21,7 @@ set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master -> size suffix]} continue
+    if {[excluded [$inst getName]]} continue
     set twin [$db findMaster SDFHx${size}_$suffix]
     if {$twin eq "NULL"} {
         utl::error FLW 202 "no scan twin for $master"
@@ -41,10 +50,10 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
-# Refuse any flop or latch that has no scan twin
+# Refuse any flop or latch left out of the scan chains but those excluded by name
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && ![excluded [$inst getName]]} {
         utl::error FLW 203 "[$inst getName] ($master) has no scan twin"
     }
 }
