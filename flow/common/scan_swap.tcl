@@ -2,10 +2,10 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
+set ::scan_exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
 proc excluded {name} {
-    foreach pattern $::exclude {
+    foreach pattern $::scan_exclude {
         if {[string match $pattern $name]} { return 1 }
     }
     return 0
