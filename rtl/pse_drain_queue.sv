@@ -12,7 +12,7 @@ module pse_drain_queue #(
   input  logic [WIDTH-1:0] push_data,
   output logic             credit,
 
-  // Oldest-slot word for each merge buffer
+  // First waiting word for each merge buffer
   output logic             even_valid,
   output logic [WIDTH-1:0] even_data,
   input  logic             even_pop,

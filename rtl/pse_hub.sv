@@ -288,7 +288,7 @@ module pse_hub
     end
   end
 
-  // Check the partition spacing and credit limits
+  // Check the credit limits
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
     a_credit : assert property (@(posedge clk) disable iff (!rst_n) beat_valid[p] |-> credits[p] != '0);
     a_overflow : assert property (@(posedge clk) disable iff (!rst_n) credit_return[p] |-> credits[p] != CREDIT_W'(STAGING_DEPTH));
