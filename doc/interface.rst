@@ -457,9 +457,11 @@ Drain
    latest sample whose updates are all written; no later update goes below it.
    When a set closes its frontier becomes 512. A per-channel drain pointer
    reads each word below the frontier in increasing depth, sends it with
-   ``drain_valid`` and writes zero back. A word is drained only if its set's
-   parity equals ``drain_set`` and drain_base <= d < drain_base + 16, and a
-   drain credit is free. Words of one channel leave in increasing depth; the
+   ``drain_valid`` and writes zero back. A word is drained only if it lies in
+   the window and a drain credit is free. The window holds depths
+   drain_base <= e < drain_base + 16, where e = d for a word of the set whose
+   parity equals ``drain_set`` and e = d + 512 for a word of the next set, so
+   near depth 511 the first depths of the next set can already move. Words of one channel leave in increasing depth; the
    order across channels is free.
 
 Admission
@@ -519,7 +521,8 @@ Outcomes where requests meet
      - cannot meet: the input is held during the load
    * - parser
      - configuration beat and data beat
-     - one beat a cycle, in arrival order; a configuration change applies at
+     - one beat a cycle, in arrival order, except that a ``WRITE_PRESET`` of n
+       entries holds the input for n cycles; a configuration change applies at
        the next set start
    * - ``in_error``
      - an error and ``CLEAR_ERROR`` in one cycle

@@ -8,7 +8,6 @@ package pse_pkg;
   localparam int PARTITIONS = 4;
 
   // Field widths
-  localparam int SAMPLE_W = 16;
   localparam int WORD_W = 64;
   localparam int SUM_W = 32;
   localparam int DEPTH_W = 9;
@@ -20,7 +19,6 @@ package pse_pkg;
   localparam int APERTURE_W = 7;
   localparam int LAW_W = 46;
   localparam int PHASE_W = 10;
-  localparam int COEF_W = 16;
   localparam int ROTATED_W = 28;
 
   // Configuration opcodes
