@@ -261,15 +261,22 @@ module pse_accumulator
   end
 
   // Decide a drain read
+  // A word of the set after the merged one sits at depth + 512 in the window.
+  // The pointer is below 512 whenever a read is allowed, so the set bit can
+  // stand in for the addition.
   logic [9:0] drain_limit;
+  logic       next_set;
+  logic [9:0] window_position;
   logic [9:0] window_end;
   logic       in_window;
   logic       eligible;
 
   assign drain_limit = drain_set_count == write_set_count ? {1'b0, frontier} : 10'd512;
+  assign next_set = drain_set_count[0] != drain_set;
+  assign window_position = {next_set, drain_pointer[8:0]};
   assign window_end = {1'b0, drain_base} + 10'd16;
-  assign in_window = drain_pointer >= {1'b0, drain_base} && drain_pointer < window_end;
-  assign eligible = drain_pointer < drain_limit && in_window && drain_set_count[0] == drain_set && drain_credit_ok && !sweep_active;
+  assign in_window = window_position >= {1'b0, drain_base} && window_position < window_end;
+  assign eligible = drain_pointer < drain_limit && in_window && drain_credit_ok && !sweep_active;
   assign drain_take = phase == 2'd1 && eligible;
 
   always_ff @(posedge clk) begin
