@@ -362,6 +362,8 @@ module pse_part
   end
 
   // Return staging credits while admission allows
+  logic sets_drained;
+
   pse_part_admission u_admission (
     .clk                  (clk),
     .reset                (reset),
@@ -381,7 +383,8 @@ module pse_part
     .position_raw         (position_raw),
     .drain_pointer        (drain_pointer),
     .drain_set_count      (drain_set_count),
-    .in_credit            (in_credit)
+    .in_credit            (in_credit),
+    .sets_drained         (sets_drained)
   );
 
   // Count drain credits
@@ -432,11 +435,13 @@ module pse_part
   end
 
   // Report idle
+  // A preset load must wait for the drain as well, because admission bounds the
+  // next set's first positions by the law that the older set was added with.
   always_ff @(posedge clk) begin
     if (reset) begin
       idle <= 1'b0;
     end else begin
-      idle <= !sweep_active && !in_valid_q && &fifo_empty && !law_read_busy;
+      idle <= !sweep_active && !in_valid_q && &fifo_empty && !law_read_busy && sets_drained;
     end
   end
 

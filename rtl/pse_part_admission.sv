@@ -24,7 +24,8 @@ module pse_part_admission
   input  logic [9:0]             drain_pointer [CHANNELS],
   input  logic [1:0]             drain_set_count [CHANNELS],
 
-  output logic                   in_credit
+  output logic                   in_credit,
+  output logic                   sets_drained
 );
 
   localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
@@ -158,6 +159,16 @@ module pse_part_admission
     end else begin
       all_free <= &channel_free;
       any_blocked <= |channel_blocked || sweep_active;
+    end
+  end
+
+  // Report when every closed set has drained
+  always_comb begin
+    sets_drained = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (drain_set_count[c] != entry_set) begin
+        sets_drained = 1'b0;
+      end
     end
   end
 
