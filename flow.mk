@@ -12,7 +12,7 @@ include tools/tools.mk
 -include $(KIT_DIR)/macros.mk
 
 .PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
-	check-floorplan-part check-no256 early-part abstract-part
+	check-floorplan-part check-no256 early-part abstract-part picture-part
 
 # Kit views without the withdrawn macro
 kit:
@@ -88,6 +88,11 @@ $(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 		REPORT_LIBS='$(PART_LIBS)' REPORT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
 		$(call pnr_script,flow/pse_part/report.tcl,$(PART_DIR)/place/timing.rpt)
 	grep -E '^(Design area|wns|tns|worst slack)' $(PART_DIR)/place/timing.rpt
+
+# Picture of the placed partition for the documents
+picture-part: $(PART_DIR)/place/pse_part.def
+	PICTURE_LEFS='$(PART_LEFS)' PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/images/pse_part_place.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
 
 # Abstract and timing views from the placed partition, so that the top can start
 abstract-part: $(PART_DIR)/abstract/pse_part_slow.lib
