@@ -30,7 +30,7 @@ module pse_part_admission
 
   localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
   localparam int REMAINING_W = $clog2(STAGING_DEPTH + 2);
-  localparam int OUTSTANDING_W = $clog2(STAGING_DEPTH + 1);
+  localparam int OUTSTANDING_W = $clog2(STAGING_DEPTH + 2);
   localparam logic [REMAINING_W-1:0] REMAINING_MAX = '1;
 
   // Count sets at entry
@@ -55,28 +55,77 @@ module pse_part_admission
 
   // Count the beats left in the newest set
   // The angle count is learnt from the last angle of each sample index. The
-  // count saturates, because only the last few beats of a set matter.
+  // count saturates, because only the last few beats of a set matter. It lags
+  // the entry by two cycles to keep the multiply off the pin registers, and the
+  // outstanding credits below are taken back at the same point.
+  logic                   count_valid;
+  logic                   count_marker;
+  logic                   count_close;
+  logic                   count_last_angle;
+  logic [ANGLE_W-1:0]     count_angle;
+  logic [INDEX_W-1:0]     count_rows_left;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= entry_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_valid) begin
+      count_marker <= entry_marker;
+      count_close <= entry_close;
+      count_last_angle <= entry_last_angle;
+      count_angle <= entry_angle;
+      count_rows_left <= 9'd511 - entry_index;
+    end
+  end
+
+  // Multiply the rows left by the angle count
   logic [4:0]             angle_count;
   logic [4:0]             beat_angle_count;
-  logic [8:0]             rows_left;
   logic [4:0]             angles_left;
-  logic [9:0]             beats_left;
-  logic [REMAINING_W-1:0] remaining;
+  logic                   left_valid;
+  logic                   left_far;
+  logic [9:0]             left_rows;
+  logic [4:0]             left_angles;
 
-  assign beat_angle_count = entry_last_angle ? 5'(entry_angle) + 5'd1 : angle_count;
-  assign rows_left = 9'd511 - entry_index;
-  assign angles_left = 5'(entry_angle) < beat_angle_count ? beat_angle_count - 5'(entry_angle) - 5'd1 : '0;
-  assign beats_left = 10'(rows_left[4:0]) * 10'(beat_angle_count) + 10'(angles_left);
+  assign beat_angle_count = count_last_angle ? 5'(count_angle) + 5'd1 : angle_count;
+  assign angles_left = 5'(count_angle) < beat_angle_count ? beat_angle_count - 5'(count_angle) - 5'd1 : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       angle_count <= 5'd16;
-      remaining <= REMAINING_MAX;
-    end else if (entry_valid) begin
-      if (!entry_marker) begin
+      left_valid <= 1'b0;
+    end else begin
+      left_valid <= count_valid;
+      if (count_valid && !count_marker) begin
         angle_count <= beat_angle_count;
       end
-      if (entry_close || rows_left[8:5] != '0 || beats_left > 10'(REMAINING_MAX)) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      left_far <= count_close || count_rows_left[8:5] != '0;
+      left_rows <= 10'(count_rows_left[4:0]) * 10'(beat_angle_count);
+      left_angles <= angles_left;
+    end
+  end
+
+  // Add the angles left and saturate
+  logic [9:0]             beats_left;
+  logic [REMAINING_W-1:0] remaining;
+
+  assign beats_left = left_rows + 10'(left_angles);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remaining <= REMAINING_MAX;
+    end else if (left_valid) begin
+      if (left_far || beats_left > 10'(REMAINING_MAX)) begin
         remaining <= REMAINING_MAX;
       end else begin
         remaining <= REMAINING_W'(beats_left);
@@ -189,7 +238,7 @@ module pse_part_admission
       owed <= '0;
       in_credit <= 1'b0;
     end else begin
-      outstanding <= outstanding + OUTSTANDING_W'(credit_return) - OUTSTANDING_W'(entry_valid);
+      outstanding <= outstanding + OUTSTANDING_W'(credit_return) - OUTSTANDING_W'(left_valid);
       owed <= owed + OUTSTANDING_W'(entry_freed) - OUTSTANDING_W'(credit_return);
       in_credit <= credit_return;
     end
