@@ -10,6 +10,8 @@ proc excluded {name} {
     }
     return 0
 }
+
+# Find the scan enable
 set enable [$block findNet $::env(SCAN_ENABLE)]
 if {$enable eq "NULL"} {
     utl::error FLW 201 "no scan enable net $::env(SCAN_ENABLE)"
