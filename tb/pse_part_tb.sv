@@ -121,6 +121,8 @@ module pse_part_tb;
   // Expected words per live set, by set number modulo SLOTS
   logic [63:0] final_sum [SLOTS][CHANNELS][DEPTHS];
   bit drained [SLOTS][CHANNELS][DEPTHS];
+  int drained_count [SLOTS];
+  int last_drained [SLOTS][CHANNELS];
 
   typedef struct {
     int serial;
@@ -153,7 +155,8 @@ module pse_part_tb;
   int window_base = 0;
   int merge_interval = 16;
   int last_advance = 0;
-  int last_drained [CHANNELS];
+  int closed_busy_cycle = 0;
+  bit after_marker = 1'b0;
   int outstanding_drain = 0;
   int owed_drain_credits = 0;
   int words_drained = 0;
@@ -405,22 +408,21 @@ module pse_part_tb;
     in_flight.delete();
     completed.delete();
     late.delete();
+    after_marker = 1'b0;
+    for (int n = 0; n < SLOTS; n++) clear_slot(n);
     for (int c = 0; c < CHANNELS; c++) begin
-      last_drained[c] = -1;
       for (int d = 0; d < DEPTHS; d++) begin
         pending[c][d].delete();
         bank_known[c][d] = 1'b0;
         swept[c][d] = 1'b0;
-        for (int n = 0; n < SLOTS; n++) begin
-          final_sum[n][c][d] = '0;
-          drained[n][c][d] = 1'b0;
-        end
       end
     end
   endfunction
 
   function automatic void clear_slot(int set_number);
+    drained_count[set_number % SLOTS] = 0;
     for (int c = 0; c < CHANNELS; c++) begin
+      last_drained[set_number % SLOTS][c] = -1;
       for (int d = 0; d < DEPTHS; d++) begin
         final_sum[set_number % SLOTS][c][d] = '0;
         drained[set_number % SLOTS][c][d] = 1'b0;
@@ -497,46 +499,66 @@ module pse_part_tb;
   endfunction
 
   // Cycle bookkeeping: drained words
+  // Near depth 511 the window reaches into the next set, where depth d counts as d + 512.
+  // The two ranges cannot overlap, so the depth tells which set a word belongs to.
   function automatic void accept_drain();
     int channel;
     int depth;
+    int number;
+    int place;
     int slot;
     channel = int'(drain_channel);
     depth = int'(drain_depth);
-    slot = drain_number % SLOTS;
+    number = drain_number;
+    place = depth;
+    if (depth < window_base && depth + DEPTHS < window_base + WINDOW) begin
+      number = drain_number + 1;
+      place = depth + DEPTHS;
+    end
+    slot = number % SLOTS;
     last_progress = cycle;
     outstanding_drain++;
     owed_drain_credits++;
     words_drained++;
     if (outstanding_drain > DRAIN_CREDITS) error("drained word sent with no drain credit free");
-    if (!set_live(drain_number)) begin
-      error($sformatf("channel %0d depth %0d drained while set %0d has not started", channel, depth, drain_number));
+    if (!set_live(number)) begin
+      error($sformatf("channel %0d depth %0d drained while set %0d has not started", channel, depth, number));
       return;
     end
-    if (depth < window_base || depth >= window_base + WINDOW) begin
+    if (place < window_base || place >= window_base + WINDOW) begin
       error($sformatf("channel %0d depth %0d drained outside the window at %0d of set %0d",
                       channel, depth, window_base, drain_number));
     end
     if (drained[slot][channel][depth]) begin
-      error($sformatf("channel %0d depth %0d of set %0d drained twice", channel, depth, drain_number));
+      error($sformatf("channel %0d depth %0d of set %0d drained twice", channel, depth, number));
       return;
     end
-    if (depth < last_drained[channel]) begin
-      error($sformatf("channel %0d drained depth %0d after depth %0d", channel, depth, last_drained[channel]));
+    if (depth < last_drained[slot][channel]) begin
+      error($sformatf("channel %0d of set %0d drained depth %0d after depth %0d",
+                      channel, number, depth, last_drained[slot][channel]));
     end
     for (int k = 0; k < pending[channel][depth].size(); k++) begin
-      if (pending[channel][depth][k].set_number == drain_number) begin
+      if (pending[channel][depth][k].set_number == number) begin
         error($sformatf("channel %0d depth %0d of set %0d drained before its update was written",
-                        channel, depth, drain_number));
+                        channel, depth, number));
         break;
       end
     end
     if (drain_word !== final_sum[slot][channel][depth]) begin
       error($sformatf("set %0d channel %0d depth %0d drained as %h, expected %h",
-                      drain_number, channel, depth, drain_word, final_sum[slot][channel][depth]));
+                      number, channel, depth, drain_word, final_sum[slot][channel][depth]));
     end
     drained[slot][channel][depth] = 1'b1;
-    if (depth > last_drained[channel]) last_drained[channel] = depth;
+    drained_count[slot]++;
+    if (depth > last_drained[slot][channel]) last_drained[slot][channel] = depth;
+  endfunction
+
+  // Words of closed sets still to come
+  function automatic int closed_words_left();
+    int left;
+    left = 0;
+    for (int n = drain_number; n < input_set; n++) left += CHANNELS * DEPTHS - drained_count[n % SLOTS];
+    return left;
   endfunction
 
   // Cycle bookkeeping: outputs
@@ -569,17 +591,22 @@ module pse_part_tb;
   endfunction
 
   // Cycle bookkeeping: idle
+  // The last words of a closed set may still be on their way out when idle rises, one for each drain credit.
   function automatic void check_idle();
     int since;
+    int left;
     if (in_reset) return;
     since = cycle - last_take_edge;
+    left = closed_words_left();
+    if (left > 0) closed_busy_cycle = cycle;
     if (idle === 1'b1) begin
       if (swept_count < CHANNELS * DEPTHS) begin
         error($sformatf("idle high with %0d bank words not yet swept", CHANNELS * DEPTHS - swept_count));
       end
       if (since >= 1 && since <= 5) error("idle high with a beat in the staging FIFOs");
-    end else if (since >= 10 && release_edge >= 0 && cycle >= release_edge + SWEEP_LIMIT) begin
-      error("idle low with no beat in flight");
+      if (since >= 1 && left > DRAIN_CREDITS) error($sformatf("idle high with %0d words of closed sets to drain", left));
+    end else if (since >= 10 && cycle - closed_busy_cycle >= 8 && release_edge >= 0 && cycle >= release_edge + SWEEP_LIMIT) begin
+      error("idle low with no beat in flight and every closed set drained");
     end
   endfunction
 
@@ -617,7 +644,6 @@ module pse_part_tb;
         note($sformatf("set %0d drained", drain_number));
         drain_number++;
         window_base = 0;
-        for (int c = 0; c < CHANNELS; c++) last_drained[c] = -1;
       end
     end
   endfunction
@@ -650,7 +676,9 @@ module pse_part_tb;
                    input_set, set_open ? "open" : "not started", last_index, last_angle_sent, credits));
     note($sformatf("window at set %0d depth %0d, %0d words drained, %0d drain credits owed, %0d updates in flight",
                    drain_number, window_base, words_drained, owed_drain_credits, in_flight.size()));
-    for (int c = 0; c < CHANNELS; c++) note($sformatf("channel %0d last drained depth %0d", c, last_drained[c]));
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d last drained depth %0d", c, last_drained[drain_number % SLOTS][c]));
+    end
   endfunction
 
   task automatic finish_bench();
@@ -773,6 +801,11 @@ module pse_part_tb;
   endfunction
 
   task automatic send_beat(int index, int angle, bit last_angle);
+    // After a marker the top holds the next set's first beat until every staging credit is back
+    if (!set_open && after_marker) begin
+      while (credits < STAGING_DEPTH) tick();
+      after_marker = 1'b0;
+    end
     wait_for_credit();
     if (!set_open) begin
       set_open = 1'b1;
@@ -798,6 +831,7 @@ module pse_part_tb;
     wait_for_credit();
     in_valid = 1'b1;
     in_end_set = 1'b1;
+    after_marker = 1'b1;
     note($sformatf("end-of-set marker closes set %0d", input_set));
     if (set_open) close_set();
   endtask
@@ -910,12 +944,31 @@ module pse_part_tb;
     end
   endfunction
 
+  // Only the given channel starts high, so that it alone holds the next set back
+  function automatic void boundary_laws_on(int channel);
+    for (int c = 0; c < CHANNELS; c++) begin
+      law_table[law_slot(c, 0)] = law_entry(4.6 + c, 1.1, 0);
+      law_table[law_slot(c, 1)] = law_entry(3.2 + c, 1.05, 0);
+    end
+    law_table[law_slot(channel, 0)] = law_entry(500.3, 1.25, 0);
+    law_table[law_slot(channel, 1)] = law_entry(-10.7, 1.0, 0);
+  endfunction
+
   task automatic run_set_boundary();
+    cycle_limit = 100000;
     boundary_laws();
     write_laws();
     send_set(2);
     send_set(2);
     drain_all();
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("channel %0d alone shares a word across the set boundary", c));
+      boundary_laws_on(c);
+      write_laws();
+      send_set(2);
+      send_set(2);
+      drain_all();
+    end
   endtask
 
   task automatic run_set_boundary_wait();
@@ -1042,13 +1095,12 @@ module pse_part_tb;
     send_set(3, 180, 1);
     send_marker();
     drain_all();
-    // Steep single-angle sets behind a held drain, so that admission works at its margin
-    note("steep sets behind a held window");
-    merge_interval = 8;
+    // Run steep single-angle sets into a slow drain, so that each set meets the older one with every credit out
+    note("steep sets behind a slow merge");
+    merge_interval = 6;
     spacing_max = 4;
     for (int c = 0; c < CHANNELS; c++) law_table[law_slot(c, 0)] = law_entry(0.3 + 1.7 * c, 3.99 - 0.002 * c, 0);
     write_laws();
-    window_hold_until = cycle + 2500;
     repeat (3) send_set(1);
     drain_all();
   endtask
@@ -1079,7 +1131,6 @@ module pse_part_tb;
   initial begin
     build_quarter_table();
     void'($value$plusargs("test=%s", test_name));
-    for (int c = 0; c < CHANNELS; c++) last_drained[c] = -1;
     pse_bank_log::enabled = 1'b1;
     note("start");
     apply_reset(4);
