@@ -21,14 +21,18 @@ proc copy_tree {from to} {
     foreach path [lsort [glob -nocomplain -directory $from *]] {
         set name [file tail $path]
         set target [file join $to $name]
+        if {[file type $path] eq "link"} {
+            set path [file join [file dirname $path] [file readlink $path]]
+        }
         if {[withdrawn_view $name]} {
             file delete -force $target
             puts "kit: left out $path"
         } elseif {[file isdirectory $path]} {
             copy_tree $path $target
-        } elseif {![file exists $target] || [file size $target] != [file size $path]
+        } elseif {![file exists $target] || [file type $target] eq "link" || [file size $target] != [file size $path]
                   || [file mtime $target] != [file mtime $path]} {
-            file copy -force $path $target
+            file delete -force $target
+            file copy $path $target
             file mtime $target [file mtime $path]
         }
     }
