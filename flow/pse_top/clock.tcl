@@ -6,11 +6,13 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set trunk_y [expr {($part_height + $upper_y) / 2}]
 
+# Add a trunk buffer
+# Its output net is named apart from the buffer, which a parasitics reader can confuse.
 proc trunk_buffer {name x y input} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
     set inst [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -54,6 +56,14 @@ foreach {tap net} [list middle $middle_tap hub_parts $hub_tap hub_region $region
     }
 }
 global_connect
+
+# Legalize the trunk, then fix it so that the tree builder keeps its places
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clk_t* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Leave the trunk and the taps to the tree builder
 # It keeps them, builds the region's tree below its tap with the gated branches
