@@ -2,7 +2,7 @@ include = "signoff/pse_top.limits.toml"
 design = "design.json"
 
 [vars]
-part_views = "build/pse_part/abstract"
+part_views = "build/pse_top/part"
 
 [files]
 synth = "build/pse_top/synth/pse_top.v"
@@ -24,7 +24,7 @@ model = ["tb/models/fakeram7_2048x39.sv"]
 [[macro]]
 name = "pse_part"
 lef = "$part_views/pse_part.lef"
-lib = { slow = "$part_views/pse_part_slow.lib", fast = "$part_views/pse_part_fast.lib" }
+lib = { slow = "$part_views/pse_part_slow.lib", typical = "$part_views/pse_part_typical.lib", fast = "$part_views/pse_part_fast.lib" }
 gds = "build/pse_part/final/pse_part.gds"
 
 [[mode]]

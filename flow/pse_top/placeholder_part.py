@@ -171,7 +171,7 @@ def main():
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     write_lef(arguments.out / "pse_part.lef", places, arguments.width, arguments.height)
-    for corner in ("slow", "fast"):
+    for corner in ("slow", "typical", "fast"):
         write_liberty(arguments.out / f"pse_part_{corner}.lib", buses, arguments.width, arguments.height)
     print(f"placeholder: pse_part {arguments.width} x {arguments.height} um, "
           f"{len(ports)} pins, in {arguments.out}")
