@@ -12,7 +12,7 @@ include tools/tools.mk
 -include $(KIT_DIR)/macros.mk
 
 .PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
-	check-floorplan-part check-no256 early-part abstract-part picture-part
+	check-floorplan-part check-no256 early-part abstract-part picture-part ir-part
 
 # Kit views without the withdrawn macro
 kit:
@@ -93,6 +93,14 @@ $(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 picture-part: $(PART_DIR)/place/pse_part.def
 	PICTURE_LEFS='$(PART_LEFS)' PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/images/pse_part_place.png) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# Static drop estimate of the placed partition at the typical corner
+ir-part: $(PART_DIR)/place/pse_part.def
+	mkdir -p $(PART_DIR)/ir
+	IR_ODB=$(PART_RESULTS)/3_place.odb IR_SDC=constraints/pse_part.sdc IR_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+		IR_LIBS='$(call part_libs,TT)' IR_OUT=$(PART_DIR)/ir \
+		$(call pnr_script,flow/pse_part/ir.tcl,$(PART_DIR)/ir/ir.log)
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(PART_DIR)/ir/ir.log
 
 # Abstract and timing views from the placed partition, so that the top can start
 abstract-part: $(PART_DIR)/abstract/pse_part_slow.lib

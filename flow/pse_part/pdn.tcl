@@ -7,10 +7,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps and supply pins on M5
+# The via stacks from the rails to the straps set most of the drop, so the straps stand
+# close (2.16 um) to keep the static drop under the partition's 0.5% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 1.2 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
