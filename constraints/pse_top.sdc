@@ -91,10 +91,11 @@ if {!$shift} {
     set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
-# The flow times scan_en against clk, so its paths into the out_clk chain would be
-# timed as a crossing of two unrelated clocks. Bound them by one core cycle instead.
+# scan_en changes only between shift and capture, at the tester's 10 ns cycle. The flow
+# leaves it free, so its paths into both clocks get that cycle less the 2 ns port budget,
+# instead of a core cycle that no partition's scan enable tree could meet.
 if {$mode eq "flow"} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks out_clk]
+    set_max_delay 8000 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # Resets

@@ -67,6 +67,11 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_DOMAINS = clk:32:4 out_clk:36:1
+# Synchronizers stay out of the chains: a first stage must feed only its second, and
+# the reset synchronizers' flops have an asynchronous clear and no scan twin.
+export SCAN_EXCLUDE = u_*reset_sync.* u_output_fifo.g_cross*
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+# The pins are placed with the floorplan, so the flow skips its first global placement
+# and the chains are stitched after the timing-driven one.
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 endif
