@@ -937,10 +937,11 @@ module pse_part_tb;
   endtask
 
   // The last update of one set and the first of the next land on one word
-  function automatic void boundary_laws();
+  function automatic void boundary_laws(int angles);
     for (int c = 0; c < CHANNELS; c++) begin
       law_table[law_slot(c, 0)] = law_entry(500.3 - 2.0 * c, 1.25, 0);
-      law_table[law_slot(c, 1)] = law_entry(-10.7 - 2.0 * c, 1.0, 0);
+      for (int a = 1; a < angles - 1; a++) law_table[law_slot(c, a)] = law_entry(30.0 + 5.0 * a + c, 1.15, 0);
+      law_table[law_slot(c, angles - 1)] = law_entry(-10.7 - 2.0 * c, 1.0, 0);
     end
   endfunction
 
@@ -954,12 +955,13 @@ module pse_part_tb;
     law_table[law_slot(channel, 1)] = law_entry(-10.7, 1.0, 0);
   endfunction
 
+  // Nine angles, so that the count of beats left near the set end goes past eight
   task automatic run_set_boundary();
-    cycle_limit = 100000;
-    boundary_laws();
+    cycle_limit = 150000;
+    boundary_laws(9);
     write_laws();
-    send_set(2);
-    send_set(2);
+    send_set(9);
+    send_set(9);
     drain_all();
     for (int c = 0; c < CHANNELS; c++) begin
       note($sformatf("channel %0d alone shares a word across the set boundary", c));
@@ -972,7 +974,7 @@ module pse_part_tb;
   endtask
 
   task automatic run_set_boundary_wait();
-    boundary_laws();
+    boundary_laws(2);
     write_laws();
     send_set(2);
     while (drain_number < input_set) tick();
