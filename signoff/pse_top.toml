@@ -35,6 +35,12 @@ sdc = ["constraints/pse_top.sdc"]
 name = "shift"
 sdc = ["constraints/pse_top.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's five chains are swapped and stitched in the layout, and the RTL drives their outputs low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "out_rst_n"]
