@@ -919,7 +919,6 @@ module pse_part_tb;
   endtask
 
   task automatic run_forwarding();
-    logic [45:0] law;
     realistic_laws(0.0);
     for (int c = 0; c < CHANNELS; c++) begin
       law_table[law_slot(c, 1)] = law_table[law_slot(c, 0)];
@@ -1107,7 +1106,7 @@ module pse_part_tb;
     drain_all();
   endtask
 
-  // The next set's first beats need credits that were granted before the set end was known
+  // A set closed by a marker, or followed by new laws, while its drain lags the next set's starts
   task automatic run_marker_reach();
     realistic_laws(0.0);
     write_laws();
