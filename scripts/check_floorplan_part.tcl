@@ -180,7 +180,7 @@ proc next_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
             if {[[$iterm getMTerm] getName] eq "SI"} { lappend loads [list flop $inst] }
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend loads {*}[next_loads [$output getNet]]
