@@ -39,3 +39,11 @@ the paths or report lines, the cause and the fix.
      - 0.0997
      - not routed
      - 9,661
+   * - ``pse_part`` grid at 2.16 um (:doc:`pse_part_grid`)
+     - detailed placement
+     - 11.0
+     - 0
+     - 6.2
+     - not read
+     - not routed
+     - 9,655

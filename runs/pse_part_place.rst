@@ -74,6 +74,12 @@ their pins. A hook now drops them after macro placement, and the slack became
      - -7.1
      - 51.4%
      - ``g_channel[2].u_accumulator.sum[63]``
+   * - M5 straps at 2.16 um (:doc:`pse_part_grid`)
+     - +11.0
+     - 0
+     - 6.2
+     - 51%
+     - ``drain_word[51]`` (output)
 
 The last run has 18,785 placed cells (7.1% SLVT), 2,308 taps and 18 macros in
 a 134.9 x 139.3 um core. Global placement ended at an overflow of 0.0997.
@@ -112,4 +118,6 @@ Not checked
   50 ps input hold is not yet addressed.
 - The port budgets rest on ideal clocks. The worst output path had 21 ps of
   its 200 ps to spare.
-- Static IR drop of the M5 strap pitch (5.4 um) was not analysed.
+- The accumulator path moves with each placement, between -9 and +29 ps. It
+  met timing in the last run, where the worst path was a port, but the RTL
+  changes above are still advised.
