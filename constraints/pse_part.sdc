@@ -51,14 +51,18 @@ set_load 10 [all_outputs]
 set outside_max [expr {$mode eq "shift" ? 2000 : 800}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max $outside_max $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max $outside_max [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan_en changes only between shift and capture, with test cycles to spare, so the
 # layout flow times it from the start of the cycle. Its tree to about 6,400 scan flops
 # then gets the whole cycle instead of the 200 ps of a registered port.
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+    set scan_enable [get_ports scan_en]
+    set inputs [lsearch -inline -all -not -exact $inputs $scan_enable]
+    set_input_delay {*}$outside -max 0 $scan_enable
+    set_input_delay {*}$outside -min 0 $scan_enable
 }
+
+set_input_delay {*}$outside -max $outside_max $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $outside_max [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -6,7 +6,6 @@ export PLATFORM = asap7
 export PLATFORM_DIR = $(KIT_PLATFORM_DIR)
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pse_part.sv
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pse_part.sdc
-export PART_SDC = $(SDC_FILE)
 
 # Libraries
 export ASAP7_USE_VT = LVT SLVT
@@ -16,8 +15,8 @@ export ADDITIONAL_LEFS = $(foreach macro,$(PART_MACROS),$(KIT_LEF_$(macro)))
 export ADDITIONAL_LIBS = $(foreach macro,$(PART_MACROS),$(KIT_LIB_$(macro)))
 
 # Floorplan
-# The outline holds the macros and the placed cells at 53% of the core. Its derivation
-# is in the plan's floorplan section.
+# The core holds 5,915 um2 of macros and 3,750 um2 of placed cells and taps at 51%, which
+# leaves two points for the clock tree and hold repair under the 53% target.
 export PART_WIDTH = 137.052
 export PART_HEIGHT = 141.48
 export PART_MARGIN = 1.08
