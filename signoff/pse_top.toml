@@ -54,6 +54,12 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets while the chains shift"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs outside shift, and scan_en keeps every chain closed"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_output_fifo.write_gray", "u_output_fifo.read_gray"]
 reason = "output FIFO pointers in Gray code, one bit changing at a time"
