@@ -70,6 +70,16 @@ beside the M1 rails, like the platform's own grid:
 centres, and it leaves 0.52% of the top's share. The first run placed the clock trunk's buffers without supply
 connections. The trunk hook now connects them.
 
+With the partition's abstract in place of the placeholder, the same estimate
+read 35.5% on ``VDD``, all of it at the two buffers that drive the clock pins
+of ``u_part1`` and ``u_part3``. Those views come from a database without a
+clock tree, so each pin loads its buffer with 1.7 pF at the core rate. The
+figure says nothing about the grid until the views carry a built tree.
+
+.. code-block:: text
+
+   clkbuf_leaf_0_clk_tap_hub_output,VDD,M1,288.0360,129.8700,0.451631
+
 Not checked
 -----------
 

@@ -46,8 +46,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# A buffered trunk runs along the centre channel. The tree builder works only below
-# its region tap, and timing repair waits until the constraints are read again.
+# A fixed, buffered trunk runs along the centre channel, and the tree builder keeps it.
+# Timing repair waits until the constraints are read again with the tree built.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
