@@ -69,7 +69,9 @@ part_libs = $(sort $(filter-out %FAKE.lib,$(wildcard $(KIT_PLATFORM_DIR)/lib/NLD
 PART_LIBS = $(call part_libs,SS)
 
 # The stock flow tracks no hook or setting, so a change to them restarts from the floorplan
-PART_SETTINGS := flow/pse_part/config.mk $(wildcard flow/pse_part/*.tcl flow/common/*.tcl) constraints/pse_part.sdc
+PART_SETTINGS := flow/pse_part/config.mk constraints/pse_part.sdc \
+	$(addprefix flow/pse_part/,macros.tcl channels.tcl pdn.tcl pins.tcl) \
+	$(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl)
 
 floorplan-part: $(PART_RESULTS)/2_floorplan.odb
 
