@@ -1,0 +1,54 @@
+# Pegmatite-PSE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+JOBS ?= 8
+TEST ?= workload
+
+include tools/sim.mk
+-include flow.mk
+-include flow/pse_top/top.mk
+
+.PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
+
+help:
+	@echo "make test         what CI runs"
+	@echo "make bench        sign-off function checks of both levels"
+	@echo "make sim-part     one partition bench run in the simulator (TEST=name)"
+	@echo "make sim-top      one top bench run in the simulator (TEST=name)"
+
+# Checks that CI runs
+test: lock model-test bench ci-flow
+
+# Flow checks of CI: the partition through global placement, the top's constraints
+ci-flow: check-no256 ci-part-flow check-floorplan-part ci-eqcheck-part early-part synth-top early-top-synth
+
+lock:
+	$(SIGNOFF) lock
+
+model-test:
+	python3 model/pse_model.py --self-test
+
+# Run the sign-off function group that needs only the sources
+BENCH_CHECKS ?= lock,design,bench
+
+bench: bench-part bench-top
+
+bench-part:
+	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/ci/pse_part_bench
+
+bench-top:
+	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/ci/pse_top_bench
+
+sim-part:
+	$(call sim_run,designs/pse_part.json,pse_part_tb,$(TEST),build/sim/pse_part)
+
+sim-top:
+	$(call sim_run,design.json,pse_top_tb,$(TEST),build/sim/pse_top)
+
+# Early sign-off of the top's constraints on its synthesized netlist
+early-top-synth: synth-top
+	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) --early $(TOP_NETLIST) --out build/ci/pse_top_early
