@@ -102,7 +102,7 @@ if {$mode eq "flow"} {
 set reset_ports [get_ports {rst_n out_rst_n}]
 # Both reset pins are asynchronous. They reach the registers through the synchronizers
 # (directly in test mode) and, as asserted, gate in_ready and out_valid, so every path
-# from them is bounded by one core cycle, less the output budget where it ends at a port.
+# from them is bounded by one cycle of the mode, less the output budget at a port.
 set_max_delay [expr {$shift ? 10000 : 1000}] -ignore_clock_latency -from $reset_ports
 # out_valid is an output clock port, so its reset gating gets one output cycle.
 set_max_delay [expr {$shift ? 10000 : 1333}] -from $reset_ports -to [get_ports out_valid]
