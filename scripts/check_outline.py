@@ -111,7 +111,14 @@ def wire(layout, net, segment):
     points = []
     index = 0
     while index < len(words):
-        if words[index] == "(":
+        if words[index] == "RECT" and points:
+            # A patch is a box relative to the point before it
+            close = words.index(")", index)
+            x, y = points[-1]
+            left, bottom, right, top = (int(value) for value in words[index + 2:close])
+            layout.wires.append((net, layer, (x + left, y + bottom, x + right, y + top)))
+            index = close
+        elif words[index] == "(":
             close = words.index(")", index)
             values = words[index + 1:close]
             if len(values) >= 2:
