@@ -33,7 +33,7 @@ model-test:
 	python3 model/pse_model.py --self-test
 
 # Run the sign-off function group that needs only the sources
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: bench-part bench-top
 
