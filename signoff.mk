@@ -1,0 +1,107 @@
+# Own sign-off checks
+
+include tools/own_checks.mk
+
+OWN_DIR := build/own_checks
+
+# Final views of both levels
+OWN_PART_NETLIST ?= build/signoff/pse_part/layout/final.v
+OWN_TOP_NETLIST ?= build/signoff/pse_top/layout/final.v
+OWN_PART_DEF ?= build/pse_part/final/pse_part.def
+
+# Kit cell models under the netlists' Vt names
+OWN_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+OWN_CELLS := $(OWN_DIR)/cells
+OWN_PART_MODELS := tb/models/pse_bank_log.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
+OWN_TOP_MODELS := $(OWN_PART_MODELS) tb/models/fakeram7_2048x39.sv
+
+OWN_CHECKS := scan-shift reset-x slvt-share part-utilization no-256x64
+OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case no-256x64-case
+
+.PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
+
+# Run every check and every bad case, and list the failures at the end
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CASES) $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
+	echo "own-checks: PASS $(words $(OWN_CHECKS) $(OWN_CASES)) targets"
+
+own-cases:
+	@failed=""; \
+	for check in $(OWN_CASES); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-cases: FAIL$$failed"; exit 1; fi; \
+	echo "own-cases: PASS $(words $(OWN_CASES)) bad cases failed"
+
+# Rename the kit's RVT models for the LVT and SLVT cells
+$(OWN_CELLS)/cells.f:
+	mkdir -p $(OWN_CELLS)
+	for model in $(OWN_KIT_CELLS)/asap7sc7p5t_*_RVT_*.v; do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(OWN_CELLS)/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	ls $(abspath $(OWN_CELLS))/*_L.v $(abspath $(OWN_CELLS))/*_SL.v > $@
+
+# A bad case must make its check fail: $(call own_case,NAME,COMMAND)
+own_case = if $(2); then echo "$(1): FAIL the bad case passed"; exit 1; fi; echo "$(1): PASS the bad case failed"
+
+# Scan shift
+OWN_SCAN = python3 scripts/scan_shift.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)
+
+scan-shift: $(OWN_CELLS)/cells.f
+	$(OWN_SCAN) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) --chains 0-7 --out $(OWN_DIR)/scan_part
+	$(OWN_SCAN) $(OWN_TOP_MODELS) --top pse_top --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) \
+		--chains 0-36 --out $(OWN_DIR)/scan_top
+
+scan-shift-case: $(OWN_CELLS)/cells.f
+	@$(call own_case,scan-shift-case,$(OWN_SCAN) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) \
+		--chains 0-7 --out $(OWN_DIR)/scan_case --edit tests/cases/scan_broken/edit.py)
+
+# Unknown control outputs after reset
+OWN_RESET = python3 scripts/reset_x.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)
+
+reset-x: $(OWN_CELLS)/cells.f
+	$(OWN_RESET) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) --out $(OWN_DIR)/reset_part
+	$(OWN_RESET) $(OWN_TOP_MODELS) --top pse_top --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) \
+		--out $(OWN_DIR)/reset_top
+
+reset-x-case: $(OWN_CELLS)/cells.f
+	@$(call own_case,reset-x-case,$(OWN_RESET) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) \
+		--out $(OWN_DIR)/reset_case --edit tests/cases/reset_x/edit.py)
+
+# SLVT share
+slvt-share:
+	tclsh scripts/slvt_levels.tcl $(OWN_PART_NETLIST) $(OWN_TOP_NETLIST) 25
+
+slvt-share-case:
+	mkdir -p $(OWN_DIR)/slvt_case
+	tclsh tests/cases/slvt_heavy/edit.tcl $(OWN_PART_NETLIST) $(OWN_DIR)/slvt_case/pse_part.v
+	@$(call own_case,slvt-share-case,tclsh scripts/slvt_levels.tcl $(OWN_DIR)/slvt_case/pse_part.v $(OWN_TOP_NETLIST) 25)
+
+# Partition utilization
+OWN_PART_LEFS ?= $(KIT_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46)
+own_utilization = mkdir -p $(OWN_DIR)/utilization; \
+	export UTIL_LEFS='$(OWN_PART_LEFS)' UTIL_DEF=$(OWN_PART_DEF) UTIL_EDIT=$(1); \
+	$(call own_pnr,scripts/part_utilization.tcl,$(2))
+
+part-utilization:
+	@$(call own_utilization,,$(OWN_DIR)/utilization/part.log)
+
+part-utilization-case:
+	@$(call own_case,part-utilization-case,( $(call own_utilization,tests/cases/util_short_core/edit.tcl,$(OWN_DIR)/utilization/case.log) ))
+
+# Withdrawn 256x64 view
+OWN_BUILD_FOLDERS ?= build/kit build/pse_part build/pse_top build/signoff/pse_part build/signoff/pse_top
+
+no-256x64:
+	scripts/no_256x64.sh $(OWN_BUILD_FOLDERS)
+
+no-256x64-case:
+	@$(call own_case,no-256x64-case,scripts/no_256x64.sh tests/cases/view_256x64)
