@@ -1,18 +1,20 @@
 # Partition flow
 
 KIT_DIR := build/kit
-PART_DIR := build/pse_part
+PART_DIR ?= build/pse_part
 PART_JSON := designs/pse_part.json
-PART_RTL := $(wildcard rtl/*.sv)
+PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
 PART_ORFS := $(PART_DIR)/orfs
 PART_RESULTS := $(PART_ORFS)/results/asap7/pse_part/base
+PART_LOGS := $(PART_ORFS)/logs/asap7/pse_part/base
 PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 include tools/tools.mk
 -include $(KIT_DIR)/macros.mk
 
 .PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
-	check-floorplan-part check-no256 early-part abstract-part picture-part ir-part
+	check-floorplan-part check-no256 early-part abstract-part picture-part ir-part \
+	cts-part grt-part route-part gds-part views-part picture-route-part
 
 # Kit views without the withdrawn macro
 kit:
@@ -90,6 +92,67 @@ $(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 		REPORT_LIBS='$(PART_LIBS)' REPORT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
 		$(call pnr_script,flow/pse_part/report.tcl,$(PART_DIR)/place/timing.rpt)
 	grep -E '^(Design area|wns|tns|worst slack)' $(PART_DIR)/place/timing.rpt
+
+# Clock tree
+# A change to the tree's or the router's settings restarts the layout from the tree.
+PART_CTS_SETTINGS := $(addprefix flow/pse_part/,route.mk clock.tcl post_cts.tcl)
+
+cts-part: $(PART_RESULTS)/4_cts.odb
+
+$(PART_RESULTS)/4_cts.odb: $(PART_DIR)/place/pse_part.def $(PART_CTS_SETTINGS)
+	rm -f $(PART_RESULTS)/4_* $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(PART_FLOW_NEXT) cts
+	grep -E '^(clock:|worst slack)' $(PART_LOGS)/4_1_cts.log
+
+# Global route, where congestion and timing are judged before detailed routing
+grt-part: $(PART_RESULTS)/5_1_grt.odb
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/pse_part/timing_report.tcl
+	rm -f $(PART_RESULTS)/5_* $(PART_RESULTS)/6_*
+	$(PART_FLOW_NEXT) grt
+	grep -E '^(Design area|worst slack|tns|\[INFO GRT-0096\])' $(PART_LOGS)/5_1_grt.log
+
+# Detailed route, fill and the routed netlist and DEF for sign-off
+PART_FINAL := $(PART_DIR)/final
+
+route-part: $(PART_FINAL)/pse_part.def
+
+$(PART_FINAL)/pse_part.def: $(PART_RESULTS)/5_1_grt.odb flow/pse_part/final_report.tcl
+	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/6_final.def
+	mkdir -p $(PART_FINAL)
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/pse_part.v
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_FINAL)/pse_part_synth.v
+	cp $(PART_RESULTS)/6_final.def $@
+	grep -E '^(Design area|worst slack|tns)' $(PART_LOGS)/6_report.log
+
+# GDS, merged with the cells' layouts
+gds-part: $(PART_FINAL)/pse_part.gds
+
+$(PART_FINAL)/pse_part.gds: $(PART_FINAL)/pse_part.def
+	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/6_final.gds
+	cp $(PART_RESULTS)/6_final.gds $@
+
+# Hand-off views for the top: the abstract and one Liberty view a corner, each corner
+# written in a session of its own
+PART_VIEWS := $(PART_DIR)/views
+part_view = ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef \
+	ABSTRACT_DIR=$(PART_VIEWS) ABSTRACT_SDC=constraints/pse_part.sdc ABSTRACT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
+	ABSTRACT_CORNER=$(1) ABSTRACT_LIBS='$(call part_libs,$(2))' \
+	$(call pnr_script,flow/pse_part/abstract.tcl,$(PART_VIEWS)/$(1).log)
+
+views-part: $(PART_VIEWS)/pse_part_typical.lib
+
+$(PART_VIEWS)/pse_part_typical.lib: $(PART_FINAL)/pse_part.def flow/pse_part/abstract.tcl constraints/pse_part.sdc
+	mkdir -p $(PART_VIEWS)
+	$(call part_view,slow,SS)
+	$(call part_view,fast,FF)
+	$(call part_view,typical,TT)
+	grep -h '^abstract:' $(PART_VIEWS)/*.log
+
+# Picture of the routed partition
+picture-route-part: $(PART_FINAL)/pse_part.def
+	PICTURE_LEFS='$(PART_LEFS)' PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath doc/images/pse_part_route.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
 
 # Picture of the placed partition for the documents
 picture-part: $(PART_DIR)/place/pse_part.def

@@ -2,7 +2,7 @@ include = "signoff/pse_part.limits.toml"
 design = "designs/pse_part.json"
 
 [files]
-synth = "build/pse_part/synth/pse_part.v"
+synth = "build/pse_part/final/pse_part_synth.v"
 def = "build/pse_part/final/pse_part.def"
 gds = "build/pse_part/final/pse_part.gds"
 

@@ -14,6 +14,13 @@ export PART_MACROS = fakeram7_128x64 fakeram_32x46
 export ADDITIONAL_LEFS = $(foreach macro,$(PART_MACROS),$(KIT_LEF_$(macro)))
 export ADDITIONAL_LIBS = $(foreach macro,$(PART_MACROS),$(KIT_LIB_$(macro)))
 
+# Corners
+# Repair sees setup at SS and hold at SS and FF. The SRAMs have one typical view, which
+# both corners read.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # Floorplan
 # The core holds 5,915 um2 of macros and 3,750 um2 of placed cells and taps at 51%, which
 # leaves two points for the clock tree and hold repair under the 53% target.
@@ -48,3 +55,6 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pse_part/pins.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree, routing and final views
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -1,0 +1,153 @@
+# SRAM clocks and timing repair after the tree
+
+set block [ord::get_db_block]
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
+
+# Return the output pin that drives a net, or an empty string
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Return the net above a tree buffer or inverter's output net, and whether the cell inverts
+proc tree_parent {net} {
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} { return "" }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    return [list [$input getNet] [string match INV* $master]]
+}
+
+# Collect the leaf nets of the ungated tree with their driver's place
+# A net counts only if buffers and an even number of inverters lead up to the clock port.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+    set walk $net
+    set inverted 0
+    set ungated 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$walk eq $root_net} { set ungated [expr {!$inverted}]; break }
+        set step [tree_parent $walk]
+        if {$step eq ""} break
+        lassign $step walk flip
+        set inverted [expr {$inverted ^ $flip}]
+    }
+    if {!$ungated} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict set leaves [$net getName] [list $net $x $y]
+}
+puts "clock: [dict size $leaves] leaf nets on the ungated register tree"
+
+# Give each SRAM a clock buffer of its own beside its clock pin, fed from the net above
+# the nearest leaf. The SRAM then sees about the leaf's latency without loading a leaf
+# buffer, which was sized for its registers, with a long wire.
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
+foreach entry $::sram_clock_pins {
+    set name [lindex $entry 0]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set pin_x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {leaf_name leaf} $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set step [tree_parent $best]
+    if {$best eq "" || $step eq "" || [lindex $step 1]} {
+        utl::error FLW 302 "no upright tree net near $name"
+    }
+    set source [lindex $step 0]
+    set buffer [odb::dbInst_create $block $master clk_sram_buf_$index]
+    set output [odb::dbNet_create $block clk_sram_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    [$inst findITerm clk] connect $output
+    $buffer setLocation [expr {$pin_x + ([$inst getOrient] eq "MY" ? 200 : -800)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %-48s on its own buffer from %s" $name [$source getName]]
+    incr index
+}
+detailed_placement
+
+# Clock each bank early against the registers that drive its inputs
+# A buffer in front of those registers' clock pins, one leaf net at a time, moves them
+# later by one stage, which covers most of the banks' 50 ps input hold. Registers on port
+# paths keep their place in the tree, so that port budgets still count from the mean.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set bank_inputs {}
+foreach cell [get_cells -filter "ref_name == fakeram7_128x64"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend bank_inputs $pin }
+    }
+}
+set port_registers {}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+}
+set data_inputs [get_ports -filter "direction == input" {in_* law_* drain_* rst_n}]
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] 1
+}
+set by_net {}
+foreach pin [get_fanin -to $bank_inputs -startpoints_only -flat] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} continue
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set delayed 0
+set index 0
+dict for {net_name pins} $by_net {
+    insert_buffer -buffer_cell $::env(BANK_SKEW_BUFFER) -load_pins $pins \
+        -buffer_name clk_skew_buf_$index -net_name clk_skew_$index
+    incr delayed [llength $pins]
+    incr index
+}
+puts "clock: $delayed bank input registers on $index leaf nets clocked one stage later"
+detailed_placement
+
+# Read the constraints again with the tree built, so that port budgets count from the
+# mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Report the SRAM input hold before repair
+set sram_inputs {}
+foreach entry $::sram_clock_pins {
+    foreach pin [get_pins -of_objects [get_cells [lindex $entry 0]] -filter "direction == input"] {
+        lappend sram_inputs $pin
+    }
+}
+report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end
+
+# Repair setup and hold, then legalize
+# The scan chains' QN to SI hops need a hold buffer wherever two neighbours sit on
+# different leaves, which is more than the repair's default share of new buffers.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
