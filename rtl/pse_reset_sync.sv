@@ -7,6 +7,7 @@ module pse_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       func_mode;
 
   // Assert at once and release after two edges
   always_ff @(posedge clk or negedge pin_rst_n) begin
@@ -18,6 +19,21 @@ module pse_reset_sync (
   end
 
   // Let the tester drive reset in scan modes
-  assign rst_n = test_mode ? pin_rst_n : stages[1];
+  // The bypass mux is built from kit cells and kept as written. Mapped freely, it became
+  // an OA222 whose redundant term passed the raw pin on in functional mode as well.
+  (* dont_touch = "true" *)
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (func_mode)
+  );
+
+  (* dont_touch = "true" *)
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_rst_n),
+    .B1 (func_mode),
+    .B2 (stages[1]),
+    .Y  (rst_n)
+  );
 
 endmodule
