@@ -2,12 +2,13 @@ include = "signoff/pse_top.limits.toml"
 design = "design.json"
 
 [vars]
-part_views = "build/pse_top/part"
+part_views = "build/pse_part/views"
+top_dir = "build/pse_top"
 
 [files]
-synth = "build/pse_top/synth/pse_top.v"
-def = "build/pse_top/final/pse_top.def"
-gds = "build/pse_top/final/pse_top.gds"
+synth = "$top_dir/synth/pse_top.v"
+def = "$top_dir/final/pse_top.def"
+gds = "$top_dir/final/pse_top.gds"
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,6 +1,6 @@
 # Top-level flow
 
-TOP_DIR := build/pse_top
+TOP_DIR ?= build/pse_top
 TOP_ORFS := $(TOP_DIR)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/pse_top/base
 TOP_NETLIST := $(TOP_DIR)/synth/pse_top.v
@@ -8,17 +8,21 @@ TOP_RTL := $(wildcard rtl/*.sv)
 TOP_THREADS := 4
 TOP_SCAN ?= 1
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_MACRO_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) $(PART_VIEWS)/pse_part.lef
+TOP_MACRO_LEFS = $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part.lef
 TOP_TYPICAL_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
-	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part_slow.lib
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) \
+	$(firstword $(wildcard $(TOP_PART_VIEWS)/pse_part_typical.lib) $(TOP_PART_VIEWS)/pse_part_slow.lib)
 TOP_SLOW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*)) \
-	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(PART_VIEWS)/pse_part_slow.lib
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_slow.lib
 
-# Take the partition's abstract once it exists, else a placeholder of its planned size
-PART_ABSTRACT := build/pse_part/abstract
-PART_VIEWS ?= $(if $(wildcard $(PART_ABSTRACT)/pse_part.lef),$(PART_ABSTRACT),$(TOP_DIR)/part)
+# Take the routed partition's views once they exist, else its placed abstract, else a
+# placeholder of its planned size
+TOP_PART_ROUTED := build/pse_part/views
+TOP_PART_PLACED := build/pse_part/abstract
+TOP_PART_VIEWS ?= $(firstword $(patsubst %/pse_part.lef,%,$(wildcard $(TOP_PART_ROUTED)/pse_part.lef \
+	$(TOP_PART_PLACED)/pse_part.lef)) $(TOP_DIR)/part)
 
 .PHONY: synth-top part-views-top floorplan-top place-top cts-top route-top ir-top check-outline early-top
 
@@ -30,12 +34,12 @@ TOP_KIT := $(TOP_DIR)/kit
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_KIT)/macros.list: $(KIT_DIR)/macros.list $(PART_VIEWS)/pse_part.lef
+$(TOP_KIT)/macros.list: $(KIT_DIR)/macros.list $(TOP_PART_VIEWS)/pse_part.lef
 	mkdir -p $(TOP_KIT)
 	ln -sfn $(abspath $(KIT_DIR))/asap7 $(TOP_KIT)/asap7
 	cp $(KIT_DIR)/macros.list $@
-	echo "pse_part lef $(abspath $(PART_VIEWS))/pse_part.lef" >> $@
-	echo "pse_part lib $(abspath $(PART_VIEWS))/pse_part_slow.lib" >> $@
+	echo "pse_part lef $(abspath $(TOP_PART_VIEWS))/pse_part.lef" >> $@
+	echo "pse_part lib $(abspath $(TOP_PART_VIEWS))/pse_part_slow.lib" >> $@
 
 $(TOP_NETLIST): $(TOP_KIT)/macros.list design.json $(TOP_RTL) constraints/pse_top.sdc tools/synth.tcl
 	$(call synthesize,design.json,$(TOP_KIT),$(TOP_DIR)/synth)
@@ -52,7 +56,7 @@ $(TOP_DIR)/part/pse_part.lef: flow/pse_top/placeholder_part.py flow/pse_part/con
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/pse_top/config.mk) \
 	WORK_HOME=$(abspath $(TOP_ORFS)) \
-	PART_VIEWS=$(abspath $(PART_VIEWS)) \
+	PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
 	TOP_SCAN=$(TOP_SCAN) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(call pnr_flow_vars,$(abspath $(TOP_NETLIST)))
@@ -60,7 +64,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 # Hand the netlist over once, then keep the flow from synthesizing again at each call
 TOP_FLOW_NEXT = $(TOP_FLOW) -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/pse_top.sdc $(PART_VIEWS)/pse_part.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) constraints/pse_top.sdc $(TOP_PART_VIEWS)/pse_part.lef
 	rm -f $(TOP_RESULTS)/1_*
 	$(TOP_FLOW) synth
 
