@@ -128,9 +128,9 @@ $(PART_FINAL)/pse_part.def: $(PART_RESULTS)/5_1_grt.odb flow/pse_part/final_repo
 # GDS, merged with the cells' layouts
 gds-part: $(PART_FINAL)/pse_part.gds
 
-$(PART_FINAL)/pse_part.gds: $(PART_FINAL)/pse_part.def
+$(PART_FINAL)/pse_part.gds: $(PART_FINAL)/pse_part.def flow/pse_part/pin_metal.py
 	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/6_final.gds
-	cp $(PART_RESULTS)/6_final.gds $@
+	klayout -zz -rd in_gds=$(PART_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/pse_part/pin_metal.py
 
 # Hand-off views for the top: the abstract and one Liberty view a corner, each corner
 # written in a session of its own

@@ -18,6 +18,12 @@ proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
 set grid_y 2.16
 set site 0.054
 
+# Keep neighbouring macros apart. Their M4 obstructions count as wide metal, which needs
+# 0.072 um to the next shape, and the lowest pins of a bank lie 0.048 um above its edge,
+# so a bank stacked on another gets ten M4 tracks (0.48 um) of room below it.
+set pair_gap 0.072
+set stack_gap 0.48
+
 # Find the banks by channel and quarter, and the law macros by index
 set banks {}
 set laws {}
@@ -44,7 +50,7 @@ set law_height [expr {double([$law getHeight]) / $dbu}]
 # Share the bottom edge between the two pairs and three pin channels
 set left_x [snap_up $core_xMin $site]
 set right_x [snap_down [expr {$core_xMax - $bank_width}] $site]
-set channel [expr {($right_x - $left_x - 5 * $bank_width) / 3.0}]
+set channel [expr {($right_x - $left_x - 5 * $bank_width - 2 * $pair_gap) / 3.0}]
 set bottom_y [snap [expr {$core_yMin}] $grid_y]
 if {$bottom_y < $core_yMin} { set bottom_y [expr {$bottom_y + $grid_y}] }
 puts "macros: pin channels of [format %.2f $channel] um between the bottom banks"
@@ -54,21 +60,22 @@ puts "macros: pin channels of [format %.2f $channel] um between the bottom banks
 set slots {}
 set top_y [snap_down [expr {$core_yMax - $bank_height}] $grid_y]
 lappend slots [list [snap_up [expr {$left_x + $bank_width + $channel}] $site] $top_y MY]
+set stack_pitch [expr {$bank_height + $stack_gap}]
 for {set row 5} {$row >= 0} {incr row -1} {
-    lappend slots [list $left_x [expr {$bottom_y + $row * $bank_height}] MY]
+    lappend slots [list $left_x [expr {$bottom_y + $row * $stack_pitch}] MY]
 }
 set x [snap_up [expr {$left_x + $bank_width + $channel}] $site]
 foreach orientation {R0 MY R0 MY} {
     lappend slots [list $x $bottom_y $orientation]
-    set x [snap_up [expr {$x + $bank_width + ($orientation eq "MY" ? $channel : 0)}] $site]
+    set x [snap_up [expr {$x + $bank_width + ($orientation eq "MY" ? $channel : $pair_gap)}] $site]
 }
 for {set row 0} {$row < 5} {incr row} {
-    lappend slots [list $right_x [expr {$bottom_y + $row * $bank_height}] R0]
+    lappend slots [list $right_x [expr {$bottom_y + $row * $stack_pitch}] R0]
 }
 
 # Hold the right column clear of the pin corner
 set pin_corner_y [expr {$die_yMax - 20.0}]
-set right_top [expr {$bottom_y + 5 * $bank_height}]
+set right_top [expr {$bottom_y + 4 * $stack_pitch + $bank_height}]
 if {$right_top > $pin_corner_y - 8.0} {
     utl::error FLW 102 "right bank column ends at $right_top um, less than 8 um below the pin corner at $pin_corner_y um"
 }
@@ -84,7 +91,7 @@ set pin_corner_x [expr {$die_xMin + 2.0 * ($die_xMax - $die_xMin) / 3.0}]
 set law_y [snap_down [expr {$core_yMax - $law_height}] $grid_y]
 set law_x [snap_down [expr {$pin_corner_x - 2.0 - 2 * $law_width}] $site]
 place_macro -macro_name [dict get $laws 0] -location [list $law_x $law_y] -orientation R0 -exact
-place_macro -macro_name [dict get $laws 1] -location [list [snap_up [expr {$law_x + $law_width}] $site] $law_y] -orientation MY -exact
+place_macro -macro_name [dict get $laws 1] -location [list [snap_up [expr {$law_x + $law_width + $pair_gap}] $site] $law_y] -orientation MY -exact
 
 # Lock every macro against the macro placer and the legalizer
 foreach inst [$block getInsts] {
