@@ -1,10 +1,12 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements by
-engineers who had no part in it. Each fault was shown with a failing case and
-fixed in the plan as :doc:`plan` and :doc:`interface` now state. The table
-gives the test or run that covers each fix. Bench runs are named by bench and
+Before design work the plan was reviewed against the requirements,
+independently of its writing. Each fault was shown with a failing case and
+fixed in the plan as :doc:`plan` and :doc:`interface` now state. Findings 13 to
+15 came from the first bench and layout runs and changed the architecture, so
+they were reviewed in the same way. The table gives the test or run that
+covers each fix. Bench runs are named by bench and
 plusarg (``pse_part_tb +test=reset``, for example).
 
 .. list-table::
@@ -122,8 +124,37 @@ plusarg (``pse_part_tb +test=reset``, for example).
      - The sweep takes 128 cycles, and ``in_ready`` rises when it ends.
      - ``pse_top_tb +test=core_reset`` and ``pse_part_tb +test=reset``, each
        with a beat in the first cycle after
+   * - 13
+     - Admission let a new set in behind the drain. Credits that the top
+       already held before a set end, an end-of-set marker or a preset load
+       were spent on the next set's first beats, which landed on undrained
+       words of the closed set (the position-stage assertion fired at cycles
+       1417 and 4373 of the partition runs, and one run deadlocked).
+     - serious
+     - Near a set end the partition returns a credit only for a beat that must
+       still belong to the set. After a marker the top holds the next set
+       until every credit is back, and ``idle`` waits until no closed set is
+       still draining, so a load never moves the law under one.
+     - ``pse_part_tb +test=set_boundary``, ``+test=marker_reach`` and
+       ``+test=law_switch``, and ``pse_top_tb +test=dropped_beat`` and
+       ``+test=preset_switch``
+   * - 14
+     - The merge idled at every set end, because a partition drained no word
+       of the next set until ``drain_set`` flipped. With one and three angles
+       the set period was 8,294 and 8,451 cycles against 8,192.
+     - minor
+     - The window runs across the set boundary: a word of the next set counts
+       as depth d + 512.
+     - ``pse_top_tb +test=few_angles``
+   * - 15
+     - Synthesis built the reset synchronizer's test bypass as an OA222 whose
+       redundant term passed the raw ``rst_n`` to 1,869 registers in
+       functional mode, which the crossings check failed.
+     - serious
+     - The bypass is built from kept kit cells in the synchronizer wrapper.
+     - sign-off ``crossings`` check of ``pse_top``
 
-The reviewers also checked these points and found them sound: the count of
+These points were also checked and found sound: the count of
 75 macros and 37 scan ports, the bank port schedule, one forwarding
 comparison within a set, the frontier taken at the write stage, the
 unstalled latency of 13 cycles, 32,768 cycles per 16-angle set, drain credits
