@@ -95,7 +95,7 @@ $(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
 
 # Clock tree
 # A change to the tree's or the router's settings restarts the layout from the tree.
-PART_CTS_SETTINGS := $(addprefix flow/pse_part/,route.mk clock.tcl post_cts.tcl)
+PART_CTS_SETTINGS := $(addprefix flow/pse_part/,route.mk clock.tcl post_cts.tcl) flow/common/scan_reorder.tcl
 
 cts-part: $(PART_RESULTS)/4_cts.odb
 

@@ -125,6 +125,9 @@ dict for {net_name pins} $by_net {
 puts "clock: $delayed bank input registers on $index leaf nets clocked one stage later"
 detailed_placement
 
+# Reorder the scan chains by clock leaf
+source [file join [file dirname [info script]] .. common scan_reorder.tcl]
+
 # Read the constraints again with the tree built, so that port budgets count from the
 # mean clock arrival at the registers
 set ::clock_tree_built 1
