@@ -43,3 +43,8 @@ model = ["tb/models/pse_bank_log.sv", "tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized from the top, so test_mode has nothing to bypass inside it and stands only as a port of the interface"
