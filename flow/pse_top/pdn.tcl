@@ -16,7 +16,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# Spread the V6 cuts of the rail stacks, whose default array breaks the V6 spacing.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # Spread the V8 cuts, as the default array breaks the layout checks.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
