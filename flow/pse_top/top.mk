@@ -24,9 +24,11 @@ TOP_PART_PLACED := build/pse_part/abstract
 TOP_PART_VIEWS ?= $(firstword $(patsubst %/pse_part.lef,%,$(wildcard $(TOP_PART_ROUTED)/pse_part.lef \
 	$(TOP_PART_PLACED)/pse_part.lef)) $(TOP_DIR)/part)
 
-.PHONY: synth-top part-views-top floorplan-top place-top cts-top route-top ir-top check-outline early-top
+.PHONY: synth-top part-views-top floorplan-top place-top cts-top route-top eco-top views-top \
+	picture-top ir-top check-outline early-top
 
-synth-top floorplan-top place-top cts-top route-top ir-top check-outline early-top: PNR_THREADS = $(TOP_THREADS)
+synth-top floorplan-top place-top cts-top route-top eco-top views-top ir-top check-outline \
+	early-top: PNR_THREADS = $(TOP_THREADS)
 
 # Synthesis with the partitions kept as hardened cells
 # The top's kit list adds the partition's views to the platform's macros.
@@ -86,28 +88,74 @@ stage_reports = mkdir -p $(2) && \
 place-top: floorplan-top
 	$(TOP_FLOW_NEXT) place
 	$(call stage_reports,3_place,$(TOP_DIR)/place)
-	mkdir -p doc/images
-	PLATFORM_DIR=$(KIT_PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-		STAGE_DEF=$(TOP_DIR)/place/pse_top.def PICTURE=doc/images/pse_top_place.png \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
-		flow/pse_top/picture.tcl > $(TOP_DIR)/place/picture.log 2>&1
 
 cts-top: place-top
 	$(TOP_FLOW_NEXT) cts
 	$(call stage_reports,4_cts,$(TOP_DIR)/cts,CLOCK_TREE_BUILT=1)
 
-# Route and write the final views that sign-off reads
+# Copy a routed variant's results into the final folder that sign-off reads, and time
+# them at the slow corner: $(call final_views,VARIANT)
+TOP_FINAL := $(TOP_DIR)/final
+
+final_views = mkdir -p $(TOP_FINAL) && \
+	for kind in odb def gds v spef sdc; do \
+		cp $(TOP_ORFS)/results/asap7/pse_top/$(1)/6_final.$$kind $(TOP_FINAL)/pse_top.$$kind; done && \
+	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_SPEF=$(TOP_FINAL)/pse_top.spef CLOCK_TREE_BUILT=1 \
+		TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(TOP_FINAL) \
+		TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(TOP_FINAL)/timing.log) && \
+	grep -E '^(wns|tns|hold)' $(TOP_FINAL)/timing.rpt
+
+# Route to GDS
 route-top: cts-top
 	$(TOP_FLOW_NEXT) finish
-	mkdir -p $(TOP_DIR)/final
-	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/pse_top.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/pse_top.gds
-	grep -E 'Violations left|violations are left|DRT-9910' $(TOP_ORFS)/logs/asap7/pse_top/base/5_2_route.log || true
-	STAGE_ODB=$(TOP_RESULTS)/6_final.odb STAGE_SPEF=$(TOP_RESULTS)/6_final.spef CLOCK_TREE_BUILT=1 \
-		TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(TOP_DIR)/final \
-		TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
-		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(TOP_DIR)/final/timing.log)
-	grep -E '^(wns|tns|hold)' $(TOP_DIR)/final/timing.rpt
+	grep -E 'violations are left|DRT-9910|DRT-9950' $(TOP_ORFS)/logs/asap7/pse_top/base/5_2_route.log || true
+	$(call final_views,base)
+
+# Mend the last violations on the routed database, then report and stream it again
+# as the flow's eco variant
+TOP_ECO := $(TOP_ORFS)/results/asap7/pse_top/eco
+TOP_ECO_LOGS := $(TOP_ORFS)/logs/asap7/pse_top/eco
+TOP_FAST_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2*) \
+	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2*)) \
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_fast.lib
+
+TOP_FILL_CELLS := $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+
+# Sign-off's extracted parasitics, where given as TOP_ECO_SIGNOFF=OUT/parasitics, stand in
+# for the flow's.
+TOP_ECO_SIGNOFF ?=
+eco_spef = ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+	$(if $(TOP_ECO_SIGNOFF),ECO_SLOW_SPEF=$(TOP_ECO_SIGNOFF)/SS.spef ECO_FAST_SPEF=$(TOP_ECO_SIGNOFF)/FF.spef)
+
+eco-top:
+	mkdir -p $(TOP_ECO) $(TOP_ECO_LOGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
+	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_OUT=$(TOP_ECO)/6_1_fill.odb TOP_SDC=constraints/pse_top.sdc \
+		ECO_SLOW_LIBS='$(TOP_SLOW_LIBS)' ECO_FAST_LIBS='$(TOP_FAST_LIBS)' $(eco_spef) \
+		FILL_CELLS='$(TOP_FILL_CELLS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/eco.tcl,$(TOP_ECO_LOGS)/eco.log)
+	grep '^eco:' $(TOP_ECO_LOGS)/eco.log
+	$(TOP_FLOW_NEXT) FLOW_VARIANT=eco do-6_report do-gds
+	$(call final_views,eco)
+
+# Hand-off views: netlist, parasitics, constraints and GDS from the final folder, and
+# the top's own abstract
+views-top:
+	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_LEF=$(TOP_FINAL)/pse_top.lef \
+		$(call pnr_script,flow/pse_top/abstract.tcl,$(TOP_FINAL)/abstract.log)
+	ls $(addprefix $(TOP_FINAL)/pse_top.,v spef sdc lef gds)
+
+# Pictures of the placed and the routed top for the documents
+top_picture = PLATFORM_DIR=$(KIT_PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' STAGE_DEF=$(1) PICTURE=$(2) \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOP_THREADS) \
+	flow/pse_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+picture-top:
+	mkdir -p doc/images
+	$(call top_picture,$(TOP_DIR)/place/pse_top.def,doc/images/pse_top_place.png)
+	$(call top_picture,$(TOP_FINAL)/pse_top.def,doc/images/pse_top_route.png)
 
 # Static drop from the chip's bumps at the typical corner, before routing
 ir-top: cts-top
@@ -128,4 +176,5 @@ check-outline:
 		tests/cases/outline/wide_channel.def
 
 early-top:
-	$(SIGNOFF) run signoff/pse_top.toml --early $(TOP_DIR)/place/pse_top.def
+	$(SIGNOFF) run signoff/pse_top.toml --early $(TOP_DIR)/place/pse_top.def \
+		-D top_dir=$(TOP_DIR) -D part_views=$(TOP_PART_VIEWS)
