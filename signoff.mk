@@ -8,6 +8,10 @@ OWN_DIR := build/own_checks
 OWN_PART_NETLIST ?= build/signoff/pse_part/layout/final.v
 OWN_TOP_NETLIST ?= build/signoff/pse_top/layout/final.v
 OWN_PART_DEF ?= build/pse_part/final/pse_part.def
+OWN_PART_SPEF_DIR ?= build/signoff/pse_part/parasitics
+OWN_TOP_SPEF_DIR ?= build/signoff/pse_top/parasitics
+OWN_PART_REPORT ?= build/signoff/pse_part/report.json
+OWN_TOP_REPORT ?= build/signoff/pse_top/report.json
 
 # Kit cell models under the netlists' Vt names
 OWN_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -15,8 +19,9 @@ OWN_CELLS := $(OWN_DIR)/cells
 OWN_PART_MODELS := tb/models/pse_bank_log.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 OWN_TOP_MODELS := $(OWN_PART_MODELS) tb/models/fakeram7_2048x39.sv
 
-OWN_CHECKS := scan-shift reset-x slvt-share part-utilization no-256x64
-OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case no-256x64-case
+OWN_CHECKS := scan-shift reset-x slvt-share part-utilization clock-tree no-256x64 bench-figures flat-timing
+OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case clock-tree-case no-256x64-case \
+	bench-figures-case flat-timing-case
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -105,3 +110,55 @@ no-256x64:
 
 no-256x64-case:
 	@$(call own_case,no-256x64-case,scripts/no_256x64.sh tests/cases/view_256x64)
+
+# Bench figures on the final netlists
+OWN_FIGURES = python3 scripts/bench_figures.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)
+
+bench-figures: $(OWN_CELLS)/cells.f
+	$(OWN_FIGURES) $(OWN_PART_MODELS) --design designs/pse_part.json --netlist $(OWN_PART_NETLIST) \
+		--limit sample_latency=14 --limit set_cycles=32768 --out $(OWN_DIR)/bench_part
+	$(OWN_FIGURES) $(OWN_TOP_MODELS) --design design.json --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) \
+		--limit set_cycles=32768 --out $(OWN_DIR)/bench_top
+
+bench-figures-case:
+	@$(call own_case,bench-figures-case,python3 scripts/bench_figures.py --design designs/pse_part.json \
+		--log tests/cases/bench_late/workload.log --limit sample_latency=14 --limit set_cycles=32768 --out $(OWN_DIR)/bench_case)
+
+# Timing of a level: $(call own_timing,TOP,CORNER,MODE,NETLISTS,SPEF,PART_SPEF,SDC,EDIT,SCRIPT,LOG)
+OWN_LIB_DIR ?= $(KIT_PLATFORM_DIR)/lib/NLDM
+OWN_MACRO_LIBS ?= $(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram_32x46) $(KIT_LIB_fakeram7_2048x39)
+OWN_CORNERS := SS TT FF
+OWN_MODES := func shift
+own_timing = ( export TIMING_TOP=$(1) TIMING_CORNER=$(2) TIMING_MODE=$(3) TIMING_NETLISTS='$(4)' TIMING_SPEF=$(5) \
+	TIMING_PART_SPEF=$(6) TIMING_SDC=$(7) TIMING_EDIT=$(8) TIMING_LIB_DIR=$(OWN_LIB_DIR) TIMING_MACRO_LIBS='$(OWN_MACRO_LIBS)'; \
+	$(call own_pnr,$(9),$(10)) )
+
+# Clock insertion delay and skew, the partition alone and the top flat
+own_tree = rm -rf $(OWN_DIR)/$(1) && mkdir -p $(OWN_DIR)/$(1) && \
+	for corner in $(OWN_CORNERS); do \
+	  $(call own_timing,pse_part,$$corner,func,$(OWN_PART_NETLIST),$(OWN_PART_SPEF_DIR)/$$corner.spef,,constraints/pse_part.sdc,$(2),scripts/clock_tree.tcl,$(OWN_DIR)/$(1)/pse_part_$$corner.log) || true; \
+	  $(call own_timing,pse_top,$$corner,func,$(OWN_TOP_NETLIST) $(OWN_PART_NETLIST),$(OWN_TOP_SPEF_DIR)/$$corner.spef,$(OWN_PART_SPEF_DIR)/$$corner.spef,constraints/pse_top.sdc,$(2),scripts/clock_tree.tcl,$(OWN_DIR)/$(1)/pse_top_$$corner.log) || true; \
+	done; \
+	python3 scripts/timing_summary.py tree $(foreach level,pse_part pse_top,$(foreach corner,$(OWN_CORNERS),$(OWN_DIR)/$(1)/$(level)_$(corner).log))
+
+clock-tree:
+	@$(call own_tree,tree,)
+
+clock-tree-case:
+	@$(call own_case,clock-tree-case,$(call own_tree,tree_case,$(abspath tests/cases/slow_clock_buffer/edit.tcl)))
+
+# Flat timing across the hierarchy against each level alone
+own_flat = rm -rf $(OWN_DIR)/$(1) && mkdir -p $(OWN_DIR)/$(1) && \
+	for corner in $(OWN_CORNERS); do \
+	  for mode in $(OWN_MODES); do \
+	    $(call own_timing,pse_top,$$corner,$$mode,$(OWN_TOP_NETLIST) $(OWN_PART_NETLIST),$(OWN_TOP_SPEF_DIR)/$$corner.spef,$(OWN_PART_SPEF_DIR)/$$corner.spef,constraints/pse_top.sdc,$(2),scripts/flat_timing.tcl,$(OWN_DIR)/$(1)/$${mode}_$$corner.log) || true; \
+	  done; \
+	done; \
+	python3 scripts/timing_summary.py slack $(OWN_DIR)/$(1)/*.log --modes $(OWN_MODES) --corners $(OWN_CORNERS) \
+		--part-report $(OWN_PART_REPORT) --top-report $(OWN_TOP_REPORT)
+
+flat-timing:
+	@$(call own_flat,flat,)
+
+flat-timing-case:
+	@$(call own_case,flat-timing-case,$(call own_flat,flat_case,$(abspath tests/cases/fast_clock/edit.tcl)))
