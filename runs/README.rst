@@ -47,3 +47,43 @@ the paths or report lines, the cause and the fix.
      - not read
      - not routed
      - 9,655
+   * - ``pse_part`` clock tree, SRAMs two levels up the tree (:doc:`pse_part_cts`)
+     - clock tree
+     - -4.7
+     - not read
+     - -1.8
+     - not routed
+     - not routed
+     - 10,151
+   * - ``pse_part`` route, banks abutting (:doc:`pse_part_route`)
+     - detailed route
+     - +2.8
+     - 0
+     - -0.6
+     - 9 gcell edges
+     - 40
+     - 10,083
+   * - ``pse_part`` route, macros spaced (:doc:`pse_part_route`)
+     - detailed route
+     - +8.9
+     - 0
+     - +4.3
+     - 24 gcell edges
+     - 0
+     - 10,126
+   * - ``pse_part`` route, scan chains by clock leaf (:doc:`pse_part_route`)
+     - GDS
+     - +3.2
+     - 0
+     - +3.0
+     - 22 gcell edges
+     - 0
+     - 9,936
+   * - ``pse_part`` law macros flush with the top edge (:doc:`pse_part_route`)
+     - global route
+     - +4.4
+     - 0
+     - -3.1
+     - 56 gcell edges
+     - not routed
+     - not read
