@@ -55,8 +55,15 @@ export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.01
 
 # Routing and final views
-# The placeholder partitions and the platform's SRAMs have no GDS of their own.
+# The routed partition's GDS, where the top is built on its views, is merged into the
+# top's. The platform's SRAMs and the placeholder partition have none.
+PART_GDS ?=
+ifneq ($(PART_GDS),)
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
 export GDS_ALLOW_EMPTY = fakeram.*|pse_part
+endif
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 
 # Scan

@@ -23,6 +23,7 @@ TOP_PART_ROUTED := build/pse_part/views
 TOP_PART_PLACED := build/pse_part/abstract
 TOP_PART_VIEWS ?= $(firstword $(patsubst %/pse_part.lef,%,$(wildcard $(TOP_PART_ROUTED)/pse_part.lef \
 	$(TOP_PART_PLACED)/pse_part.lef)) $(TOP_DIR)/part)
+TOP_PART_GDS = $(if $(filter $(TOP_PART_ROUTED),$(TOP_PART_VIEWS)),$(abspath build/pse_part/final/pse_part.gds))
 
 .PHONY: synth-top part-views-top floorplan-top place-top cts-top route-top eco-top views-top \
 	picture-top ir-top check-outline early-top
@@ -58,7 +59,7 @@ $(TOP_DIR)/part/pse_part.lef: flow/pse_top/placeholder_part.py flow/pse_part/con
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/pse_top/config.mk) \
 	WORK_HOME=$(abspath $(TOP_ORFS)) \
-	PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+	PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) PART_GDS=$(TOP_PART_GDS) \
 	TOP_SCAN=$(TOP_SCAN) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(call pnr_flow_vars,$(abspath $(TOP_NETLIST)))
