@@ -39,5 +39,5 @@ foreach clock [all_clocks] {
     puts [format "timing: skew %s %s %s flop spread %.1f ps, bound %.1f ps" $::env(TIMING_TOP) $corner $name $spread $bound]
     if {$spread > $bound} { incr failures }
 }
-puts [format "timing: related skew %s %s %.1f ps with uncertainty" $::env(TIMING_TOP) $corner [sta::worst_clock_skew -setup]]
+puts [format "timing: related skew %s %s %.1f ps with uncertainty and derates" $::env(TIMING_TOP) $corner [sta::worst_clock_skew -setup]]
 exit [expr {$failures > 0}]

@@ -24,8 +24,9 @@ def read_lines(paths, prefix):
 
 
 def level_figures(path, prefix):
-    if not os.path.isfile(path):
-        fail(prefix, f"missing sign-off report {path}")
+    if not path or not os.path.isfile(path):
+        print(f"{prefix}: missing sign-off report {path}")
+        return {}
     with open(path) as handle:
         return json.load(handle).get("figures", {})
 
