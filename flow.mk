@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
 	check-floorplan-part check-no256 early-part abstract-part picture-part ir-part \
-	cts-part grt-part route-part gds-part views-part picture-route-part
+	cts-part grt-part route-part eco-part gds-part views-part picture-route-part
 
 # Kit views without the withdrawn macro
 kit:
@@ -112,30 +112,50 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/pse_part/timing_repo
 	$(PART_FLOW_NEXT) grt
 	grep -E '^(Design area|worst slack|tns|\[INFO GRT-0096\])' $(PART_LOGS)/5_1_grt.log
 
-# Detailed route, fill and the routed netlist and DEF for sign-off
-PART_FINAL := $(PART_DIR)/final
+# Detailed route, fill and extraction
+route-part: $(PART_RESULTS)/6_final.def
 
-route-part: $(PART_FINAL)/pse_part.def
-
-$(PART_FINAL)/pse_part.def: $(PART_RESULTS)/5_1_grt.odb flow/pse_part/final_report.tcl
+$(PART_RESULTS)/6_final.def: $(PART_RESULTS)/5_1_grt.odb flow/pse_part/final_report.tcl
 	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/6_final.def
-	mkdir -p $(PART_FINAL)
-	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/pse_part.v
-	cp $(PART_RESULTS)/1_2_yosys.v $(PART_FINAL)/pse_part_synth.v
-	cp $(PART_RESULTS)/6_final.def $@
 	grep -E '^(Design area|worst slack|tns)' $(PART_LOGS)/6_report.log
+
+# Timing ECO on the routed database, kept as a flow variant of its own, whose final
+# report extracts the edited layout again. Its netlist and DEF go to sign-off.
+PART_ECO_RESULTS := $(PART_ORFS)/results/asap7/pse_part/eco
+PART_ECO_LOGS := $(PART_ORFS)/logs/asap7/pse_part/eco
+PART_FINAL := $(PART_DIR)/final
+PART_ECO_HOLD_MARGIN := 8
+
+eco-part: $(PART_FINAL)/pse_part.def
+
+$(PART_ECO_RESULTS)/6_1_fill.odb: $(PART_RESULTS)/6_final.def flow/pse_part/eco.tcl
+	mkdir -p $(PART_ECO_RESULTS)
+	ECO_ODB=$(PART_RESULTS)/6_final.odb ECO_SPEF=$(PART_RESULTS)/6_final.spef ECO_SDC=constraints/pse_part.sdc \
+		ECO_RC=$(KIT_PLATFORM_DIR)/setRC.tcl ECO_SLOW_LIBS='$(call part_libs,SS)' ECO_FAST_LIBS='$(call part_libs,FF)' \
+		ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 \
+		FILL_CELLS='FILLER*_ASAP7_75t_L DECAPx*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_SL' ECO_OUT=$@ \
+		$(call pnr_script,flow/pse_part/eco.tcl,$(PART_ECO_RESULTS)/eco.log)
+	grep -E '^(eco:|worst slack)' $(PART_ECO_RESULTS)/eco.log
+
+$(PART_FINAL)/pse_part.def: $(PART_ECO_RESULTS)/6_1_fill.odb
+	$(PART_FLOW_NEXT) FLOW_VARIANT=eco do-6_report
+	mkdir -p $(PART_FINAL)
+	cp $(PART_ECO_RESULTS)/6_final.v $(PART_FINAL)/pse_part.v
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_FINAL)/pse_part_synth.v
+	cp $(PART_ECO_RESULTS)/6_final.def $@
+	grep -E '^(Design area|worst slack|tns)' $(PART_ECO_LOGS)/6_report.log
 
 # GDS, merged with the cells' layouts
 gds-part: $(PART_FINAL)/pse_part.gds
 
 $(PART_FINAL)/pse_part.gds: $(PART_FINAL)/pse_part.def flow/pse_part/pin_metal.py
-	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/6_final.gds
-	klayout -zz -rd in_gds=$(PART_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/pse_part/pin_metal.py
+	$(PART_FLOW_NEXT) FLOW_VARIANT=eco do-gds
+	klayout -zz -rd in_gds=$(PART_ECO_RESULTS)/6_final.gds -rd out_gds=$@ -r flow/pse_part/pin_metal.py
 
 # Hand-off views for the top: the abstract and one Liberty view a corner, each corner
 # written in a session of its own
 PART_VIEWS := $(PART_DIR)/views
-part_view = ABSTRACT_ODB=$(PART_RESULTS)/6_final.odb ABSTRACT_SPEF=$(PART_RESULTS)/6_final.spef \
+part_view = ABSTRACT_ODB=$(PART_ECO_RESULTS)/6_final.odb ABSTRACT_SPEF=$(PART_ECO_RESULTS)/6_final.spef \
 	ABSTRACT_DIR=$(PART_VIEWS) ABSTRACT_SDC=constraints/pse_part.sdc ABSTRACT_RC=$(KIT_PLATFORM_DIR)/setRC.tcl \
 	ABSTRACT_CORNER=$(1) ABSTRACT_LIBS='$(call part_libs,$(2))' \
 	$(call pnr_script,flow/pse_part/abstract.tcl,$(PART_VIEWS)/$(1).log)
