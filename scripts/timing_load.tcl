@@ -44,7 +44,9 @@ if {$part_spef ne ""} {
 }
 
 # Constrain the mode
+# The constraints count port budgets from the mean clock arrival only once the tree is marked built.
 set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
 foreach sdc $::env(TIMING_SDC) { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 if {[info exists ::env(TIMING_EDIT)] && $::env(TIMING_EDIT) ne ""} {
