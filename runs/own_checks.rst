@@ -100,9 +100,9 @@ Results
 Utilization
 -----------
 
-Routing added 5,215 cells to the placed partition (18,540 to 23,755), mostly
-clock and repair buffers, and took utilization from 51.4% at placement to
-53.9%:
+The routed partition has 5,215 more cells than the placed one in
+``build/pse_part/place`` (23,755 against 18,540), nearly all of them buffers
+(5,905 against 653), and utilization rose from 51.4% at placement to 53.9%:
 
 .. code-block:: text
 
