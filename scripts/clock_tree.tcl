@@ -13,13 +13,19 @@ set failures 0
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set period [get_property $clock period]
-    set arrivals [dict create flops {} macros {}]
+    set arrivals [dict create flops {} own_flops {} partition_flops {} macros {}]
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_property [get_property $pin instance] ref_name]
-        set kind [expr {[string match fakeram* $cell] ? "macros" : "flops"}]
-        dict lappend arrivals $kind [get_property $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match fakeram* $cell]} {
+            dict lappend arrivals macros $arrival
+            continue
+        }
+        dict lappend arrivals flops $arrival
+        set owner [expr {[regexp {^u_part\d/} [get_full_name $pin]] ? "partition_flops" : "own_flops"}]
+        dict lappend arrivals $owner $arrival
     }
-    foreach kind {flops macros} {
+    foreach kind {flops own_flops partition_flops macros} {
         set values [lsort -real [dict get $arrivals $kind]]
         if {[llength $values] == 0} continue
         set low [lindex $values 0]
