@@ -12,13 +12,14 @@ with PASS or FAIL and its figure. The inputs are make variables in
 netlist, parasitics and report of each level. The simulator and router
 command lines are in ``tools/``.
 
-Inputs of this run
-------------------
+Inputs
+------
 
-The partition had just been routed, and its sign-off run had written the
-layout netlist and the parasitics at the three corners but not yet its report.
-The routed top had no sign-off run of its own yet. The run therefore used
-copies in ``build/own_checks/inputs``:
+The checks ran twice, on two routings of both levels. In each, the partition's
+sign-off run had written its layout netlist and its parasitics at SS, TT and
+FF but not yet its report, and the top had no sign-off run of its own. The
+runs therefore used copies in ``build/own_checks/inputs`` (first routing) and
+``build/own_checks/inputs2`` (second routing):
 
 .. list-table::
    :header-rows: 1
@@ -46,63 +47,53 @@ Results
    :header-rows: 1
 
    * - Target
-     - What it checks
-     - Figure
-     - Result
+     - First routing
+     - Second routing
    * - ``scan-shift``
-     - a random pattern through every chain, 8 in the partition and 37 at the
-       top, compared at the scan output one chain length later
-     - 8 chains of 802 flops, not inverting; at the top 32 partition chains of
-       802, four ``clk`` chains of 973 and one ``out_clk`` chain of 145, the
-       top's own chains inverting; 29,701 of 29,701 scan flops on a chain
      - pass
+     - pass: 8 partition chains of 802 flops, not inverting; at the top 32
+       partition chains of 802, four ``clk`` chains of 973 and one ``out_clk``
+       chain of 145, inverting; 29,701 of 29,701 scan flops on a chain
    * - ``reset-x``
-     - 16 cycles of reset, then 400 cycles from unknown registers, with every
-       valid, ready, credit, idle, error and last output sampled on both clocks
-     - 0 unknown samples of 700 for each of ``drain_valid``, ``idle``,
-       ``in_credit``, ``in_error``, ``in_ready``, ``out_last`` and
-       ``out_valid``
      - pass
+     - pass: no unknown sample of ``drain_valid``, ``idle``, ``in_credit``,
+       ``in_error``, ``in_ready``, ``out_last`` or ``out_valid`` in 400 cycles
+       after reset
    * - ``slvt-share``
-     - SLVT cells over all cells, per level and for the top with four
-       partition copies, at most 25%
-     - partition 6.2%, top 1.9%, block 5.5% of 114,812 cells
-     - pass
+     - pass: block 5.5%
+     - pass: partition 6.5%, top 3.2%, block 5.9% of 105,274 cells
    * - ``part-utilization``
-     - cells, taps and macros over the core box of the partition's rows, at
-       most 53%
-     - 53.9% (10,125.8 of 18,793.2 um2)
-     - fail
+     - fail: 53.9%
+     - pass: 52.9% (9,936.3 of 18,793.2 um2)
    * - ``clock-tree``
-     - insertion delay and flop clock spread in ``func``, the partition alone
-       and the top flat, spread at most 5% of the period
-     - partition 48.1 ps (SS) with insertion 232 to 280 ps; top flat 86.4 ps
-       (SS) with insertion 376 to 462 ps
-     - fail
+     - fail: top flat spread 86.4 ps
+     - fail: top flat spread 79.6 ps at SS, partition alone 45.7 ps
    * - ``no-256x64``
-     - ``fakeram_256x64`` in any log, netlist, layout, view or view list of
-       the kit and both levels' build and sign-off folders
-     - named in none of 689 files
-     - pass
+     - pass: none of 689 files
+     - pass: none of 1,176 files
    * - ``bench-figures``
-     - the workload of each bench on the final netlists, with the partition's
-       netlist inside the top
-     - partition: ``sample_latency`` 13, ``set_cycles`` 32,768; top:
-       ``set_cycles`` 32,768, all 8,192 output beats as expected
-     - pass
+     - pass: ``sample_latency`` 13, partition and top ``set_cycles`` 32,768
+     - pass: ``sample_latency`` 13, partition ``set_cycles`` 32,768, top
+       below
    * - ``flat-timing``
-     - the top with the four partition netlists, each copy annotated from the
-       partition's parasitics, in ``func`` and ``shift`` at SS, TT and FF
-     - worst setup 25.0 ps (``func``, SS), worst hold 4.7 ps (FF); the
-       levels' own reports were missing
-     - fail
+     - fail: no level report; flat setup 25.0 ps, hold 4.7 ps
+     - below
+
+Scan shift drives a random pattern into every chain with ``test_mode`` and
+``scan_en`` high and compares each scan output one chain length later, with
+the chain's length and inversion taken from the netlist. The reset check holds
+both resets for 16 cycles and samples every valid, ready, credit, idle, error
+and last output on both clocks for 400 cycles after release, from unknown
+registers. The SLVT share counts the top with four partition copies. The
+bench figures come from each bench's workload on the final netlists, with the
+partition's netlist inside the top.
 
 Utilization
 -----------
 
-The routed partition has 5,215 more cells than the placed one in
-``build/pse_part/place`` (23,755 against 18,540), nearly all of them buffers
-(5,905 against 653), and utilization rose from 51.4% at placement to 53.9%:
+The first routing had 23,755 cells in the partition, 5,215 more than the
+placement in ``build/pse_part/place``, nearly all of them buffers (5,905
+against 653), and missed the specification's 53%:
 
 .. code-block:: text
 
@@ -112,38 +103,46 @@ The routed partition has 5,215 more cells than the placed one in
    utilization: core 134.89 x 139.32 um, 18793.2 um2
    utilization: FAIL 53.9% (10125.8 of 18793.2 um2, limit 53.0%)
 
-Filler and decap cells are left out. The plan allowed 700 um2 for scan,
-repair and the tree over 3,600 um2 of synthesized cells. The synthesized
-partition came to 2,801 um2 of cells and the core was cut to 18,793 um2 from
-it, but the routed cells ended 1,343 um2 above the synthesized ones. To reach
-53%, the core must grow by about 312 um2 (2.3 um of height at the present
-width), or repair must add fewer cells.
+The second routing has 21,348 cells and passes with 0.1% to spare:
+
+.. code-block:: text
+
+   utilization: cells   21348 instances,    3954.6 um2
+   utilization: PASS 52.9% (9936.3 of 18793.2 um2, limit 53.0%)
+
+Filler and decap cells are left out. The core is 2.6% below the plan's
+19,300 um2, so 25 um2 more of cells will break the limit again.
 
 Clock tree
 ----------
 
-The partition's flops are clocked within 48.1 ps of each other at SS. Across
-the whole block the spread is 86.4 ps, because the partitions' flops (232 to
-280 ps inside the partition, plus the trunk) arrive later than most of the
-top's own flops:
+Inside the partition the flops are clocked within 45.7 ps of each other at SS
+(insertion 231 to 277 ps). Across the whole block the spread is 79.6 ps,
+because the top's own flops are clocked about 40 ps before the partitions'
+flops:
 
 .. code-block:: text
 
-   tree: tree pse_top SS clk flops 29568 pins, insertion 375.9 to 462.3 ps, mean 420.0, spread 86.4 ps
-   tree: tree pse_top SS out_clk flops 157 pins, insertion 100.1 to 102.2 ps, mean 101.0, spread 2.1 ps
-   tree: FAIL worst flop spread 86.4 ps (pse_top SS clk, bound 50.0 ps), over at pse_top SS clk 86.4 ps; pse_top TT clk 63.0 ps
+   tree: tree pse_top SS clk own_flops 3904 pins, insertion 380.2 to 389.7 ps, mean 384.7, spread 9.5 ps
+   tree: tree pse_top SS clk partition_flops 25664 pins, insertion 404.0 to 459.8 ps, mean 425.5, spread 55.9 ps
+   tree: FAIL worst flop spread 79.6 ps (pse_top SS clk, bound 50.0 ps), over at pse_top SS clk 79.6 ps; pse_top TT clk 58.1 ps
 
-The plan gives no number for the whole tree. It asks only that the top's
-registers that meet a partition are balanced against the partition's
-insertion delay, which sign-off's clocks check covers at the port registers.
-The script holds the flop spread to 5% of the period (50 ps on ``clk``, 67 ps
-on ``out_clk``), the share that sign-off allows at port registers. If the
-plan settles on another bound, you change it in ``scripts/clock_tree.tcl``.
+``out_clk`` reaches its 157 flops within 2.8 ps. The plan gives no number for
+the whole tree. It asks only that the top's registers that meet a partition
+are balanced against the partition's insertion delay, which sign-off's clocks
+check covers at the port registers. The script holds the flop spread to 5% of
+the period (50 ps on ``clk``, 67 ps on ``out_clk``), the share that sign-off
+allows at port registers. If the plan settles on another bound, change it in
+``scripts/clock_tree.tcl``.
 
 Flat timing
 -----------
 
-Flat timing meets in every mode and corner:
+The first flat run showed hold misses of up to 291 ps at the input ports. The
+constraints count port budgets from the mean clock arrival only when the tree
+is marked built, and the script had not marked it. It now marks it before it
+reads the constraints, as sign-off does, and the misses are gone. On the first
+routing, flat timing then met in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -178,19 +177,15 @@ Flat timing meets in every mode and corner:
      - 0.0047
 
 The check still fails, because neither level's sign-off report existed, so
-the flat slack could not be set against each level alone. The first flat run
-showed hold misses of up to 291 ps at the input ports. The constraints count
-port budgets from the mean clock arrival only when the tree is marked built,
-and the script had not marked it. It now does so before it reads the
-constraints, as sign-off does, and the misses are gone.
-
-The worst hold, 4.7 ps at FF, is a thin margin. Compare it with each level's
-own hold once their reports exist.
+the flat slack could not be set against each level alone. The worst hold,
+4.7 ps at FF, is a thin margin. Compare it with each level's own hold once
+their reports exist.
 
 Bad cases
 ---------
 
-Each bad case ran in ``make own-checks`` and made its check fail:
+Each bad case ran in both passes of ``make own-checks`` and made its check
+fail:
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +204,10 @@ Each bad case ran in ``make own-checks`` and made its check fail:
      - block 83.1%
    * - ``part-utilization-case``
      - ``util_short_core``: the rows in the top 12 um removed
-     - 67.8%
+     - 66.6%
    * - ``clock-tree-case``
      - ``slow_clock_buffer``: the first leaf clock buffer 300 ps slower
-     - spread 308.2 ps
+     - spread 307.9 ps
    * - ``no-256x64-case``
      - ``view_256x64``: a kit list that names the withdrawn macro
      - named in 1 place
@@ -221,7 +216,7 @@ Each bad case ran in ``make own-checks`` and made its check fail:
      - over at ``sample_latency``
    * - ``flat-timing-case``
      - ``fast_clock``: ``clk`` defined again at 500 ps
-     - worst flat setup -2.1197 ns
+     - worst flat setup -2.1738 ns
 
 Not checked
 -----------
