@@ -11,6 +11,7 @@ TEST ?= workload
 include tools/sim.mk
 -include flow.mk
 -include flow/pse_top/top.mk
+-include signoff.mk
 
 .PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
@@ -19,6 +20,8 @@ help:
 	@echo "make bench        sign-off function checks of both levels"
 	@echo "make sim-part     one partition bench run in the simulator (TEST=name)"
 	@echo "make sim-top      one top bench run in the simulator (TEST=name)"
+	@echo "make handoff      both levels to GDS with their hand-off views"
+	@echo "make signoff      everything from a clean checkout, then sign-off and the own checks"
 
 # Checks that CI runs
 test: lock model-test bench ci-flow
@@ -52,3 +55,17 @@ sim-top:
 # Early sign-off of the top's constraints on its synthesized netlist
 early-top-synth: synth-top
 	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) --early $(TOP_NETLIST) --out build/ci/pse_top_early
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
+.PHONY: handoff signoff
+
+handoff: gds-part views-part route-top views-top
+
+# Rebuild every level, run sign-off at each, then the own checks
+# Each step runs even when an earlier one fails, and the target fails if any did.
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
