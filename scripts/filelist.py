@@ -9,6 +9,8 @@ MODELS = [
     "tb/models/fakeram_32x46.sv",
     "tb/models/fakeram7_2048x39.sv",
     "tb/models/ICGx1_ASAP7_75t_L.sv",
+    "tb/models/INVx1_ASAP7_75t_L.sv",
+    "tb/models/AO22x1_ASAP7_75t_L.sv",
 ]
 
 
