@@ -87,3 +87,35 @@ the paths or report lines, the cause and the fix.
      - 56 gcell edges
      - not routed
      - not read
+   * - ``pse_top`` kit-cell reset bypass, pins one pitch below the notch (:doc:`pse_top_checks`)
+     - GDS
+     - +115.9
+     - 0
+     - +29.6
+     - 0
+     - 133 router markers
+     - 3,492
+   * - ``pse_top`` pins two pitches below the notch (:doc:`pse_top_checks`)
+     - GDS
+     - +92.8
+     - 0
+     - +27.7
+     - 0
+     - 0 router markers
+     - 3,352
+   * - ``pse_top`` on the routed partition, first views (:doc:`pse_top_final`)
+     - GDS
+     - +35.1
+     - 0
+     - +27.9
+     - 0
+     - 0 router markers
+     - not read
+   * - ``pse_top`` on the routed partition, V6 pitch and merged GDS (:doc:`pse_top_final`)
+     - GDS
+     - +124.3
+     - 0
+     - +27.3
+     - 0
+     - 0 router markers
+     - 2,875
