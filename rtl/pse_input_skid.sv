@@ -30,7 +30,10 @@ module pse_input_skid (
   // drives every synchronous reset and is too slow to reach the port. The pin
   // asserts together with the synchronizer, and ready_q is cleared at the first edge.
   assign in_ready = ready_q & pin_rst_n;
-  assign push = in_valid & in_ready;
+
+  // Push on the ready register alone, so that the raw pin reaches no register.
+  // A beat pushed at the edge where the reset is asserted is cleared with the count.
+  assign push = in_valid & ready_q;
 
   // Track occupancy, with the late take picking between prepared counts
   assign count_kept = push ? count + 2'd1 : count;
