@@ -333,6 +333,18 @@ VDD = [
   ["M9", 279.180, 175.000],
   ["M9", 279.180, 178.000],
   ["M9", 279.180, 181.000],
+  ["M9", 322.380, 169.000],
+  ["M9", 322.380, 172.000],
+  ["M9", 322.380, 175.000],
+  ["M9", 331.020, 169.000],
+  ["M9", 331.020, 172.000],
+  ["M9", 331.020, 175.000],
+  ["M9", 374.220, 169.000],
+  ["M9", 374.220, 172.000],
+  ["M9", 374.220, 175.000],
+  ["M9", 426.060, 169.000],
+  ["M9", 426.060, 172.000],
+  ["M9", 426.060, 175.000],
   ["M9", 19.980, 219.000],
   ["M9", 19.980, 222.000],
   ["M9", 19.980, 225.000],
@@ -670,6 +682,21 @@ VSS = [
   ["M9", 248.940, 175.000],
   ["M9", 248.940, 178.000],
   ["M9", 248.940, 181.000],
+  ["M9", 300.780, 169.000],
+  ["M9", 300.780, 172.000],
+  ["M9", 300.780, 175.000],
+  ["M9", 343.980, 169.000],
+  ["M9", 343.980, 172.000],
+  ["M9", 343.980, 175.000],
+  ["M9", 352.620, 169.000],
+  ["M9", 352.620, 172.000],
+  ["M9", 352.620, 175.000],
+  ["M9", 395.820, 169.000],
+  ["M9", 395.820, 172.000],
+  ["M9", 395.820, 175.000],
+  ["M9", 404.460, 169.000],
+  ["M9", 404.460, 172.000],
+  ["M9", 404.460, 175.000],
   ["M9", 50.220, 219.000],
   ["M9", 50.220, 222.000],
   ["M9", 50.220, 225.000],

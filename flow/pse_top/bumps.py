@@ -48,8 +48,9 @@ def bumps(corners, net):
     while y < max(ys):
         x = ORIGINS[net][0]
         while x < max(xs):
+            # Keep a pad that reaches over the die, also where it straddles the notch edge
             pad = [(x - half, y - half), (x + half, y - half), (x - half, y + half), (x + half, y + half)]
-            if all(inside(corners, px, py) for px, py in pad):
+            if any(inside(corners, px, py) for px, py in pad):
                 found.append((x, y))
             x += PITCH_UM
         y += PITCH_UM
@@ -73,7 +74,8 @@ def main():
             for centre, width in straps[net]:
                 if abs(centre - x) <= (PAD_UM - width) / 2:
                     steps = int(PAD_UM / 2 // POINT_STEP_UM)
-                    points += [(centre, y + step * POINT_STEP_UM) for step in range(-steps, steps + 1)]
+                    points += [(centre, y + step * POINT_STEP_UM) for step in range(-steps, steps + 1)
+                               if inside(corners, centre, y + step * POINT_STEP_UM)]
         print(f"bumps: {net} has {len(pads)} bumps and {len(points)} points on its M9 straps")
         if arguments.vsrc:
             arguments.vsrc.mkdir(parents=True, exist_ok=True)
