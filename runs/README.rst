@@ -119,3 +119,35 @@ the paths or report lines, the cause and the fix.
      - 0
      - 0 router markers
      - 2,875
+   * - ``pse_top`` on the partition's third views, skid push on its ready register (:doc:`pse_top_final`)
+     - GDS
+     - +144.1
+     - 0
+     - +27.6
+     - 0
+     - 0 router markers
+     - 2,978
+   * - ``pse_part`` timing ECO on the routed partition (:doc:`pse_part_eco`)
+     - GDS
+     - +6.4
+     - 0
+     - +3.1
+     - 22 gcell edges
+     - 0
+     - 9,936
+   * - ``pse_part`` sign-off without the ECO (:doc:`pse_part_signoff`)
+     - sign-off, pass
+     - +10.0
+     - 0
+     - +0.6
+     - 22 gcell edges
+     - 0
+     - 9,869
+   * - ``pse_part`` sign-off of record (:doc:`pse_part_signoff`)
+     - sign-off, pass
+     - +6.1
+     - 0
+     - +3.3
+     - 22 gcell edges
+     - 0
+     - 9,869
