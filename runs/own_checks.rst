@@ -73,11 +73,11 @@ Results
      - pass: none of 1,176 files
    * - ``bench-figures``
      - pass: ``sample_latency`` 13, partition and top ``set_cycles`` 32,768
-     - pass: ``sample_latency`` 13, partition ``set_cycles`` 32,768, top
-       below
+     - pass: ``sample_latency`` 13, partition and top ``set_cycles`` 32,768,
+       and all 8,192 output beats of the top as expected
    * - ``flat-timing``
      - fail: no level report; flat setup 25.0 ps, hold 4.7 ps
-     - below
+     - fail: no level report; flat setup 18.2 ps, hold 5.7 ps
 
 Scan shift drives a random pattern into every chain with ``test_mode`` and
 ``scan_en`` high and compares each scan output one chain length later, with
@@ -111,7 +111,7 @@ The second routing has 21,348 cells and passes with 0.1% to spare:
    utilization: PASS 52.9% (9936.3 of 18793.2 um2, limit 53.0%)
 
 Filler and decap cells are left out. The core is 2.6% below the plan's
-19,300 um2, so 25 um2 more of cells will break the limit again.
+19,300 um2, so 24 um2 more of cells will break the limit again.
 
 Clock tree
 ----------
@@ -141,51 +141,51 @@ Flat timing
 The first flat run showed hold misses of up to 291 ps at the input ports. The
 constraints count port budgets from the mean clock arrival only when the tree
 is marked built, and the script had not marked it. It now marks it before it
-reads the constraints, as sign-off does, and the misses are gone. On the first
-routing, flat timing then met in every mode and corner:
+reads the constraints, as sign-off does, and the misses are gone. Flat timing
+now meets in every mode and corner on both routings:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup (ns)
-     - Hold (ns)
+     - First routing, setup and hold (ns)
+     - Second routing, setup and hold (ns)
    * - ``func``
      - SS
-     - 0.0250
-     - 0.0113
+     - 0.0250, 0.0113
+     - 0.0182, 0.0113
    * - ``func``
      - TT
-     - 0.2077
-     - 0.0075
+     - 0.2077, 0.0075
+     - 0.2069, 0.0078
    * - ``func``
      - FF
-     - 0.2482
-     - 0.0047
+     - 0.2482, 0.0047
+     - 0.2467, 0.0057
    * - ``shift``
      - SS
-     - 0.7892
-     - 0.0113
+     - 0.7892, 0.0113
+     - 0.7873, 0.0113
    * - ``shift``
      - TT
-     - 0.8544
-     - 0.0075
+     - 0.8544, 0.0075
+     - 0.8530, 0.0078
    * - ``shift``
      - FF
-     - 0.8898
-     - 0.0047
+     - 0.8898, 0.0047
+     - 0.8887, 0.0057
 
 The check still fails, because neither level's sign-off report existed, so
 the flat slack could not be set against each level alone. The worst hold,
-4.7 ps at FF, is a thin margin. Compare it with each level's own hold once
+5.7 ps at FF, is a thin margin. Compare it with each level's own hold once
 their reports exist.
 
 Bad cases
 ---------
 
 Each bad case ran in both passes of ``make own-checks`` and made its check
-fail:
+fail. The second pass ended with ``own-checks: FAIL clock-tree flat-timing``.
 
 .. list-table::
    :header-rows: 1
