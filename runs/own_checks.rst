@@ -176,10 +176,47 @@ now meets in every mode and corner on both routings:
      - 0.8898, 0.0047
      - 0.8887, 0.0057
 
-The check still fails, because neither level's sign-off report existed, so
-the flat slack could not be set against each level alone. The worst hold,
-5.7 ps at FF, is a thin margin. Compare it with each level's own hold once
-their reports exist.
+The partition's sign-off run then passed, and the top's sign-off run had
+written its parasitics at each corner but not yet its report. With those views
+(copies in ``build/own_checks/inputs3``) the flat run reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat setup and hold (ns)
+     - Partition alone, setup and hold (ns)
+   * - ``func``
+     - SS
+     - 0.0156, 0.0266
+     - 0.0061, 0.0150
+   * - ``func``
+     - TT
+     - 0.2056, 0.0153
+     - 0.0548, 0.0092
+   * - ``func``
+     - FF
+     - 0.2530, 0.0083
+     - 0.0792, 0.0033
+   * - ``shift``
+     - SS
+     - 0.7917, 0.0266
+     - 7.8061, 0.0150
+   * - ``shift``
+     - TT
+     - 0.8562, 0.0153
+     - 7.8548, 0.0092
+   * - ``shift``
+     - FF
+     - 0.8910, 0.0083
+     - 7.8792, 0.0033
+
+Flat timing is no worse than the partition alone, because the partition's
+worst paths run to its ports, whose budgets are tighter than the top's real
+wires. The check still fails, because the top's own report is missing. On
+these views the whole-tree spread is 83.6 ps at SS, with the top's own flops at
+381 to 392 ps and the partitions' flops at 410 to 465 ps.
 
 Bad cases
 ---------
@@ -221,8 +258,8 @@ fail. The second pass ended with ``own-checks: FAIL clock-tree flat-timing``.
 Not checked
 -----------
 
-The top's timing used one parasitics file at every corner, and the levels'
-sign-off reports were missing, so flat timing is not yet compared with each
-level alone. The scan shift runs with the reset pins inactive and every other
+The first two passes timed the top from one parasitics file at every corner.
+The top's sign-off report was missing in every pass, so flat timing is not yet
+compared with the top alone. The scan shift runs with the reset pins inactive and every other
 input low, and it does not check capture. The top's bench run takes about
 19 minutes, the rest of ``make own-checks`` about 5.
