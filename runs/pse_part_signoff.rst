@@ -49,6 +49,15 @@ worst setup and hold ends are port paths (``law_data[20]`` and
 ``in_sample[96]``), because the port registers sit up to 13 ps from the mean
 arrival that the budgets count from.
 
+Rebuilding
+----------
+
+You rebuild the signed-off files with ``make gds-part views-part``, which runs
+synthesis, the layout, the ECO, the GDS merge and the three timing views in
+``build/pse_part``. A rebuild in an empty build folder gave the same DEF,
+netlists, abstract and views byte for byte, and a GDS whose layout is the same
+and whose header holds another date.
+
 Report lines
 ------------
 
