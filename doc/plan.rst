@@ -18,6 +18,11 @@ four copies of the hardened partition ``pse_part``. Ports, formats, resets and
 behaviour are specified in :doc:`interface`, which takes precedence over this
 page. The chip-level view of the block is in :doc:`integration`.
 
+Both levels have been built to GDS. Sizes on this page are measured where a
+run has given them, and each names its record in ``runs/`` and the commit of
+that record. A figure marked as an estimate rests on the SRAMs' typical-only
+views or on a placed database without routing.
+
 Levels, clocks and modes
 ------------------------
 
@@ -27,26 +32,34 @@ Levels, clocks and modes
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells
      - Macros
    * - ``pse_top``
      - 1
      - input skid buffer, parser, presets, hub, drain merge, output FIFO and
        reset synchronizers
-     - 13,000
+     - 14,152 at synthesis, with the four partitions as hardened cells
+       (``pse_top_scan.rst``, ``ad23f40``)
      - one ``fakeram7_2048x39``, two ``fakeram7_128x64``
    * - ``pse_part``
      - 4 (``u_part0`` to ``u_part3``)
      - staging FIFOs, delay unit, sine and cosine table, rotator, accumulator
        and drain for channels 4p to 4p+3 of copy ``u_partp``
-     - 26,000 each
+     - 17,362 at synthesis (buffers and ties aside), 21,653 placed
+       (``pse_part_signoff.rst``, ``a428f56``)
      - 16 ``fakeram7_128x64``, two ``fakeram_32x46``
 
-The block has about 117,000 placed cells. The specification's ceilings are
-twice the estimates (52,000 cells for the partition and 26,000 for the top).
+The routed block holds 105,274 cells with its four partitions
+(``own_checks.rst``, ``baabc23``), against about 117,000 in the first
+estimate. The specification's limits plan 52,000 cells for the partition and
+26,000 for the top, and sign-off's size check lets the partition reach
+78,000.
+
 The staging FIFO depth ``STAGING_DEPTH`` in ``rtl/pse_pkg.sv`` is the main
-area lever. It is 8 in the plan, and any value from 4 to 16 is accepted. It is
-set after the first synthesis to bring the partition nearest 26,000 cells.
+area lever, and any value from 4 to 16 is accepted. Each entry costs about 300
+cells, so even 16 entries leave the partition short of the 26,000 cells that
+were planned. It is therefore set to 16, the nearest to the estimate
+(``pse_part_synth.rst``, ``8329643``).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +77,7 @@ set after the first synthesis to bring the partition nearest 26,000 cells.
      - 30 ps
      - 8 ps
    * - ``out_clk``
-     - notch inner edge
+     - notch's lower edge
      - 1.333 ns, asynchronous to ``clk``
      - 10 ns
      - 40 ps
@@ -210,7 +223,7 @@ allows it. In each channel the newest set's highest position so far, plus a
 margin of 4 x (``STAGING_DEPTH`` + 2) depth words, must lie below the older
 set's drain pointer, and a new set must not make three sets live. Slopes are
 below 4.0 in their format, and a beat therefore moves a channel's position by
-less than four words. The margin of 40 words (with ``STAGING_DEPTH`` = 8)
+less than four words. The margin of 72 words (with ``STAGING_DEPTH`` = 16)
 covers the beats in the staging FIFO and the two beats that can be in flight
 between a credit decision and the position stage.
 
@@ -380,48 +393,88 @@ are listed after the banks.
      - ``fakeram7_128x64``
      - merge window of the odd channels
 
+The paths follow the generate blocks of ``rtl/pse_part.sv``,
+``rtl/pse_delay_unit.sv``, ``rtl/pse_presets.sv`` and ``rtl/pse_merge.sv``
+and the copies in ``rtl/pse_top.sv``, and every one is found in the signed-off
+DEF of each level.
+
 Floorplan
 ---------
 
 Partition size
 ~~~~~~~~~~~~~~
 
-The partition is sized from its macros and its routed cells at the
-specification's 53% utilization, counted as standard cells, taps and macros
-over the core.
+The partition was sized from its macros and an estimate of its routed cells at
+the specification's 53% utilization, counted as standard cells, taps and
+macros over the core. The plan asked for a core of about 137 x 141 um. The
+die is that size rounded up to whole sites (0.054 um) and rows (0.27 um), and
+the core is inset by 1.08 um on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2)
-   * - 16 ``fakeram7_128x64`` (16.72 x 21.60 um)
-     - 5,778
-   * - 2 ``fakeram_32x46`` (6.08 x 11.20 um)
-     - 136
-   * - cells at synthesis
-     - 3,600
-   * - scan flops, timing repair and clock tree
-     - 700
-   * - total placed
-     - 10,215
-   * - core at 53%
+     - Planned (um2)
+     - Signed off (um2)
+   * - 16 ``fakeram7_128x64`` and 2 ``fakeram_32x46``
+     - 5,915
+     - 5,914.6
+   * - standard cells after scan, repair and the clock tree
+     - 4,300
+     - 3,954.4 (21,653 cells)
+   * - taps
+     - in the cells
+     - 67.1
+   * - core
      - 19,300
+     - 18,793.2 (134.892 x 139.32 um)
+   * - die
+     -
+     - 19,390.1 (137.052 x 141.48 um)
+   * - utilization
+     - 53%
+     - 52.9%
 
-The core is about 137 um wide (w) and 141 um high (h), or 19,317 um2. The
-left column of six banks takes 129.6 um of the height and leaves 11.4 um. The
-first synthesis of the partition gives the real cell area, and h and w are
-fixed from it.
+The signed-off figures are from ``pse_part_signoff.rst`` (``a428f56``) and
+``runs/signoff.csv``. Filler and decap cells are not counted. The core is 2.6%
+smaller than planned, so about 24 um2 of further cells will put the partition
+over 53% (``own_checks.rst``, ``baabc23``). Note that the first routing held
+23,755 cells and missed the limit at 53.9%, until the scan chains were
+reordered by clock leaf (``pse_part_route.rst``, ``5195f5d``).
 
 Outline
 ~~~~~~~
 
 The outline is a 3:2 rectangle with its top-right corner (35% of the width
 and 40% of the height) notched for the beamformer. The four partitions fill
-the left 65% as a 2 x 2 grid with 12 um channels. The height is therefore
-H = 2 x 141 + 12 = 294 um and the width is W = 1.5 x H = 441 um. The grid
-needs 2 x 137 + 12 = 286 um of the 0.65 x W = 286.7 um on the left. The notch
-is 154.4 um wide and 117.6 um high, which leaves 111,500 um2 inside the L.
+the left 65% as a 2 x 2 grid. ``flow/pse_top/outline.tcl`` derives it from the
+partition's abstract. The offsets of the upper row and the right column are
+rounded down to rows and M5 tracks, so that no channel grows past 12 um. The
+height is rounded up to whole rows, and the width is 1.5 times the height in
+whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 442.260 x 294.840 um, a rectilinear polygon of six corners
+   * - notch
+     - x from 287.469 to 442.260 um, y from 176.904 to 294.840 um
+   * - area inside the L
+     - 112,141 um2
+   * - vertical channel
+     - 11.988 um
+   * - horizontal channel
+     - 11.880 um
+   * - top region under the notch
+     - 154.791 x 176.904 um
+
+These figures are from ``pse_top_place.rst`` (``737f966``), whose outline
+check passes, and are the same in the routed top. The grid needs
+149.04 + 137.052 = 286.092 um of the 287.469 um left of the notch, which
+leaves 1.38 um between ``u_part1`` and the notch's upright edge.
 
 .. list-table::
    :header-rows: 1
@@ -431,70 +484,119 @@ is 154.4 um wide and 117.6 um high, which leaves 111,500 um2 inside the L.
      - y (um)
      - Orientation
    * - ``u_part2``
-     - 0 to 137
-     - 0 to 141
+     - 0 to 137.052
+     - 0 to 141.48
      - R0
    * - ``u_part3``
-     - 149 to 286
-     - 0 to 141
+     - 149.04 to 286.092
+     - 0 to 141.48
      - R0
    * - ``u_part0``
-     - 0 to 137
-     - 153 to 294
+     - 0 to 137.052
+     - 153.36 to 294.84
      - MX
    * - ``u_part1``
-     - 149 to 286
-     - 153 to 294
+     - 149.04 to 286.092
+     - 153.36 to 294.84
      - MX
-   * - top region
-     - 286.7 to 441
-     - 0 to 176.4
-     -
-   * - notch, clear on all layers
-     - 286.7 to 441
-     - 176.4 to 294
-     -
+   * - ``u_presets.u_presets.u_macro``
+     - 421.92 to 442.25
+     - 4.32 to 170.92
+     - R0
+   * - ``u_merge.u_even_buffer.u_macro``
+     - 321.84 to 338.56
+     - 151.2 to 172.8
+     - R0
+   * - ``u_merge.u_odd_buffer.u_macro``
+     - 352.08 to 368.80
+     - 151.2 to 172.8
+     - R0
 
-The top region under the notch is 154.4 x 176.4 um (27,200 um2). It holds
-4,100 um2 of macros and about 2,200 um2 of routed cells, so it has room for
-the hub, the parser and the repeaters. The presets macro (166.6 um high)
-fits the 176.4 um height with 9.8 um to spare. It stands along the right edge
-with its pins facing left. The parser is placed near the input pins at the
-bottom edge, the hub on the left side of the region, and the merge buffers,
-the output FIFO and the output registers along the notch edge. The top's pins
-by edge are listed in :doc:`integration`.
+The presets macro stands along the right edge with its pins facing left. The
+merge buffers sit just under the notch, next to the output FIFO and the output
+registers. The parser is placed near the input pins at the bottom edge, and the
+hub on the left side of the top region. The notch holds no cell, wire, pin or
+fill. The top's pins by edge are listed in :doc:`integration`.
 
-Pin corners
-~~~~~~~~~~~
+Partition pin corner
+~~~~~~~~~~~~~~~~~~~~
 
-The partition's 306 signal pins stand in one corner, which is the right third
-of its top edge (45.7 um) and the top 20 um of its right edge in R0. At four
-tracks apart (0.19 um on M4 and M5) these 65.7 um hold about 340 pins. With the
+The partition's 306 signal pins stand in one corner in R0, which covers the
+right third of the top edge and the top 20 um of the right edge, 1 um in from
+each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Region (um)
+     - Pins
+     - Used (um)
+   * - top, M5
+     - x 92.368 to 136.052
+     - 199 (inputs, laws, ``idle`` and ``in_credit``)
+     - x 92.460 to 120.204
+   * - right, M4
+     - y 121.480 to 140.480
+     - 107 (drain, clock, reset, test and scan)
+     - y 121.548 to 134.796
+
+The positions are those of the signed-off DEF (``pse_part_signoff.rst``,
+``a428f56``). The M5 straps of the grid take about a fifth of M5, which still
+leaves 4,872 pin slots (``pse_part_grid.rst``, ``49e4b49``). With the
 orientations above, all four pin corners face the horizontal centre channel.
 The corners of ``u_part1`` and ``u_part3`` meet at its right end next to the
-top region, which is where the hub sits. The corners of ``u_part0`` and
-``u_part2`` meet at its middle, about 150 um from the hub, which is why their
-beats pass one more register stage in the centre channel. Because ``u_part1``
-is mirrored, its corner lies at the bottom of its right edge (y from 153 to 173
-um), below the notch.
+top region, where the hub sits. The corners of ``u_part0`` and ``u_part2``
+meet at its middle, about 150 um from the hub, which is why their beats pass
+one more register stage in the centre channel. Because ``u_part1`` is
+mirrored, its corner lies at the bottom of its right edge (y from 154.36 to
+173.36 um), below the notch.
 
 Banks
 ~~~~~
 
 Inside the partition the 16 banks form a U at the periphery with their pins
-(on M4, at the macro's left edge) facing the datapath:
+(on M4, at the macro's left edge) facing the datapath. Each channel's four
+banks lie in consecutive slots round the U, starting on the top edge, and the
+channel's add unit is placed just inside them.
 
-* one on the top edge beside the left column,
-* six on the left edge, mirrored (MY),
-* four along the bottom edge as two back-to-back pairs,
-* five on the right edge (R0), ending at least 8 um below the pin corner.
+.. list-table::
+   :header-rows: 1
 
-The right column takes 5 x 21.6 = 108 um, and with the 8 um gap and the 20 um
-pin corner it uses 136 of the 141 um. Going round the U, each channel's four
-banks are consecutive, and the channel's add unit is placed just inside them.
-The pin corner is kept free of macros and holds the staging FIFOs, the law
-macros and the port registers. The rotator stands in the middle and feeds the
-four add units.
+   * - Slots
+     - Banks
+     - Place (um)
+     - Orientation
+   * - top edge
+     - channel 0, quarter 0
+     - x 29.322, y 118.80
+     - MY
+   * - left edge, top to bottom
+     - channel 0, quarters 1 to 3, channel 1, quarters 0 to 2
+     - x 1.08, y 112.56 down to 2.16, 22.08 apart
+     - MY
+   * - bottom edge, left to right
+     - channel 1, quarter 3, channel 2, quarters 0 to 2
+     - y 2.16, x 29.322, 46.116, 74.358 and 91.152
+     - R0, MY, R0, MY
+   * - right edge, bottom to top
+     - channel 2, quarter 3, channel 3, quarters 0 to 3
+     - x 119.232, y 2.16 up to 90.48, 22.08 apart
+     - R0
+
+Back-to-back banks and the two law macros stand 0.072 um apart (0.074 um
+after the site grid), because their M4 obstructions count as wide metal.
+Stacked banks keep ten M4 tracks (0.48 um) between them, since the lowest pins
+of a bank lie 0.048 um above its edge. Bank corners sit on a 2.16 um grid in
+y, which holds both the rows and the M4 tracks (``pse_part_route.rst``,
+``5195f5d``). The three pin channels between the bottom banks are 11.52,
+11.52 and 11.36 um wide. The right column ends at y 112.08 um, 9.4 um below
+the pin corner.
+
+The two law macros stand back to back on the top edge, at x 77.166 (R0) and
+83.322 um (MY) and y 127.44 um, ending 2 um left of the pin corner. The pin
+corner is kept free of macros and holds the staging FIFOs and the port
+registers. The rotator stands in the middle and feeds the four add units.
 
 Layers
 ~~~~~~
@@ -506,13 +608,13 @@ Layers
      - Signals
      - Supply
    * - ``pse_part``
-     - M1 to M5
-     - M1 rails and M5 straps, which also cross the macros' M4 supply pins
-       and are brought out as M5 pins
+     - M2 to M5, with pin access on M1 and clock wires from M4
+     - M1 and M2 rails, and M5 straps that cross the macros' M4 supply pins
+       and are the partition's supply pins
    * - ``pse_top``
-     - M1 to M7, with M6 and M7 over the partitions
-     - mesh on M8 and M9 over the whole die, dropping through M7 and M6 to the
-       partitions' M5 pins and to the top's M1 rails
+     - M2 to M7, with M6 and M7 over the partitions
+     - M1 and M2 rails, M7 drops, M6 straps over the partitions and a mesh on
+       M8 and M9 over the whole die
 
 The 12 um channels hold the clock trunk, the repeaters of the top's wires and
 the extra register stage for ``u_part0`` and ``u_part2``.
@@ -522,49 +624,158 @@ Power
 
 The specification allows a static IR drop of 2.5% per rail. Drops at the two
 levels add, and the budget is therefore split into 0.5% inside the partition,
-measured from its M5 pins, and 2.0% in the top, measured from the bumps. The
-macro powers are the specification's figures.
+measured from its M5 pins, and 2.0% in the top, measured from the bumps.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+The partition has M1 and M2 rails and M5 straps 0.216 um wide, one pair every
+2.16 um, which are also its supply pins (186 shapes a net). The straps run on
+over the macros and take their M4 supply pins. The first grid, with 0.12 um
+straps every 5.4 um, dropped 1.53% on the placed partition. Most of that drop
+is in the via stacks from the rails to the straps, so wider and closer straps
+were needed (``pse_part_grid.rst``, ``49e4b49``).
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Use
+   * - M1, M2
+     - rails in every row
+     - the top's own cells, M2 doubling M1
+   * - M5, M6 over the SRAMs
+     - 0.12 um every 2.16 um, 0.288 um every 5.4 um
+     - the SRAMs' M4 supply pins
+   * - M6 over the partitions
+     - 0.544 um, one pair every 10.8 um
+     - the partitions' M5 supply pins
+   * - M7
+     - 0.544 um, one pair every 10.8 um
+     - drops from the mesh, at least one strap a net in each channel
+   * - M8, M9
+     - 1.6 um, one pair every 8.64 um
+     - the mesh over the whole die
+
+The V6 cuts of the stacks to M7 are spread to a pitch of 78 nm and the V8 cuts
+to 114 nm, because the default arrays break the cut spacing
+(``pse_top_checks.rst``, ``8415b15``). The chip feeds the mesh from bumps
+with 16 um pads, 50 um apart on each rail, ``VDD`` from (25, 25) um and
+``VSS`` from (50, 25) um. Each bump is taken as source points 3 um apart along
+the M9 straps under its pad. The bumps whose pads straddle the notch edge feed
+the part of their straps that lies inside the die. The points are written
+into ``signoff/pse_top.toml`` by ``flow/pse_top/bumps.py``.
+
+Drop and power
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Macro power
-     - IR budget
+     - Power at TT (estimate)
+     - Budget
+     - Static drop (estimate)
+     - Record
    * - ``pse_part``
-     - 16 x 2 mW + 2 x 1 mW = 34 mW
+     - 98.45 mW, of which the macros take 34 mW
      - 0.5%
+     - 0.20% on ``VDD``, 0.22% on ``VSS``
+     - ``pse_part_signoff.rst``, ``a428f56``
    * - ``pse_top``
-     - 3 mW + 2 x 2 mW = 7 mW, plus four partitions
+     - the partitions at 98.45 mW each, the SRAMs at 7 mW
      - 2.0%
+     - 2.12% on ``VDD``, 2.52% on ``VSS``
+     - ``pse_top_signoff.rst``
 
-Over a partition's 19,300 um2 the macros alone draw 1.8 W/mm2, and about 2.4
-W/mm2 with the logic. The M8 and M9 mesh is sized for that density. The chip
-feeds the block from its bump array with bumps at a 50 um pitch on each rail,
-and each bump is taken as source points along the M9 strap under its 16 um pad.
-Sign-off's ``ir`` check at each level holds the drop to its share. The logic
-power is an estimate until the workload run gives the activity.
+Power comes from the workload run of each bench, with the macros at the
+specification's 2 mW for each 128x64, 1 mW for each 32x46 and 3 mW for the
+2048x39, and the activity taken without cell delays. The SRAM views are
+typical only, so both columns are estimates. Note that a partition draws
+about 5.1 W/mm2 over its die, where the top's mesh was sized for 2.4 W/mm2.
+This is why the top misses its share, at the merge buffers on ``VDD`` and in
+``u_part2`` on ``VSS``.
 
 Clocking
 --------
 
-``clk`` enters on the left edge at the height of the horizontal centre channel
-and runs as a buffered trunk along that channel. It is tapped at the middle
-for ``u_part0`` and ``u_part2`` and at the hub for ``u_part1``, ``u_part3``
-and the top region. The top's registers that meet a partition (the hub and
-centre-channel stages and the merge input) are balanced against the
-partition's insertion delay taken from its timing views.
+Partition
+~~~~~~~~~
 
-The macros' inputs need 50 ps of hold at all corners. The banks are clocked
-slightly early against their bank-local registers instead of padding about
-1,200 inputs with hold buffers (16 banks x 73 inputs for enable, write, seven
-address bits and 64 data bits). The early clock costs setup only on the short
-paths from the registers beside the bank into the macro.
+The tree is built by the flow's tree builder on the placed partition, with
+``BUFx4f_ASAP7_75t_L`` cells added by ``flow/pse_part/post_cts.tcl``:
+
+* Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
+  net above its nearest leaf, so that it sees about the leaf's latency.
+* The registers that drive bank inputs, port registers excepted, get one
+  buffer in front of their clock pins on each leaf net. The banks are then
+  clocked one stage earlier than those registers, which covers most of the
+  macros' 50 ps input hold without hold buffers on about 1,200 inputs.
+
+The constraints are read again with the tree built, so that port budgets
+count from the mean clock arrival, and then setup and hold are repaired at SS
+and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed off
+   * - mean arrival at the registers
+     - 228 ps at SS, 138 ps at FF
+   * - skew among the registers
+     - 43.7 ps
+   * - port registers from the mean arrival
+     - at most 13 ps (limit 50 ps)
+   * - insertion delay in the timing views
+     - 198 to 252 ps at SS, 121 to 159 ps at FF
+
+These figures are from ``pse_part_signoff.rst`` (``a428f56``), and the view
+delays from ``pse_top_final.rst`` (``8415b15``). The bank hold margin rests on
+the typical SRAM view and is an estimate.
+
+Top
+~~~
+
+``clk`` enters the left edge at y 147.408 um, the middle of the horizontal
+centre channel, and runs through five ``BUFx16f_ASAP7_75t_L`` repeaters about
+70 um apart along that channel (``flow/pse_top/clock.tcl``). A tap buffer where
+the channels cross (x 143.05 um) drives ``u_part0`` and ``u_part2``, one at
+the hub (x 289.47 um) drives ``u_part1`` and ``u_part3``, and a third at the
+hub is the root of the top region's tree. The tree builder keeps the trunk and
+the taps, balances the gated branches of the region, and reads the partition's
+insertion delay from its views, so that the top's registers that meet a
+partition are clocked level with the partition's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Record
+   * - skew among the top's registers, at sign-off
+     - 15 ps (10 ps on port paths)
+     - ``pse_top_final.rst``, ``8415b15``
+   * - spread over every flop of the block at SS
+     - 79.6 ps, the top's own flops about 40 ps before the partitions'
+     - ``own_checks.rst``, ``baabc23``
+   * - ``out_clk`` spread over its 157 flops
+     - 2.8 ps
+     - ``own_checks.rst``, ``baabc23``
+
+No limit applies to the spread over the whole block. The project's own
+check holds it to 5% of the period (50 ps), which is the share that sign-off
+allows at port registers, and fails. Sign-off's skew check at the port
+registers passes.
 
 ``out_clk`` feeds only the read side of the output FIFO and the output
-registers at the notch edge, so its tree stays local to that edge. The output
-FIFO pointers and the reset synchronizers are the only crossings between the
-two clocks, and they are bounded by maximum delays rather than cut.
+registers at the notch edge. The output FIFO pointers and the reset
+synchronizers are the only crossings between the two clocks. They are bounded
+by maximum delays of one core cycle rather than cut.
 
 Scan
 ----
@@ -576,30 +787,43 @@ The design uses full scan with clock gating.
 
    * - Level
      - Chains
+     - Flops a chain
      - Clock
      - Top-level ports
    * - ``pse_part`` copy p
      - 8
+     - 802
      - ``clk``
      - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
    * - ``pse_top``
      - 4
+     - 973
      - ``clk``
      - ``scan_in[35:32]``, ``scan_out[35:32]``
    * - ``pse_top``
      - 1
+     - 145
      - ``out_clk``
      - ``scan_in[36]``, ``scan_out[36]``
 
-Each chain has a separate top-level port pair. No chain crosses a clock
-domain, and no lockup latch is needed. Flops are swapped to scan flops after
-the floorplan, and the chains are stitched by location after global
-placement. ASAP7 scan flops have only a QN output, so the data inverts at
-each flop along a chain and the shift test must expect the chain's parity.
+The chains hold 29,701 scan flops in all (``own_checks.rst``, ``baabc23``).
+Each chain has a separate top-level port pair, so no chain crosses a clock
+domain and no lockup latch is needed. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement, with each chain's
+first and last flop next to its scan ports. ASAP7 scan flops have only a QN
+output, so a chain of odd length (973, 145) inverts its data and one of even
+length (802) does not.
+
+In the partition each chain is ordered again by clock leaf once the tree is
+built (``flow/common/scan_reorder.tcl``). A hop between two leaves fails hold
+by the skew between them, and the reorder cut the hold buffers from 3,313 to
+1,661 and the utilization from 53.3% to 52.8% (``pse_part_cts.rst``,
+``5195f5d``).
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``pse_clock_gate``, with the
-test enable on ``scan_en``. The four reset synchronizer flops of each domain
-are the only flops outside the chains, and no chain ends on a synchronizer's
-first stage. A shift simulation in the project flushes each chain.
+test enable on ``scan_en``. The reset synchronizers and the output FIFO's
+pointer synchronizers stay out of the chains, so that a first stage feeds only
+its second. ``make own-checks`` flushes every chain in a shift simulation.
 
 Timing
 ------
@@ -619,10 +843,35 @@ Timing
 
 Parasitics are extracted at each corner. The SRAM macros have a typical view
 only, which is used at all corners with a 10% derate on those instances.
-Any figure that rests on these views (macro access and setup times, and the
-bank and merge-buffer paths) is an estimate. A placed trial netlist, with
-scan flops, clock gates, derates and uncertainty, must come within about 5% of
-1.0 ns at SS before the floorplan is frozen.
+Every path through these views (macro access and setup times, and the bank
+and merge-buffer paths) is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup slack, SS
+     - Hold slack, FF
+     - Record
+   * - ``pse_part``
+     - +6.1 ps (``law_data[20]``)
+     - +3.3 ps (``in_sample[96]``)
+     - ``pse_part_signoff.rst``, ``a428f56``
+   * - ``pse_top``
+     - +75 ps
+     - +8.3 ps
+     - ``pse_top_signoff.rst``
+   * - flat, both levels
+     - +15.6 ps
+     - +8.3 ps
+     - ``own_checks.rst``, ``baabc23``
+
+The partition's worst ends are port paths, because its port registers sit up
+to 13 ps from the mean arrival that the budgets count from. The partition's
+slack in ``func`` comes after a timing ECO on the routed database
+(``pse_part_eco.rst``, ``8a26d40``). Flat timing is no worse than the
+partition alone, since the top's real wires are shorter than the partition's
+port budgets.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -673,12 +922,21 @@ uncertainty and the 5% derate. The top then has 800 ps for up to 150 um of
 repeated wire between the hub and a pin corner. These partition budgets are
 the project's and are not locked.
 
+Outside ``shift`` the scan ports carry nothing, so they get no setup check in
+``func``, and their hold checks stay. ``scan_en`` changes only between shift
+and capture. The layout flow therefore times it from the start of the cycle in
+the partition and bounds it at 8 ns in the top, so that its tree to about
+6,400 scan flops a partition is not held to a core cycle.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
 LVT is the base threshold voltage. SLVT may make up at most 25% of the cells
 at each level and in the whole block, because of the chip's leakage budget.
-It is expected mainly in the rotator multiplies.
+The signed-off partition has 1,521 SLVT cells of 21,653 (7.0%), counted with
+``scripts/slvt_share.tcl`` on the netlist of ``pse_part_signoff.rst``
+(``a428f56``). The whole block has 5.9% and the top's own cells 3.2%
+(``own_checks.rst``, ``baabc23``).
 
 Verification
 ------------
@@ -687,4 +945,6 @@ The partition bench (``pse_part_tb``) and the top bench (``pse_top_tb``) run
 on the RTL and on the synthesized and routed netlists. Each partition run
 prints ``FIGURE sample_latency``, and the workload runs of both benches print
 ``FIGURE set_cycles``. The limits hold these to 14 cycles and 32,768 cycles.
-The runs that cover each review finding are listed in :doc:`design_review`.
+The signed-off partition gives 13 and 32,768 (``pse_part_signoff.rst``,
+``a428f56``). The runs that cover each review finding are listed in
+:doc:`design_review`.
