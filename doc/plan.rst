@@ -423,7 +423,7 @@ the core is inset by 1.08 um on every side.
      - 4,300
      - 3,954.4 (21,653 cells)
    * - taps
-     - in the cells
+     - counted with the cells
      - 67.1
    * - core
      - 19,300
@@ -472,7 +472,8 @@ whole sites.
      - 154.791 x 176.904 um
 
 These figures are from ``pse_top_place.rst`` (``737f966``), whose outline
-check passes, and are the same in the routed top. The grid needs
+check passes, and are the same in the routed top. The places below are read
+from the routed top's DEF in ``build/pse_top/final``. The grid needs
 149.04 + 137.052 = 286.092 um of the 287.469 um left of the notch, which
 leaves 1.38 um between ``u_part1`` and the notch's upright edge.
 
@@ -534,7 +535,7 @@ each end.
      - Used (um)
    * - top, M5
      - x 92.368 to 136.052
-     - 199 (inputs, laws, ``idle`` and ``in_credit``)
+     - 199 (input stream, laws, ``idle`` and ``in_credit``)
      - x 92.460 to 120.204
    * - right, M4
      - y 121.480 to 140.480
@@ -594,7 +595,7 @@ y, which holds both the rows and the M4 tracks (``pse_part_route.rst``,
 the pin corner.
 
 The two law macros stand back to back on the top edge, at x 77.166 (R0) and
-83.322 um (MY) and y 127.44 um, ending 2 um left of the pin corner. The pin
+83.322 um (MY) and y 127.44 um, ending about 2 um left of the pin corner. The pin
 corner is kept free of macros and holds the staging FIFOs and the port
 registers. The rotator stands in the middle and feeds the four add units.
 
