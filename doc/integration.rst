@@ -27,7 +27,7 @@ notch holds no shape of the block on any layer.
    * - signal layers
      - M1 to M7
    * - supply layers
-     - mesh on M8 and M9, supply pins on M9
+     - mesh on M8 and M9, fed on M9
 
 Pins are placed at the least size that their layer allows, with their centres
 half a length inside the edge (M5 pins 0.024 x 0.084 um, M6 pins 0.070 x
@@ -159,8 +159,9 @@ Supply
 
 The block has one supply pair (``VDD`` and ``VSS``). Its mesh runs on M8 and
 M9 over the whole L, as straps 1.6 um wide with one pair every 8.64 um, and
-drops through M7 and M6 to the partitions and the top's rails. Its supply pins
-are the M9 straps.
+drops through M7 and M6 to the partitions and the top's rails. The abstract
+shows supply pin shapes on M1, M2, M6, M8 and M9, but the block is meant to be
+fed only through its M9 straps.
 
 The block expects the chip's bump array to feed the mesh as sign-off models
 it in ``signoff/pse_top.toml`` (``[power.sources]``):
