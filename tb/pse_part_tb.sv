@@ -108,7 +108,6 @@ module pse_part_tb;
   int next_spacing = 4;
   int spacing_min = 4;
   int spacing_max = 4;
-  bit scramble_idle_inputs = 1'b0;
   int input_set = 0;
   bit set_open = 1'b0;
   int stream_set = 0;
@@ -660,15 +659,15 @@ module pse_part_tb;
     end
     drain_base = window_base[8:0];
     drain_set = drain_number[0];
-    if (scramble_idle_inputs) begin
-      in_sample = {$urandom, $urandom, $urandom, $urandom};
-      in_angle = 4'($urandom);
-      in_index = 9'($urandom);
-      in_last_angle = 1'($urandom);
-      in_end_set = 1'($urandom);
-      law_address = 6'($urandom);
-      law_data = {14'($urandom), 32'($urandom)};
-    end
+
+    // Scramble the data inputs while their valids are low
+    in_sample = {$urandom, $urandom, $urandom, $urandom};
+    in_angle = 4'($urandom);
+    in_index = 9'($urandom);
+    in_last_angle = 1'($urandom);
+    in_end_set = 1'($urandom);
+    law_address = 6'($urandom);
+    law_data = {14'($urandom), 32'($urandom)};
   endfunction
 
   function automatic void report_state();
@@ -930,7 +929,6 @@ module pse_part_tb;
     send_set(4);
     note("second set with uneven beat spacing");
     spacing_max = 7;
-    scramble_idle_inputs = 1'b1;
     send_set(4);
     drain_all();
   endtask
@@ -1007,7 +1005,6 @@ module pse_part_tb;
   task automatic run_end_marker();
     realistic_laws(0.0);
     write_laws();
-    scramble_idle_inputs = 1'b1;
     send_set(2, 301, 0);
     send_marker();
     send_set(2);
@@ -1033,7 +1030,6 @@ module pse_part_tb;
     int idle_cycle;
     realistic_laws(0.0);
     write_laws();
-    scramble_idle_inputs = 1'b1;
     send_set(2, 200, 1);
     note("reset in mid-traffic");
     apply_reset(5);
@@ -1050,12 +1046,18 @@ module pse_part_tb;
     send_set_from(1, 2);
     drain_all();
     // Reset in each phase of a drain burst, so that every channel has a word on its way out
-    for (int phase = 0; phase < 4; phase++) begin
+    // The one-cycle resets are spread over eight offsets, because a single edge of reset
+    // meets each channel in one phase only.
+    for (int round = 0; round < 12; round++) begin
+      int offset;
+      int length;
+      offset = round < 4 ? 6 + round : 2 + round;
+      length = round < 4 ? 2 : 1;
       credit_hold_until = cycle + 300;
       send_set(2, 25, 1);
-      while (cycle < credit_hold_until + 6 + phase) tick();
-      note($sformatf("reset %0d cycles into a drain burst", 6 + phase));
-      apply_reset(2);
+      while (cycle < credit_hold_until + offset) tick();
+      note($sformatf("reset %0d cycles into a drain burst, %0d cycles long", offset, length));
+      apply_reset(length);
       wait_idle();
     end
     send_set(2);
@@ -1072,7 +1074,6 @@ module pse_part_tb;
     merge_interval = 4;
     spacing_max = 6;
     extreme_samples = 1'b1;
-    scramble_idle_inputs = 1'b1;
     // Channel 0: crossing zero, the steepest slope and the most negative start
     law_table[law_slot(0, 0)] = law_entry(-30.6, 3.9, 0);
     law_table[law_slot(0, 1)] = law_entry(-1024.0, 3.99999, 0);
