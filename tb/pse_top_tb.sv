@@ -18,6 +18,7 @@ module pse_top_tb;
   localparam int LAW_FAR = 2;
   localparam int LAW_STEEP = 3;
   localparam int LAW_SPREAD = 4;
+  localparam int LAW_BOUNDARY = 5;
 
   // Clocks and ports
   real period_ns = 1.0;
@@ -160,6 +161,8 @@ module pse_top_tb;
   int           out_window_edges = 0;
   bit           loss_allowed = 1'b0;
   bit           reset_fell = 1'b0;
+  bit           between_edges = 1'b0;
+  realtime      out_rise_time = 0.0;
 
   logic [127:0] workload_capture [2 * SET_BEATS];
 
@@ -453,6 +456,9 @@ module pse_top_tb;
         in_data = send_queue[0].beat;
       end
     end
+
+    // Scramble in_data while in_valid is low
+    if (!in_valid) in_data = {16'($urandom), $urandom, $urandom, $urandom, $urandom};
   end
 
   // Check the input port on the rising edge
@@ -505,18 +511,23 @@ module pse_top_tb;
   end
 
   // Follow the core reset
+  // A pulse between clock edges in test_mode reaches no register, so the reference keeps its state.
   always @(negedge rst_n) begin
-    reset_reference();
-    reset_wait = 1'b0;
-    core_flush = 1'b1;
-    core_window = 1'b1;
-    reset_fell = 1'b1;
+    if (!between_edges) begin
+      reset_reference();
+      reset_wait = 1'b0;
+      core_flush = 1'b1;
+      core_window = 1'b1;
+      reset_fell = 1'b1;
+    end
   end
 
   always @(posedge rst_n) begin
-    reset_wait = 1'b1;
-    ready_wait = 0;
-    core_window_edges = 0;
+    if (!between_edges) begin
+      reset_wait = 1'b1;
+      ready_wait = 0;
+      core_window_edges = 0;
+    end
   end
 
   // Output side
@@ -619,6 +630,7 @@ module pse_top_tb;
   always @(posedge out_clk) begin
     bit relaxed;
     out_cycle++;
+    out_rise_time = $realtime;
     relaxed = core_window || out_window;
     if (checking) begin
       if ($isunknown(out_valid)) fail("out_valid is unknown");
@@ -675,14 +687,16 @@ module pse_top_tb;
 
   // Follow the output reset
   always @(negedge out_rst_n) begin
-    out_reset_edges = 0;
-    out_window = 1'b1;
-    loss_allowed = 1'b1;
-    reset_fell = 1'b1;
+    if (!between_edges) begin
+      out_reset_edges = 0;
+      out_window = 1'b1;
+      loss_allowed = 1'b1;
+      reset_fell = 1'b1;
+    end
   end
 
   always @(posedge out_rst_n) begin
-    out_window_edges = 0;
+    if (!between_edges) out_window_edges = 0;
   end
 
   // Stimulus
@@ -708,6 +722,22 @@ module pse_top_tb;
         start = -30.0 + 6.0 * real'(channel) + 0.25 * real'(paired);
         slope = 1.0 + 0.03 * real'(angle % 4);
       end
+      // The variant is the angle count here. The last angle ends near the last depth, and on
+      // channels 4 to 7 alone the first angle starts there, so that one set's tail meets the
+      // next set's first updates in u_part1 while the other partitions let the next set in.
+      // The other angles fall with the angle, so the last angle is the lowest.
+      LAW_BOUNDARY: begin
+        if (angle == variant - 1) begin
+          start = -10.7 - 2.0 * real'(channel % 4);
+          slope = 1.0;
+        end else if (angle == 0 && channel / 4 == 1) begin
+          start = 500.3 - 2.0 * real'(channel % 4);
+          slope = 1.25;
+        end else begin
+          start = 60.0 - 5.0 * real'(angle) + real'(channel % 4);
+          slope = 1.15;
+        end
+      end
       LAW_STEEP: begin
         start = -120.0 + 7.0 * real'(channel) + 0.45 * real'(paired);
         slope = 2.5 + 0.09 * real'(channel) + 0.02 * real'(paired);
@@ -726,6 +756,9 @@ module pse_top_tb;
       case (variant)
         0: aperture_choice[c] = '0;
         1: aperture_choice[c] = (c % 5 == 0) ? 7'(c / 2 + 1) : '0;
+        // Variants 8 and 9 are complements, so every aperture bit is set once on each channel
+        8: aperture_choice[c] = 7'(c * 37 + 21);
+        9: aperture_choice[c] = ~7'(c * 37 + 21);
         default: aperture_choice[c] = 7'((c * 3 + variant) % 7);
       endcase
     end
@@ -844,6 +877,27 @@ module pse_top_tb;
     #(out_period_ns / 3.0);
     out_rst_n = 1'b1;
     $display("bench: out_cycle %0d out_rst_n released", out_cycle);
+  endtask
+
+  // Pulse one reset pin where neither clock has a rising edge
+  task automatic pulse_between_edges(bit core);
+    realtime width;
+    width = 0.3 * period_ns;
+    do begin
+      @(posedge clk);
+      #(0.1 * period_ns);
+    end while (out_rise_time + out_period_ns < $realtime + width + 0.1 * period_ns);
+    between_edges = 1'b1;
+    if (core) rst_n = 1'b0;
+    else out_rst_n = 1'b0;
+    $display("bench: cycle %0d %s pulsed for %.2f ns between clock edges", cycle,
+             core ? string'("rst_n") : string'("out_rst_n"), width);
+    #(width);
+    rst_n = 1'b1;
+    out_rst_n = 1'b1;
+    // Hold the flag a moment longer, until the reset followers have seen the rising pin
+    #(0.05 * period_ns);
+    between_edges = 1'b0;
   endtask
 
   // Keep only the beat on the port, as a front end does after its own reset
@@ -994,6 +1048,19 @@ module pse_top_tb;
         fail($sformatf("in_ready rose %0d cycles after a reset in test_mode against %0d through the synchronizer",
                        ready_delay, synchronized_delay));
     end
+
+    // In test_mode the pins reset synchronously, so a pulse that no edge samples must change nothing
+    // and the stream must go on unbroken
+    write_laws(0, LAW_REALISTIC, 4, 1);
+    push_beat(angles_beat(1));
+    push_beat(select_beat(0));
+    push_set(15, 1);
+    ready_plan.push_back(ready_step_t'{25, 3000});
+    wait_received(received_beats + 1200);
+    pulse_between_edges(1'b0);
+    wait_received(received_beats + 1200);
+    pulse_between_edges(1'b1);
+    wait_quiet();
   endtask
 
   task automatic run_out_reset();
@@ -1127,7 +1194,7 @@ module pse_top_tb;
       end
       if (s == 200) begin
         write_laws(0, LAW_DENSE, 6, 3);
-        write_apertures(3);
+        write_apertures(8);
       end
     end
     push_set(61, 2);
@@ -1143,7 +1210,7 @@ module pse_top_tb;
         for (int g = 0; g < 4; g++) push_beat(data_beat(62, s, a, g));
       end
       if (s == 300) begin
-        write_apertures(2);
+        write_apertures(9);
         push_beat(select_beat(1));
       end
     end
@@ -1267,6 +1334,13 @@ module pse_top_tb;
     configure(5, LAW_FAR, 0, 2, 0);
     push_set(92, 2);
     push_set(93, 2);
+    wait_quiet();
+
+    // One set's tail and the next set's first updates on the same words, with gaps at the input
+    gap_percent = 10;
+    configure(6, LAW_BOUNDARY, 3, 3, 0);
+    push_set(94, 3);
+    push_set(95, 3);
     wait_quiet();
   endtask
 
