@@ -6,13 +6,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: rails, M7 drops and the M8/M9 mesh
-# The M7 pitch puts at least one strap of each net in every 12 um channel. The mesh
-# covers 37% of M8 and M9, which carry nothing else, for the partitions' 2.4 W/mm2.
-# M2 doubles the M1 rails, which alone dropped 2.1% between the M7 drops by the macros.
+# The M7 drops stand 5.4 um apart, half the first pitch, since each partition draws about
+# 98 mW (5 W/mm2) in its own run. The mesh covers 37% of M8 and M9, which carry nothing
+# else. M2 doubles the M1 rails, which alone dropped 2.1% between the M7 drops by the macros.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.7
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
@@ -24,14 +24,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M5 supply pins with M6 straps under the M7 drops
 define_pdn_grid -name partitions -macro -cells pse_part -grid_over_boundary -halo 0
-add_pdn_stripe -grid partitions -layer M6 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid partitions -layer M6 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid partitions -layers {M5 M6}
 # Spread the V6 cuts to keep their spacing.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Cross the SRAMs' M4 supply pins with M5 straps, and those with M6 under the M7 drops
 define_pdn_grid -name srams -macro -cells {fakeram7_128x64 fakeram7_2048x39} -halo 1
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.08
+# The M5 straps are as wide as the partition's. At 0.12 um the layout check found M5
+# bends at the vias from the merge buffers' pins.
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
