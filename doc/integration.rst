@@ -195,9 +195,9 @@ the top and 0.5% in each partition.
 
 The macro figures are the specification's. The partition's power comes from
 the bench's workload and the typical SRAM views, so it is an estimate. It is
-about 5.1 W/mm2 over the partition, twice the density for which the mesh was
-sized, and the top's drop from this feed is over its share (see
-`Sign-off state`_).
+about 5.1 W/mm2 over the partition, twice the density for which the top's
+grid was first sized. The drop in the top from this feed is derived in
+:doc:`plan`.
 
 Scan
 ----

@@ -650,13 +650,13 @@ Top grid
      - rails in every row
      - the top's own cells, M2 doubling M1
    * - M5, M6 over the SRAMs
-     - 0.12 um every 2.16 um, 0.288 um every 5.4 um
+     - 0.216 um every 2.16 um, 0.288 um every 5.4 um
      - the SRAMs' M4 supply pins
    * - M6 over the partitions
-     - 0.544 um, one pair every 10.8 um
+     - 0.544 um, one pair every 5.4 um
      - the partitions' M5 supply pins
    * - M7
-     - 0.544 um, one pair every 10.8 um
+     - 0.544 um, one pair every 5.4 um
      - drops from the mesh, at least one strap a net in each channel
    * - M8, M9
      - 1.6 um, one pair every 8.64 um
@@ -687,19 +687,27 @@ Drop and power
      - 0.5%
      - 0.20% on ``VDD``, 0.22% on ``VSS``
      - ``pse_part_signoff.rst``, ``a428f56``
-   * - ``pse_top``
+   * - ``pse_top``, M6 and M7 every 10.8 um
      - the partitions at 98.45 mW each, the SRAMs at 7 mW
      - 2.0%
      - 2.12% on ``VDD``, 2.52% on ``VSS``
      - ``pse_top_signoff.rst``
+   * - ``pse_top``, M6 and M7 every 5.4 um
+     - as above
+     - 2.0%
+     - 1.69% on ``VDD``, 1.63% on ``VSS``
+     - commit ``fc704bb``, no run record yet
 
 Power comes from the workload run of each bench, with the macros at the
 specification's 2 mW for each 128x64, 1 mW for each 32x46 and 3 mW for the
 2048x39, and the activity taken without cell delays. The SRAM views are
 typical only, so both columns are estimates. Note that a partition draws
-about 5.1 W/mm2 over its die, where the top's mesh was sized for 2.4 W/mm2.
-This is why the top misses its share, at the merge buffers on ``VDD`` and in
-``u_part2`` on ``VSS``.
+about 5.1 W/mm2 over its die, where the top's grid was first sized for
+2.4 W/mm2. With M6 and M7 every 10.8 um the top missed its share at the merge
+buffers on ``VDD`` and in ``u_part2`` on ``VSS``, so both pitches were halved.
+The SRAM straps on M5 were widened to 0.216 um at the same time, because the
+layout check found M5 bends at the vias from the merge buffers' pins. The top's
+other sign-off figures on this page come from the run on the 10.8 um grid.
 
 Clocking
 --------
