@@ -60,6 +60,12 @@ module pse_part
 
   assign reset = !rst_n_q;
 
+  // Keep the checks off until the registered reset has acted, since a netlist
+  // simulation starts from random register values
+  logic checks_off;
+
+  assign checks_off = reset | !rst_n;
+
   // Register every input at its pin
   logic                   in_valid_q;
   logic [127:0]           in_sample_q;
@@ -191,6 +197,9 @@ module pse_part
       .empty       (fifo_empty[c]),
       .count       (fifo_count[c])
     );
+
+    // Check that credits never overfill the FIFO
+    assert property (@(posedge clk) disable iff (checks_off) in_valid_q |-> fifo_count[c] != COUNT_W'(STAGING_DEPTH) || fifo_read[c]);
 
     logic [3:0]        bank_enable;
     logic              bank_write;
@@ -452,8 +461,8 @@ module pse_part
   assign position_drain_pointer = drain_pointer[position_channel];
   assign position_older_live = position_parity != drain_set_count[position_channel][0];
 
-  assert property (@(posedge clk) disable iff (reset) position_valid && position_adds && position_older_live |-> {1'b0, position_depth} < position_drain_pointer);
+  assert property (@(posedge clk) disable iff (checks_off) position_valid && position_adds && position_older_live |-> {1'b0, position_depth} < position_drain_pointer);
 
-  assert property (@(posedge clk) disable iff (reset) position_valid |-> position_channel == slot);
+  assert property (@(posedge clk) disable iff (checks_off) position_valid |-> position_channel == slot);
 
 endmodule

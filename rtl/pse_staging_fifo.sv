@@ -63,7 +63,4 @@ module pse_staging_fifo #(
     end
   end
 
-  // Check that credits never overfill the FIFO
-  assert property (@(posedge clk) disable iff (reset) write |-> count != ($clog2(DEPTH+1))'(DEPTH) || read);
-
 endmodule
