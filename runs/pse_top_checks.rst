@@ -82,7 +82,7 @@ partition's routed views.
      - 0
    * - drc ``V6.S.1-2-3``
      - 3,927 on 14 windows
-     - not yet run
+     - none on 68 windows
    * - lvs ``gds/cells``
      - ``pse_part`` empty
      - partition merged
@@ -90,6 +90,6 @@ partition's routed views.
 Not checked
 -----------
 
-- The drc runs here covered 14 of the die's windows only, and none with the
-  partition's GDS in place.
+- The drc runs here covered 14 and 68 of the die's 270 windows, and none
+  finished.
 - ``signoff/pending`` lists the skid's crossing until its RTL changes.

@@ -55,6 +55,12 @@ and 876 after global routing, against 8,492 on the placed abstract.
      - 124.3 / 138.7
      - 27.3
      - 0
+   * - routed views, third release, skid push on its ready register
+     - 2.5 fF
+     - 2,080
+     - 144.1 / 203.6
+     - 27.6
+     - 0
 
 The figures are from the flow's own timing at SS in func mode with extracted
 parasitics. The area in the table of runs counts the top's own standard cells,
@@ -62,9 +68,10 @@ without macros, taps and fill. On the first release, sign-off's timing checks ga
 75 ps (SS) and hold slack of 8.3 ps (FF), with clock slew, port skew, slew and
 capacitance all within their limits.
 
-The partition's views and GDS changed once more while the top was being
-checked, with the same abstract. The top was then built again on them, since
-sign-off holds the top's GDS to the partition's own.
+The partition's views and GDS changed twice more while the top was being
+checked, with the same abstract, and the input skid's RTL changed once. The top
+was built again each time, since sign-off holds the top's GDS to the
+partition's own and its netlist to the RTL.
 
 Not checked
 -----------

@@ -1,0 +1,136 @@
+Top sign-off on the routed partition
+====================================
+
+This is the top as built on the partition's third routed views, with the
+input skid pushing on its ready register (:doc:`pse_top_final`). The run was
+``signoff run signoff/pse_top.toml -j 4 --record`` with every check but drc,
+which ran beside it as ``--only drc -j 4``, because its 270 windows take about
+two hours at 4 jobs. Both modes (func and shift) were timed at SS, TT and FF
+with the extracted parasitics, and power came from the top bench's workload.
+The drop check fed each rail from the chip's bumps, 50 um apart, at points
+3 um apart along the M9 straps under each 16 um pad.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, bench, coverage, size, equiv, rtl, structure
+     - pass
+     -
+   * - placement, macros, grid, routing, lvs
+     - pass
+     -
+   * - slack, clocks, electrical, corners, parasitics
+     - pass
+     - setup +153.7 ps (SS), hold +8.6 ps (FF)
+   * - sdc, constrained, exceptions
+     - pass
+     -
+   * - power
+     - pass
+     - each partition counted with the 98.45 mW of its own run
+   * - crossings
+     - fail, on a stale pending row only
+     - the reset crossing is clean
+   * - gatesim
+     - fail
+     - 22 of 22 runs fail from some start
+   * - ir
+     - fail
+     - 2.12% on VDD, 2.52% on VSS (at most 2.0%)
+   * - mutants
+     - fail, on a stale pending row only
+     - the benches now catch enough mutants
+   * - levels, goals
+     - pass
+     - 32,768 cycles a set
+   * - drc
+     - not finished
+     - see below
+   * - antenna
+     - not applicable
+     - the kit has no antenna rules
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 831 s
+   PASS  clocks       16 of 16 items passed, 1655 s
+   FAIL  crossings    7 of 8 items passed, 478 s
+           fail pending/reset/rst_n: nothing fails under the pending row
+           pse_top:crossings:reset/rst_n: remove the row
+   FAIL  ir           0 of 2 items passed, 1290 s
+           fail drop/VDD: 2.1177 % (at most 2), 14.8 mV at
+           u_merge.u_odd_buffer.u_macro (360.44, 162)
+           fail drop/VSS: 2.5156 % (at most 2), 17.6 mV at u_part2 (68.16, 70.74)
+   FAIL  gatesim      0 of 22 items passed, 1224 s
+           fail synth/test=core_reset: fails from seed1, seed3, ones:
+           %Error: pse_part.sv:457: Assertion failed in pse_top_tb.dut.u_u_part1
+
+Cause and fix
+-------------
+
+The crossings check is clean since the skid takes its push from the ready
+register, and the mutants check now finds enough mutants caught. Both failed
+only because their pending rows were still listed, and the rows have been
+removed.
+
+The gate-level runs fail at the first clock edge, before any reset has reached
+the partitions. The partitions run as RTL inside the top's netlist, and the
+assertion at ``pse_part.sv:457`` is disabled only by the partition's own
+``reset`` register, which holds its random start value at that edge. Every run
+passes from the second seed. The assertion must also stay off until the first
+reset has been seen, which is a change in the partition's RTL.
+
+The drop is set by the partitions, which draw 98.45 mW each in their own run,
+about twice the 2.4 W/mm2 for which the mesh was sized. The first run left out
+the six bumps whose pads straddle the notch edge, although the chip places them
+and their pads cover the top's M9 straps below the edge. With them as sources
+on the part of their straps inside the die, the drop at the merge buffers fell
+from 2.40% to 2.12%. The M7 drops and the partitions' M6 straps now stand at
+half their pitch (5.4 um), which quadruples the vias from the mesh into each
+partition's M5 pins and brings both rails under the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and sources
+     - VDD drop
+     - VSS drop
+   * - bumps wholly inside the die, partitions at their Liberty power
+     - 2.40%
+     - 2.20%
+   * - notch-edge bumps added, partitions at their run's power
+     - 2.12%
+     - 2.52%
+   * - and M7 drops and partition M6 straps at 5.4 um
+     - 1.69%
+     - 1.63%
+
+ECO stage
+---------
+
+No timing or electrical check failed, so the signed-off layout has no ECO.
+``make eco-top`` was tried once on a trial top built on an earlier partition
+release, to prove the stage: it read both corners, added 162 hold buffers,
+rerouted the 643 nets that they touched and ended detailed routing with no
+marker, and the flow's report and GDS merge then ran on the result.
+
+.. code-block:: text
+
+   eco: before fast setup 246.1 ps, hold 4.5 ps
+   eco: 643 nets to reroute
+   eco: after fast setup 246.1 ps, hold 10.1 ps
+
+Not checked
+-----------
+
+- DRC did not finish. When the run was stopped, its windows showed markers
+  beyond a stock block's only at the merge buffers: ``M5.AUX.3`` (M5 may not
+  bend) and ``M4.S.2`` where the buffers' M4 pins meet the router's wires. These
+  are read from the deck's own reports, not from a verdict of sign-off.
+- Flat timing across both levels.
