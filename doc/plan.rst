@@ -691,12 +691,12 @@ Drop and power
      - the partitions at 98.45 mW each, the SRAMs at 7 mW
      - 2.0%
      - 2.12% on ``VDD``, 2.52% on ``VSS``
-     - ``pse_top_signoff.rst``
+     - ``pse_top_signoff.rst``, ``f540b69``
    * - ``pse_top``, M6 and M7 every 5.4 um
      - as above
      - 2.0%
      - 1.69% on ``VDD``, 1.63% on ``VSS``
-     - commit ``fc704bb``, no run record yet
+     - ``pse_top_signoff.rst``, ``f540b69``
 
 Power comes from the workload run of each bench, with the macros at the
 specification's 2 mW for each 128x64, 1 mW for each 32x46 and 3 mW for the
@@ -867,9 +867,9 @@ and merge-buffer paths) is an estimate.
      - +3.3 ps (``in_sample[96]``)
      - ``pse_part_signoff.rst``, ``a428f56``
    * - ``pse_top``
-     - +75 ps
-     - +8.3 ps
-     - ``pse_top_signoff.rst``
+     - +153.7 ps
+     - +8.6 ps
+     - ``pse_top_signoff.rst``, ``f540b69``
    * - flat, both levels
      - +15.6 ps
      - +8.3 ps
