@@ -294,9 +294,9 @@ The depth-bank map that memory test needs is given in :doc:`plan`.
 Sign-off state
 --------------
 
-The partition passed a full sign-off. The top's sign-off run passed its
-timing, LVS and layout checks, and its remaining misses (gate-level runs from
-some start states and an unfinished DRC) stand in ``signoff/pending``. The
+The partition passed a full sign-off. The top's sign-off run passed its timing,
+LVS, placement and routing checks, and its remaining misses (gate-level runs
+from some start states and an unfinished DRC) stand in ``signoff/pending``. The
 state of each level is kept in the README (``README.rst``), and each run is
-recorded in ``runs/``. Figures on this page that rest on the SRAMs'
-typical-only views are estimates.
+recorded in ``runs/``. Figures on this page that rest on the SRAMs' typical-
+only views are estimates.
