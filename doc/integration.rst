@@ -298,5 +298,5 @@ The partition passed a full sign-off. The top's sign-off run passed its timing,
 LVS, placement and routing checks, and its remaining misses (gate-level runs
 from some start states and an unfinished DRC) stand in ``signoff/pending``. The
 state of each level is kept in the README (``README.rst``), and each run is
-recorded in ``runs/``. Figures on this page that rest on the SRAMs' typical-
-only views are estimates.
+recorded in ``runs/``. Figures on this page that rest on the SRAMs'
+typical-only views are estimates.
