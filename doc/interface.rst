@@ -37,7 +37,9 @@ Clocks and resets
 Each domain synchronizes both pins, asserting at once and releasing after two
 edges of its own clock. In ``test_mode`` the synchronizers are bypassed and the
 pins act directly. All other registers take the synchronized resets as
-synchronous resets.
+synchronous resets. A reset must stay low across at least one rising edge of
+each clock it resets, because the registers behind the ports clear only at an
+edge while the port gating follows the pin.
 
 Core reset alone
    Every core register is cleared. The accumulator banks are swept to zero in
