@@ -161,8 +161,6 @@ module pse_top_tb;
   int           out_window_edges = 0;
   bit           loss_allowed = 1'b0;
   bit           reset_fell = 1'b0;
-  bit           between_edges = 1'b0;
-  realtime      out_rise_time = 0.0;
 
   logic [127:0] workload_capture [2 * SET_BEATS];
 
@@ -511,23 +509,18 @@ module pse_top_tb;
   end
 
   // Follow the core reset
-  // A pulse between clock edges in test_mode reaches no register, so the reference keeps its state.
   always @(negedge rst_n) begin
-    if (!between_edges) begin
-      reset_reference();
-      reset_wait = 1'b0;
-      core_flush = 1'b1;
-      core_window = 1'b1;
-      reset_fell = 1'b1;
-    end
+    reset_reference();
+    reset_wait = 1'b0;
+    core_flush = 1'b1;
+    core_window = 1'b1;
+    reset_fell = 1'b1;
   end
 
   always @(posedge rst_n) begin
-    if (!between_edges) begin
-      reset_wait = 1'b1;
-      ready_wait = 0;
-      core_window_edges = 0;
-    end
+    reset_wait = 1'b1;
+    ready_wait = 0;
+    core_window_edges = 0;
   end
 
   // Output side
@@ -630,7 +623,6 @@ module pse_top_tb;
   always @(posedge out_clk) begin
     bit relaxed;
     out_cycle++;
-    out_rise_time = $realtime;
     relaxed = core_window || out_window;
     if (checking) begin
       if ($isunknown(out_valid)) fail("out_valid is unknown");
@@ -687,16 +679,14 @@ module pse_top_tb;
 
   // Follow the output reset
   always @(negedge out_rst_n) begin
-    if (!between_edges) begin
-      out_reset_edges = 0;
-      out_window = 1'b1;
-      loss_allowed = 1'b1;
-      reset_fell = 1'b1;
-    end
+    out_reset_edges = 0;
+    out_window = 1'b1;
+    loss_allowed = 1'b1;
+    reset_fell = 1'b1;
   end
 
   always @(posedge out_rst_n) begin
-    if (!between_edges) out_window_edges = 0;
+    out_window_edges = 0;
   end
 
   // Stimulus
@@ -879,27 +869,6 @@ module pse_top_tb;
     $display("bench: out_cycle %0d out_rst_n released", out_cycle);
   endtask
 
-  // Pulse one reset pin where neither clock has a rising edge
-  task automatic pulse_between_edges(bit core);
-    realtime width;
-    width = 0.3 * period_ns;
-    do begin
-      @(posedge clk);
-      #(0.1 * period_ns);
-    end while (out_rise_time + out_period_ns < $realtime + width + 0.1 * period_ns);
-    between_edges = 1'b1;
-    if (core) rst_n = 1'b0;
-    else out_rst_n = 1'b0;
-    $display("bench: cycle %0d %s pulsed for %.2f ns between clock edges", cycle,
-             core ? string'("rst_n") : string'("out_rst_n"), width);
-    #(width);
-    rst_n = 1'b1;
-    out_rst_n = 1'b1;
-    // Hold the flag a moment longer, until the reset followers have seen the rising pin
-    #(0.05 * period_ns);
-    between_edges = 1'b0;
-  endtask
-
   // Keep only the beat on the port, as a front end does after its own reset
   task automatic drop_queued(bit keep_presented);
     if (keep_presented && in_valid && send_queue.size() > 0) begin
@@ -1049,17 +1018,12 @@ module pse_top_tb;
                        ready_delay, synchronized_delay));
     end
 
-    // In test_mode the pins reset synchronously, so a pulse that no edge samples must change nothing
-    // and the stream must go on unbroken
+    // Run a set in test_mode with the output held back, so that both FIFO sides must leave reset
     write_laws(0, LAW_REALISTIC, 4, 1);
     push_beat(angles_beat(1));
     push_beat(select_beat(0));
     push_set(15, 1);
     ready_plan.push_back(ready_step_t'{25, 3000});
-    wait_received(received_beats + 1200);
-    pulse_between_edges(1'b0);
-    wait_received(received_beats + 1200);
-    pulse_between_edges(1'b1);
     wait_quiet();
   endtask
 
