@@ -11,7 +11,10 @@ proofs. The SRAM views are typical only, so every path that touches a macro,
 and the power and drop, are estimates.
 
 The run ended ``SIGNOFF PASS pse_part: 28 passed`` (frozen, antenna, rebuilt,
-levels, faults and record do not apply). The same layout without the ECO had
+levels, faults and record do not apply). The partition's assertions were then
+kept off until its registered reset has acted (commit ``e80255e``, no logic
+change), and the whole run was made again on that RTL and the same layout. It
+ended ``SIGNOFF PASS pse_part: 28 passed`` with the same recorded figures. The same layout without the ECO had
 passed too, with less hold slack at FF. A run before that had failed only
 ``structure``, on the unread ``test_mode`` port, which is now listed with its
 reason.
