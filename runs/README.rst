@@ -151,3 +151,19 @@ the paths or report lines, the cause and the fix.
      - 22 gcell edges
      - 0
      - 9,869
+   * - ``pse_top`` sign-off, all but drc (:doc:`pse_top_signoff`)
+     - sign-off
+     - +153.7
+     - 0
+     - +8.6
+     - 0
+     - not finished
+     - 2,978
+   * - ``pse_top`` M7 drops and partition M6 straps at 5.4 um (:doc:`pse_top_signoff`)
+     - sign-off, no drc
+     - +69.6
+     - 0
+     - +8.3
+     - 0
+     - not finished
+     - 2,952

@@ -111,6 +111,56 @@ partition's M5 pins and brings both rails under the limit.
      - 1.69%
      - 1.63%
 
+Layout with the closer grid
+---------------------------
+
+The top was rebuilt with the M7 drops and the partitions' M6 straps at 5.4 um and
+the SRAM M5 straps at 0.216 um, and the checks that the layout can move ran
+again (``--only`` with every check but the function group and drc, then
+``--only power,ir,levels`` once the partition's own run had finished):
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 628 s
+   PASS  slack        42 of 42 items passed, 625 s
+   PASS  lvs          7 of 7 items passed, 980 s
+   PASS  ir           2 of 2 items passed, 821 s
+           drop/VDD 1.3253 % (at most 2), 9.28 mV at u_merge.u_odd_buffer.u_macro
+           drop/VSS 1.632 % (at most 2), 11.4 mV at u_part2 (68.16, 70.74)
+   PASS  levels       1 of 1 items passed, 0 s
+
+The first of these two runs found no run of the partition on its GDS, because
+the partition's own sign-off was being run again at the time. It then counted
+the partitions without their power (24.34 mW for the whole top), so its drop
+and power figures were not taken. Setup slack on this layout is +69.6 ps (SS)
+and hold slack +8.3 ps (FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - VDD drop
+     - VSS drop
+     - Crossings
+   * - M7 at 10.8 um
+     - +153.7
+     - +8.6
+     - 2.12%
+     - 2.52%
+     - clean, stale row
+   * - M7 and partition M6 at 5.4 um, SRAM M5 at 0.216 um
+     - +69.6
+     - +8.3
+     - 1.33%
+     - 1.63%
+     - pass
+
+The drop on the second row is from the second run, with each partition at its
+own 98.45 mW (418.15 mW for the top in all). The same grid with the narrower
+SRAM straps had read 1.69% on VDD.
+
 ECO stage
 ---------
 
@@ -129,8 +179,13 @@ marker, and the flow's report and GDS merge then ran on the result.
 Not checked
 -----------
 
-- DRC did not finish. When the run was stopped, its windows showed markers
-  beyond a stock block's only at the merge buffers: ``M5.AUX.3`` (M5 may not
-  bend) and ``M4.S.2`` where the buffers' M4 pins meet the router's wires. These
-  are read from the deck's own reports, not from a verdict of sign-off.
+- DRC did not finish. On the first 68 windows of the earlier grid, the deck's
+  own reports showed markers beyond a stock block's only at the merge buffers
+  (``M5.AUX.3``, M5 may not bend, and ``M4.S.2`` where the buffers' M4 pins
+  meet the router's wires) and six ``M5.W.5``. On the first 20 windows of the
+  closer grid only eight ``M5.W.5`` were seen, and the windows over the merge
+  buffers were not reached. None of this is a verdict of sign-off.
+- The function group (bench, coverage, mutants, gatesim) ran on the earlier
+  grid only. Synthesis is the same for both, but the final netlist of the
+  closer grid has other repair buffers and was not simulated.
 - Flat timing across both levels.
