@@ -54,7 +54,8 @@ sim-top:
 
 # Early sign-off of the top's constraints on its synthesized netlist
 early-top-synth: synth-top
-	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) --early $(TOP_NETLIST) --out build/ci/pse_top_early
+	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) --early $(TOP_NETLIST) --out build/ci/pse_top_early \
+		-D top_dir=$(TOP_DIR) -D part_views=$(TOP_PART_VIEWS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
 .PHONY: handoff signoff
