@@ -41,6 +41,23 @@ synchronous resets. A reset must stay low across at least one rising edge of
 each clock it resets, because the registers behind the ports clear only at an
 edge while the port gating follows the pin.
 
+The domain's own reset may assert at any time, because every register that it
+reaches is being reset and the synchronizer holds it for two more edges. The
+other domain's reset reaches logic that keeps running (the merge's stall, the
+FIFO side that is not being reset), so after its synchronizer it passes
+through two further flops of the receiving domain and asserts and releases at
+that domain's clock edges. No register that is not being reset sees an edge
+of a reset between clock edges.
+
+The output FIFO is reset on both sides by either reset, and each side stays
+in reset until the other side has seen the reset: the write side, after a
+core reset, until the core reset's copy in the output domain has risen and
+fallen and that news has crossed back; the read side, after an output reset,
+until the output reset's copy in the core domain has done the same. Both
+pointers are therefore zero together before either side moves again, even
+after a pulse that spans a single edge. The merge stalls for exactly as long
+as the FIFO's write side is held, and takes the same registered signal.
+
 Core reset alone
    Every core register is cleared. The accumulator banks are swept to zero in
    128 cycles, all banks in parallel, and ``in_ready`` stays low until every
@@ -48,20 +65,31 @@ Core reset alone
    both sides. Preset valid flags, the apertures, the angle count field (0,
    which means N = 1) and the selected preset are cleared, so data beats are dropped with ``in_error`` set
    until a preset is selected again. The output domain keeps running and sees
-   an empty FIFO.
+   an empty FIFO. The set that was leaving is cut short, without its
+   ``out_last``; the next beat that leaves is the first of a new set, with
+   ``out_first``.
 
 Output reset alone
    ``out_valid`` is low while ``out_rst_n`` is low, and the output FIFO is
    emptied on both sides. The merge stalls while the FIFO's write side is held
    in reset, so no word leaves the merge buffers. The beats that were in the
-   output FIFO (at most eight) are lost. The next beat after release is the
-   next one in order, and ``out_last`` still marks set ends.
+   output FIFO (at most eight) are lost, and ``out_last`` may be among them.
+   The next beat after release is the next one in order, and ``out_first``
+   and ``out_last`` still mark set starts and ends.
+
+The receiver
+   After either reset the receiver discards any partial set and takes the next
+   beat with ``out_first`` as depth 0, beat 0 of a new set. ``out_first`` and
+   ``out_last`` come only with the first and the last beat of a set, so a
+   receiver that counts beats from ``out_first`` needs no other mark.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` is the ready register gated by the core reset as asserted
-asynchronously, and ``out_valid`` is the valid register gated by the output
-reset in the same way, so a handshake can never complete in the cycle in which
-a reset is asserted.
+asynchronously at its pin, and ``out_valid`` is the valid register gated by the
+output reset pin in the same way, so a handshake can never complete in the
+cycle in which the own domain's reset is asserted. A core reset alone does not
+gate ``out_valid`` at the pin: it reaches the read side through the two
+further flops, and ``out_valid`` falls at an ``out_clk`` edge.
 
 Top-level ports
 ---------------
@@ -134,6 +162,11 @@ Top-level ports
      - 128
      - ``out_clk``
      - output beat
+   * - ``out_first``
+     - out
+     - 1
+     - ``out_clk``
+     - high with the first beat of a set (depth 0, beat 0)
    * - ``out_last``
      - out
      - 1
@@ -247,9 +280,14 @@ Order errors
 
 The parser compares each data beat with its expected (index, angle, group).
 A beat that does not match sets ``in_error`` and is dropped. If a set was in
-progress, the parser then sends an end-of-set marker (``in_end_set``) to every
-partition behind the beats already sent, so that the broken set closes, drains
-in full with its partial sums and ends with ``out_last``. The parser then drops
+progress (the parser has sent at least one of its beats), the parser then
+sends an end-of-set marker (``in_end_set``) to every partition behind the
+beats already sent, so that the broken set closes, drains in full with its
+partial sums and ends with ``out_last``. A marker ends exactly one set in
+every partition: a partition that received no beat of the broken set closes
+an empty one, which drains as zeros, so that all four partitions count the
+same sets and the merge joins words of one set. A beat out of order at a set
+boundary, before any beat of a set was sent, sends no marker. The parser then drops
 every data beat until one with index 0, angle 0 and group 0 arrives; the
 dropped beat itself never starts the new set. Every dropped data beat sets
 ``in_error``. Configuration beats are handled as usual meanwhile. The first
@@ -308,8 +346,8 @@ Output
 
 For each set the block sends every depth from 0 to 511 in order, eight beats a
 depth. Beat k of depth d holds the word of channel 2k+1 in ``[127:64]`` and the
-word of channel 2k in ``[63:0]``. ``out_last`` is high on beat 7 of depth 511.
-A set is 4096 beats. Words that no sample reached are zero.
+word of channel 2k in ``[63:0]``. ``out_first`` is high on beat 0 of depth 0 and
+``out_last`` on beat 7 of depth 511. A set is 4096 beats. Words that no sample reached are zero.
 
 Throughput
 ----------
@@ -433,8 +471,11 @@ Channel slots are fixed. In cycle t the partition serves local channel
 t mod 4. A beat is written into the four staging FIFOs (entry); each channel
 pops its head in its own slot, so two consecutive angles of one channel are
 exactly four cycles apart. The law memory entry {channel, angle} is read at the
-pop. A sample reaches its bank word at most 14 cycles after entry (13 as
-designed), whatever the flow of credits.
+pop. A sample reaches its bank word at most 14 cycles after it enters the
+partition, counted from the clock edge at which the port register takes the
+beat to the edge at which the bank writes the word, whatever the flow of
+credits. As designed it takes exactly 14 in the worst slot: one at the port
+register and 13 from the staging FIFO write. No cycle is spare.
 
 Each channel's 512 words lie in four 128 x 64 banks: bank = d[8:7], address =
 d[6:0]. Per channel the bank cycles run in a fixed order of four phases: update
@@ -469,7 +510,10 @@ Drain
 Admission
    Owed staging credits are returned only while, in every channel, the newest
    set's highest position so far plus 4 x (``STAGING_DEPTH`` + 2) depth words
-   lies below the older set's drain pointer, and while a closed newest set
+   lies below the older set's drain pointer (when a set closes, the newest
+   set's highest position starts at the highest position of sample index 0
+   over all angles of the set just closed under the same law, so an angle
+   whose start lies far above the others counts before its first beat), and while a closed newest set
    would not meet a still-draining older one (three live sets). Near the end of
    a set (the partition counts the beats left from the sample index and the
    angle count, which it learns from ``in_last_angle``), a credit is returned

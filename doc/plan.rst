@@ -110,15 +110,18 @@ Partition pipeline
 
 The partition retires one update per cycle. Channel slots are fixed. In cycle t
 it serves local channel t mod 4, and two consecutive angles of one channel are
-therefore four cycles apart. A beat enters when it is written into the four
-staging FIFOs. Each channel pops its head in its next slot, s cycles later,
-where s is 1 to 4.
+therefore four cycles apart. A beat enters the partition at the edge at which
+its port register takes it (cycle -1 below), and is written into the four
+staging FIFOs one cycle later (cycle 0). Each channel pops its head in its
+next slot, s cycles after the FIFO write, where s is 1 to 4.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle after entry
+   * - Cycle after the FIFO write
      - Step
+   * - -1
+     - beat taken by the partition's port register (the sample enters)
    * - 0
      - beat written into the four staging FIFOs (entry)
    * - s
@@ -140,13 +143,15 @@ where s is 1 to 4.
    * - s+9
      - bank written
 
-The worst case is s = 4, which gives 13 cycles from entry to bank write. The
-specification's bound is 14 cycles. The spare cycle is kept for a third rotator
-stage in case the multiplies do not close under the SLVT cap. Admission (below)
-guarantees that no admitted sample waits after entry, and the bound therefore
-also holds under backpressure. The partition bench reports the largest
-entry-to-write time of each run as ``FIGURE sample_latency``, taken from the
-write log of the bank model.
+The worst case is s = 4, which gives 13 cycles from the FIFO write to the bank
+write and 14 from the port register, which is where the specification counts
+from. Its bound of 14 cycles is therefore met exactly, and no cycle is spare:
+a third rotator stage, or any other stage, can only come in place of one that
+is removed. Admission (below) guarantees that no admitted sample waits after
+the FIFO write, and the bound therefore also holds under backpressure. The
+partition bench reports the largest time from the edge at which the port
+register takes a beat to the bank write of each of its samples as
+``FIGURE sample_latency``, taken from the write log of the bank model.
 
 The sine and cosine come from a 256-entry quarter-wave table addressed by the
 lower eight phase bits, with the top two bits as the quadrant. This is the
