@@ -22,6 +22,7 @@
     "rtl/pse_drain_queue.sv",
     "rtl/pse_merge.sv",
     "rtl/pse_async_fifo.sv",
+    "rtl/pse_fifo_reset.sv",
     "rtl/pse_top.sv"
   ],
   "inc": [],

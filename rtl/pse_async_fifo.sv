@@ -1,6 +1,6 @@
 // Output clock-crossing FIFO
 module pse_async_fifo #(
-  parameter int WIDTH = 129
+  parameter int WIDTH = 130
 ) (
   // Write side
   input  logic             write_clk,

@@ -18,7 +18,7 @@ module pse_merge
   input  logic               fifo_ready,
   input  logic [3:0]         fifo_used,
   output logic               fifo_write,
-  output logic [128:0]       fifo_data
+  output logic [129:0]       fifo_data
 );
 
   // Queue outputs
@@ -59,8 +59,10 @@ module pse_merge
   logic              fifo_room;
   logic              read_go;
   logic              read_cmd;
+  logic              read_cmd_first;
   logic              read_cmd_last;
   logic              read_data_valid;
+  logic              read_data_first;
   logic              read_data_last;
   logic              commit;
   logic              commit_last;
@@ -207,20 +209,24 @@ module pse_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_cmd <= 1'b0;
+      read_cmd_first <= 1'b0;
       read_cmd_last <= 1'b0;
       read_data_valid <= 1'b0;
+      read_data_first <= 1'b0;
       read_data_last <= 1'b0;
     end else begin
       read_cmd <= read_go;
+      read_cmd_first <= issue_depth == 9'd0 && issue_beat == 3'd0;
       read_cmd_last <= issue_depth == 9'd511 && issue_beat == 3'd7;
       read_data_valid <= read_cmd && !drop;
+      read_data_first <= read_cmd_first;
       read_data_last <= read_cmd_last;
     end
   end
 
   // Write the FIFO and rewind beats that its reset refused
   assign fifo_write = read_data_valid;
-  assign fifo_data = {read_data_last, odd_read_data, even_read_data};
+  assign fifo_data = {read_data_first, read_data_last, odd_read_data, even_read_data};
   assign commit = read_data_valid & fifo_ready;
   assign drop = read_data_valid & ~fifo_ready;
   assign commit_last = commit && commit_beat == 3'd7;

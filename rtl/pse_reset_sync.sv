@@ -1,9 +1,12 @@
 // Reset synchronizer
-module pse_reset_sync (
+module pse_reset_sync #(
+  parameter int RETIME = 0
+) (
   input  logic clk,
   input  logic test_mode,
   input  logic pin_rst_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic retimed_rst_n
 );
 
   logic [1:0] stages;
@@ -16,6 +19,21 @@ module pse_reset_sync (
     end else begin
       stages <= {stages[0], 1'b1};
     end
+  end
+
+  // Retime a reset that reaches running logic of this domain
+  // The other domain's reset must assert at this clock's edges too, because the logic that
+  // it stalls keeps running. Plain flops, so the assertion lands one or two edges late.
+  if (RETIME > 0) begin : g_retime
+    logic [RETIME-1:0] retime;
+
+    always_ff @(posedge clk) begin
+      retime <= RETIME'({retime, stages[1]});
+    end
+
+    assign retimed_rst_n = retime[RETIME-1];
+  end else begin : g_direct
+    assign retimed_rst_n = stages[1];
   end
 
   // Let the tester drive reset in scan modes
@@ -32,7 +50,7 @@ module pse_reset_sync (
     .A1 (test_mode),
     .A2 (pin_rst_n),
     .B1 (func_mode),
-    .B2 (stages[1]),
+    .B2 (retimed_rst_n),
     .Y  (rst_n)
   );
 

@@ -22,14 +22,17 @@ module pse_top
   output logic         out_valid,
   input  logic         out_ready,
   output logic [127:0] out_data,
+  output logic         out_first,
   output logic         out_last
 );
 
   // Resets in each domain
   logic core_rst_n;
   logic core_out_rst_n;
+  logic core_out_retimed_rst_n;
   logic out_own_rst_n;
   logic out_core_rst_n;
+  logic out_core_retimed_rst_n;
   logic fifo_write_rst_n;
   logic fifo_read_rst_n;
   logic fifo_read_pin_rst_n;
@@ -102,44 +105,64 @@ module pse_top
 
   // Merge to output FIFO
   logic         fifo_write;
-  logic [128:0] fifo_data;
+  logic [129:0] fifo_data;
   logic [3:0]   fifo_used;
-  logic [128:0] fifo_read_data;
+  logic [129:0] fifo_read_data;
 
   // Synchronize both resets in the core domain
   pse_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .pin_rst_n (rst_n),
-    .rst_n     (core_rst_n)
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .pin_rst_n     (rst_n),
+    .rst_n         (core_rst_n),
+    .retimed_rst_n ()
   );
 
-  pse_reset_sync u_core_out_reset_sync (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .pin_rst_n (out_rst_n),
-    .rst_n     (core_out_rst_n)
+  pse_reset_sync #(
+    .RETIME        (2)
+  ) u_core_out_reset_sync (
+    .clk           (clk),
+    .test_mode     (test_mode),
+    .pin_rst_n     (out_rst_n),
+    .rst_n         (core_out_rst_n),
+    .retimed_rst_n (core_out_retimed_rst_n)
   );
 
   // Synchronize both resets in the output domain
   pse_reset_sync u_out_reset_sync (
-    .clk       (out_clk),
-    .test_mode (test_mode),
-    .pin_rst_n (out_rst_n),
-    .rst_n     (out_own_rst_n)
+    .clk           (out_clk),
+    .test_mode     (test_mode),
+    .pin_rst_n     (out_rst_n),
+    .rst_n         (out_own_rst_n),
+    .retimed_rst_n ()
   );
 
-  pse_reset_sync u_out_core_reset_sync (
-    .clk       (out_clk),
-    .test_mode (test_mode),
-    .pin_rst_n (rst_n),
-    .rst_n     (out_core_rst_n)
+  pse_reset_sync #(
+    .RETIME        (2)
+  ) u_out_core_reset_sync (
+    .clk           (out_clk),
+    .test_mode     (test_mode),
+    .pin_rst_n     (rst_n),
+    .rst_n         (out_core_rst_n),
+    .retimed_rst_n (out_core_retimed_rst_n)
   );
 
-  // Reset each FIFO side by either reset
-  assign fifo_write_rst_n = core_rst_n & core_out_rst_n;
-  assign fifo_read_rst_n = out_own_rst_n & out_core_rst_n;
-  assign fifo_read_pin_rst_n = out_rst_n & rst_n;
+  // Reset each FIFO side by either reset, until the other side has seen it
+  pse_fifo_reset u_fifo_reset_sync (
+    .clk                    (clk),
+    .core_rst_n             (core_rst_n),
+    .core_out_rst_n         (core_out_rst_n),
+    .core_out_retimed_rst_n (core_out_retimed_rst_n),
+    .write_rst_n            (fifo_write_rst_n),
+    .out_clk                (out_clk),
+    .out_own_rst_n          (out_own_rst_n),
+    .out_core_rst_n         (out_core_rst_n),
+    .out_core_retimed_rst_n (out_core_retimed_rst_n),
+    .read_rst_n             (fifo_read_rst_n)
+  );
+
+  // Gate out_valid with the own pin only, since a core reset reaches the read side retimed
+  assign fifo_read_pin_rst_n = out_rst_n;
 
   // Input
   pse_input_skid u_skid (
@@ -383,7 +406,7 @@ module pse_top
   );
 
   pse_async_fifo #(
-    .WIDTH          (129)
+    .WIDTH          (130)
   ) u_output_fifo (
     .write_clk      (clk),
     .write_rst_n    (fifo_write_rst_n),
@@ -400,5 +423,6 @@ module pse_top
 
   assign out_data = fifo_read_data[127:0];
   assign out_last = fifo_read_data[128];
+  assign out_first = fifo_read_data[129];
 
 endmodule
