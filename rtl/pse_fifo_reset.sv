@@ -15,6 +15,8 @@ module pse_fifo_reset (
   output logic read_rst_n
 );
 
+  logic core_at_read_n;
+  logic out_at_write_n;
   logic core_seen_at_read;
   logic out_seen_at_write;
   logic write_hold;
@@ -27,16 +29,19 @@ module pse_fifo_reset (
   pse_sync_bit u_core_ack_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .data_in  (!out_core_retimed_rst_n),
-    .data_out (core_seen_at_read)
+    .data_in  (out_core_retimed_rst_n),
+    .data_out (core_at_read_n)
   );
 
   pse_sync_bit u_out_ack_sync (
     .clk      (out_clk),
     .rst_n    (1'b1),
-    .data_in  (!core_out_retimed_rst_n),
-    .data_out (out_seen_at_write)
+    .data_in  (core_out_retimed_rst_n),
+    .data_out (out_at_write_n)
   );
+
+  assign core_seen_at_read = !core_at_read_n;
+  assign out_seen_at_write = !out_at_write_n;
 
   // Hold the write side after a core reset until the read side has been through it
   // The read side's copy of the core reset always falls after the core domain's own
