@@ -63,7 +63,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
 set output_inputs [get_ports {out_ready scan_in[36]}]
-set output_outputs [get_ports {out_valid out_data[*] out_last scan_out[36]}]
+set output_outputs [get_ports {out_valid out_data[*] out_first out_last scan_out[36]}]
 
 # Port budgets
 set input_max [expr {$shift ? 2000 : 400}]
@@ -128,3 +128,12 @@ set read_data [get_cells {u_output_fifo.read_data*}]
 set_max_delay 1000 -ignore_clock_latency -from $entries -to $read_data
 # An entry is stable whenever read_data samples it.
 set_false_path -hold -from $entries -to $read_data
+
+# Reset handshake crossings
+# Each FIFO side's copy of the other domain's reset is a register that crosses back into
+# a two-flop synchronizer. It holds for several cycles of both clocks, so one core cycle
+# bounds it and there is no hold relation.
+set retimed_resets [get_cells {u_core_out_reset_sync.g_retime.retime[1]* u_out_core_reset_sync.g_retime.retime[1]*}]
+set ack_sync [get_cells {u_fifo_reset_sync.u_*_ack_sync.first*}]
+set_max_delay 1000 -ignore_clock_latency -from $retimed_resets -to $ack_sync
+set_false_path -hold -from $retimed_resets -to $ack_sync

@@ -66,6 +66,11 @@ from = ["u_output_fifo.write_gray", "u_output_fifo.read_gray"]
 reason = "output FIFO pointers in Gray code, one bit changing at a time"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_out_reset_sync.g_retime.retime", "u_out_core_reset_sync.g_retime.retime"]
+reason = "each domain's retimed copy of the other's reset, crossed back so that each output FIFO side stays in reset until the other has seen it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_output_fifo.entries"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"

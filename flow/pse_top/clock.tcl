@@ -48,7 +48,12 @@ set hub_net [trunk_buffer clk_trunk_4 $hub_x $trunk_y $net]
 # Drive each pair of partitions from its own tap buffer
 set middle_tap [trunk_buffer clk_tap_middle $middle_x [expr {$trunk_y + 2.0}] $middle_net]
 set hub_tap [trunk_buffer clk_tap_hub $hub_x [expr {$trunk_y + 2.0}] $hub_net]
-set region_root [trunk_buffer clk_tap_region [expr {$hub_x + 4.0}] $trunk_y $hub_net]
+# The region's registers came out about 40 ps before the partitions' flops, whose own
+# tree the builder sees only as a pin delay. Two more buffers ahead of the region's root
+# move them later by about that much.
+set net [trunk_buffer clk_tap_region_delay_0 [expr {$hub_x + 4.0}] [expr {$trunk_y - 2.0}] $hub_net]
+set net [trunk_buffer clk_tap_region_delay_1 [expr {$hub_x + 4.0}] [expr {$trunk_y - 4.0}] $net]
+set region_root [trunk_buffer clk_tap_region [expr {$hub_x + 4.0}] $trunk_y $net]
 foreach {tap net} [list middle $middle_tap hub_parts $hub_tap hub_region $region_root] {
     foreach iterm [dict get $taps $tap] {
         $iterm disconnect

@@ -62,6 +62,6 @@ place_row $input_ports M5 $start 0.042 $step 0
 # The upright edge of the notch leaves only 1.4 um beside u_part1, too little for pin access.
 # The router takes the notch as a wide obstruction, which needs 72 nm of M5 spacing, so
 # the pins stop two M5 pitches below the edge.
-set output_ports [concat out_clk out_rst_n out_valid out_ready out_last [bus_bits out_data 0 127]]
+set output_ports [concat out_clk out_rst_n out_valid out_ready out_first out_last [bus_bits out_data 0 127]]
 set start [on_track [expr {$notch_x + 1.0}] 0.012 $pitch_m5]
 place_row $output_ports M5 $start [expr {$notch_y - 0.042 - 2 * $pitch_m5}] $step 0
