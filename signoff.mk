@@ -19,9 +19,10 @@ OWN_CELLS := $(OWN_DIR)/cells
 OWN_PART_MODELS := tb/models/pse_bank_log.sv tb/models/fakeram7_128x64.sv tb/models/fakeram_32x46.sv
 OWN_TOP_MODELS := $(OWN_PART_MODELS) tb/models/fakeram7_2048x39.sv
 
-OWN_CHECKS := scan-shift reset-x slvt-share part-utilization clock-tree no-256x64 bench-figures flat-timing
+OWN_CHECKS := scan-shift reset-x slvt-share part-utilization clock-tree no-256x64 bench-figures flat-timing \
+	reset-retiming
 OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case clock-tree-case no-256x64-case \
-	bench-figures-case flat-timing-case
+	bench-figures-case flat-timing-case reset-retiming-case
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -162,3 +163,23 @@ flat-timing:
 
 flat-timing-case:
 	@$(call own_case,flat-timing-case,$(call own_flat,flat_case,$(abspath tests/cases/fast_clock/edit.tcl)))
+
+# Foreign resets retimed in the receiving domain
+OWN_TOP_SYNTH_NETLIST ?= build/pse_top/synth/pse_top.v
+OWN_TOP_FINAL_NETLIST ?= build/pse_top/final/pse_top.v
+OWN_PART_LIB ?= build/pse_part/views/pse_part_slow.lib
+OWN_KIT_LIBS = $(sort $(wildcard $(OWN_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2* $(OWN_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*))
+OWN_RETIMING = python3 scripts/reset_retiming.py --reset rst_n=clk --reset out_rst_n=out_clk \
+	--functional test_mode=0 --functional scan_en=0
+OWN_RETIMING_CASE := tests/cases/reset_retiming/reset_retiming_case.v
+OWN_RETIMING_FAULT := u_out_core_reset_sync.stages[1] on out_clk reaches 2 registers
+
+reset-retiming:
+	$(OWN_RETIMING) --liberty $(OWN_KIT_LIBS) $(OWN_MACRO_LIBS) $(OWN_PART_LIB) --netlist $(OWN_TOP_SYNTH_NETLIST) \
+		--netlist $(OWN_TOP_NETLIST) --netlist $(OWN_TOP_FINAL_NETLIST)
+
+# The bad case counts only when the check fails on its own fault, not on a missing file
+reset-retiming-case:
+	mkdir -p $(OWN_DIR)/retiming_case
+	@$(call own_case,reset-retiming-case,( $(OWN_RETIMING) --liberty $(OWN_KIT_LIBS) --netlist $(OWN_RETIMING_CASE) \
+		| tee $(OWN_DIR)/retiming_case/check.log || ! grep -qF '$(OWN_RETIMING_FAULT)' $(OWN_DIR)/retiming_case/check.log ))
