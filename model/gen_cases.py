@@ -75,7 +75,11 @@ def main():
         print(f"FAIL: in_error {int(model.error)}, {len(model.closed_sets)} sets, "
               f"{len(model.output)} beats")
         return 1
-    lasts = [n for n, (_, last) in enumerate(model.output) if last]
+    firsts = [n for n, (_, first, _) in enumerate(model.output) if first]
+    lasts = [n for n, (_, _, last) in enumerate(model.output) if last]
+    if firsts != [pse.BEATS_PER_SET * n for n in range(SETS)]:
+        print(f"FAIL: out_first on beats {firsts}")
+        return 1
     if lasts != [pse.BEATS_PER_SET * (n + 1) - 1 for n in range(SETS)]:
         print(f"FAIL: out_last on beats {lasts}")
         return 1
@@ -96,14 +100,14 @@ def main():
                  for depth in range(pse.DEPTHS) for k in range(pse.BEATS_PER_DEPTH)]
         first = set_number * pse.BEATS_PER_SET
         if words != model.closed_sets[set_number] or \
-                beats != [out for out, _ in model.output[first:first + pse.BEATS_PER_SET]]:
+                beats != [out for out, _, _ in model.output[first:first + pse.BEATS_PER_SET]]:
             print(f"FAIL: set {set_number} differs from the direct sums")
             return 1
         print(f"set {set_number} matches the direct sums")
 
     # Write the top view
     write_lines("config.hex", [f"{beat:036x}" for beat in config])
-    write_lines("expected.hex", [f"{out:032x}" for out, _ in model.output])
+    write_lines("expected.hex", [f"{out:032x}" for out, _, _ in model.output])
 
     # Write the partition view
     for partition in range(pse.GROUPS):

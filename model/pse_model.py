@@ -167,7 +167,8 @@ def standard_set(set_number, angle_count):
 class PseModel:
     """Beat-level model of pse_top.
 
-    Timing is not modelled. A set leaves as 4096 output beats when it closes.
+    Timing is not modelled. A set leaves as 4096 output beats when it closes,
+    each as (data, out_first, out_last).
     Beats lost to a reset in mid-traffic depend on timing, so reset() only
     gives the state after reset with nothing in flight.
     """
@@ -310,7 +311,9 @@ class PseModel:
         for depth in range(DEPTHS):
             for k in range(BEATS_PER_DEPTH):
                 out = (words[2 * k + 1][depth] << 64) | words[2 * k][depth]
-                self.output.append((out, depth == DEPTHS - 1 and k == BEATS_PER_DEPTH - 1))
+                first = depth == 0 and k == 0
+                last = depth == DEPTHS - 1 and k == BEATS_PER_DEPTH - 1
+                self.output.append((out, first, last))
         self.closed_sets.append(words)
         self.words = [[0] * DEPTHS for _ in range(CHANNELS)]
         self.in_set = False
@@ -340,6 +343,11 @@ def check(name, got, expected):
     passed = got == expected
     print(f"{'PASS' if passed else 'FAIL'} {name}: got {shown(got)}, expected {shown(expected)}")
     return passed
+
+
+def flagged(output, flag):
+    """Beat numbers whose out_first (1) or out_last (2) is high"""
+    return [n for n, beat in enumerate(output) if beat[flag]]
 
 
 def one_sample_set(law, index, sample, angle_count=1, apertures=None):
@@ -378,8 +386,10 @@ def self_test():
     unit = encode_entry(0, SLOPE_ONE)
     model = one_sample_set(unit, 0, (1000, 0))
     results.append(check("output beats", len(model.output), BEATS_PER_SET))
+    results.append(check("out_first on beat 0 only",
+                         flagged(model.output, 1), [0]))
     results.append(check("out_last on beat 4095 only",
-                         [n for n, (_, last) in enumerate(model.output) if last], [4095]))
+                         flagged(model.output, 2), [4095]))
     results.append(check("depth 0, channel 0", model.output[0][0],
                          (6250 << 32) | 2047875))
 
@@ -402,7 +412,7 @@ def self_test():
     results.append(check("last index, in range", model.output[511 * 8][0] != 0, True))
     beyond = encode_entry(1 << 11, SLOPE_ONE)
     model = one_sample_set(beyond, 511, (1000, 1000))
-    results.append(check("position at depth 512", sum(out for out, _ in model.output), 0))
+    results.append(check("position at depth 512", sum(out for out, _, _ in model.output), 0))
     model = one_sample_set(unit, 3, (1000, 1000), apertures=[1] + [0] * 15)
     results.append(check("index 3 before aperture 1", model.output[3 * 8][0], 0))
 
@@ -446,12 +456,32 @@ def self_test():
     model.run(setup + first + broken + second)
     one = (6250 << 32) | 2047875
     partial = model.closed_sets[0]
+    results.append(check("out_first of the broken and the next set",
+                         flagged(model.output, 1), [0, 4096]))
     results.append(check("out_last of the broken and the next set",
-                         [n for n, (_, last) in enumerate(model.output) if last], [4095, 8191]))
+                         flagged(model.output, 2), [4095, 8191]))
     results.append(check("partial sums at index 10",
                          (partial[3][10], partial[4][10], partial[15][9]), (one, 0, one)))
     results.append(check("next set whole", model.closed_sets[1][15][511], one))
     results.append(check("in_error", model.error, True))
+
+    # Break a set after its first beat, and send a stray beat where a set must start
+    print("order error after the first beat")
+    early = [data_beat(0, 0, 0, sample), data_beat(2, 0, 0, sample)]
+    stray = [data_beat(1, 0, 0, sample)]
+    model = PseModel()
+    model.run(setup + second + early + second + stray + second)
+    results.append(check("sets", len(model.closed_sets), 4))
+    results.append(check("out_first of every set",
+                         flagged(model.output, 1), [0, 4096, 8192, 12288]))
+    results.append(check("out_last of every set",
+                         flagged(model.output, 2), [4095, 8191, 12287, 16383]))
+    cut = model.closed_sets[1]
+    touched = sorted({channel for channel in range(CHANNELS) for word in cut[channel] if word})
+    results.append(check("channels of the broken set", touched, [0, 1, 2, 3]))
+    results.append(check("broken set, channel 0", (cut[0][0], cut[0][1]), (one, 0)))
+    results.append(check("sets after it whole",
+                         model.closed_sets[2] == model.closed_sets[3] == model.closed_sets[0], True))
 
     failed = results.count(False)
     print(f"self-test: {len(results) - failed} passed, {failed} failed")
@@ -485,7 +515,7 @@ def main():
           f"in_error {int(model.error)}")
     if arguments.output:
         with open(arguments.output, "w") as stream:
-            for out, _ in model.output:
+            for out, _, _ in model.output:
                 stream.write(f"{out:032x}\n")
     return 0
 
