@@ -598,15 +598,22 @@ class Tracer:
         self.reach_cache[start] = found
         return found
 
-    def plain_flop(self, name, found, clock):
-        if len(found) != 1 or name not in self.design.instances:
-            return False
+    # Say why the registers found are not one plain flop on the clock, or return None
+    def not_plain(self, found, clock):
+        if len(found) != 1:
+            return f"{len(found)} registers"
+        name = next(iter(found))
+        if name not in self.design.instances:
+            return f"the {name}"
         cell, _ = self.design.instances[name]
-        return cell.kind == "flop" and not cell.async_pins and self.clock_port(name) == clock
-
-
-def registers(found):
-    return f"{len(found)} register" + ("" if len(found) == 1 else "s")
+        if cell.kind != "flop":
+            return f"a {cell.kind} ({cell.name})"
+        if cell.async_pins:
+            return f"a flop with asynchronous pins ({cell.name})"
+        source = self.clock_port(name)
+        if source != clock:
+            return f"a flop on {source}"
+        return None
 
 
 def listing(found):
@@ -677,20 +684,21 @@ def check_design(path, cells, functions, resets, functional):
                 continue
             for last in lasts:
                 first = tracer.reach(last)
-                retime = next(iter(first)) if len(first) == 1 else None
-                if not tracer.plain_flop(retime, first, clock):
-                    failures.append(f"{last} of {port} reaches {len(first)} registers on {clock}")
-                    say(f"{port}: FAIL {last} on {clock} reaches {registers(first)} through combinational "
-                        f"logic, where it must reach one plain flop: {listing(first)}")
+                problem = tracer.not_plain(first, clock)
+                if problem:
+                    failures.append(f"{last} of {port} reaches {problem} on {clock}")
+                    say(f"{port}: FAIL {last} on {clock} reaches {problem} through combinational logic, "
+                        f"where it must reach one plain flop: {listing(first)}")
                     continue
+                retime = next(iter(first))
                 second = tracer.reach(retime)
-                final = next(iter(second)) if len(second) == 1 else None
-                if final == retime or not tracer.plain_flop(final, second, clock):
-                    failures.append(f"{retime} after {last} reaches {len(second)} registers on {clock}")
-                    say(f"{port}: FAIL {last} on {clock} is followed by {retime}, which reaches "
-                        f"{registers(second)}, where it must reach one plain flop: {listing(second)}")
+                problem = tracer.not_plain(second, clock) or ("the same flop" if retime in second else None)
+                if problem:
+                    failures.append(f"{retime} after {last} reaches {problem} on {clock}")
+                    say(f"{port}: FAIL {last} on {clock} is followed by {retime}, which reaches {problem}, "
+                        f"where it must reach one plain flop: {listing(second)}")
                     continue
-                say(f"{port}: {last} on {clock} is retimed by {retime} and {final}")
+                say(f"{port}: {last} on {clock} is retimed by {retime} and {next(iter(second))}")
 
     if tracer.skipped:
         say(f"{len(tracer.skipped)} scan inputs not followed: {listing(tracer.skipped)}")
