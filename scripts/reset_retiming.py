@@ -673,7 +673,7 @@ def check_design(path, cells, functions, resets, functional):
             members = domains[clock]
             say(f"{port}: {len(members)} asynchronous stages on {clock}: {listing(members)}")
             if clock == own_clock:
-                say(f"{port}: own domain {clock}, every register it reaches is reset")
+                say(f"{port}: own domain {clock}, not followed because every register it reaches is being reset")
                 continue
 
             # Follow each synchronizer's last stage forward
@@ -701,7 +701,7 @@ def check_design(path, cells, functions, resets, functional):
                 say(f"{port}: {last} on {clock} is retimed by {retime} and {next(iter(second))}")
 
     if tracer.skipped:
-        say(f"{len(tracer.skipped)} scan inputs not followed: {listing(tracer.skipped)}")
+        say(f"{len(tracer.skipped)} flop inputs masked in functional mode and not followed: {listing(tracer.skipped)}")
     return failures
 
 
