@@ -63,7 +63,8 @@ reason = "the tester holds the scan inputs outside shift, and scan_en keeps ever
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_output_fifo.write_gray", "u_output_fifo.read_gray"]
-reason = "output FIFO pointers in Gray code, one bit changing at a time"
+gated_by = ["u_fifo_reset_sync.write_hold", "u_fifo_reset_sync.read_hold"]
+reason = "output FIFO pointers in Gray code, one bit changing at a time; each side's synchronizers are also cleared while that side is held in reset for the other side to see a reset"
 
 [[crossing]]
 scheme = "synchroniser"
