@@ -125,14 +125,14 @@ module pse_part_tb;
 
   typedef struct {
     int serial;
-    int fifo_cycle;
+    int take_edge;
     int set_number;
     logic [63:0] partial;
   } pending_t;
 
   typedef struct {
     int serial;
-    int fifo_cycle;
+    int take_edge;
     int channel;
     int depth;
   } age_t;
@@ -474,7 +474,7 @@ module pse_part_tb;
       if ($isunknown(entry.data)) error($sformatf("unknown data written to channel %0d depth %0d", channel, depth));
       if (pending[channel][depth].size() > 0) begin
         oldest = pending[channel][depth].pop_front();
-        latency = cycle - oldest.fifo_cycle;
+        latency = cycle - oldest.take_edge;
         samples_measured++;
         if (latency > max_latency) max_latency = latency;
         if (late.exists(oldest.serial)) late.delete(oldest.serial);
@@ -617,10 +617,10 @@ module pse_part_tb;
       if (completed.exists(oldest.serial)) begin
         completed.delete(oldest.serial);
         void'(in_flight.pop_front());
-      end else if (cycle - oldest.fifo_cycle > LATENCY_LIMIT) begin
-        error($sformatf("sample for channel %0d depth %0d not written %0d cycles after its FIFO write",
+      end else if (cycle - oldest.take_edge > LATENCY_LIMIT) begin
+        error($sformatf("sample for channel %0d depth %0d not written %0d cycles after the port took it",
                         oldest.channel, oldest.depth, LATENCY_LIMIT));
-        if (cycle - oldest.fifo_cycle > max_latency) max_latency = cycle - oldest.fifo_cycle;
+        if (cycle - oldest.take_edge > max_latency) max_latency = cycle - oldest.take_edge;
         late[oldest.serial] = 1'b1;
         void'(in_flight.pop_front());
       end else begin
@@ -774,7 +774,8 @@ module pse_part_tb;
     clear_slot(input_set);
   endfunction
 
-  // The port is registered, so a beat taken at edge t is written into the staging FIFOs at edge t + 1
+  // Latency counts from the edge at which the port register takes the beat (in_valid high
+  // at that edge), not from the staging FIFO write one edge later, to the bank's write edge
   function automatic void expect_beat(int index, int angle, int take_edge);
     logic [45:0] law;
     longint position;
@@ -792,8 +793,8 @@ module pse_part_tb;
         end
         final_sum[slot][c][depth] = accumulate(final_sum[slot][c][depth],
                                                rotate(beat_sample(index, angle, c), position));
-        pending[c][depth].push_back('{sample_serial, take_edge + 1, input_set, final_sum[slot][c][depth]});
-        in_flight.push_back('{sample_serial, take_edge + 1, c, depth});
+        pending[c][depth].push_back('{sample_serial, take_edge, input_set, final_sum[slot][c][depth]});
+        in_flight.push_back('{sample_serial, take_edge, c, depth});
         sample_serial++;
       end
     end
