@@ -165,6 +165,52 @@ module pse_part_tb;
   logic [1:0]  last_channel = '0;
   logic [8:0]  last_depth = '0;
 
+  // Admission as seen from the ports
+  // The delays are the partition's own, in edges: from the port to the count of beats left,
+  // from the port to the position that admission compares, and from that state to in_credit.
+  localparam int MARGIN = 4 * (STAGING_DEPTH + 2);
+  localparam int COUNT_DELAY = 4;
+  localparam int POSITION_DELAY = 9;
+  localparam int DECISION_DELAY = 2;
+
+  typedef struct {
+    int at;
+    int left;
+  } entry_t;
+
+  typedef struct {
+    int at;
+    logic [CHANNELS-1:0][8:0] high;
+  } start_t;
+
+  typedef struct {
+    int at;
+    int set_number;
+    logic [CHANNELS-1:0][8:0] depth;
+  } reach_t;
+
+  typedef struct {
+    int due;
+    int newest;
+    bit free_needed;
+    int reach [CHANNELS];
+    int start [CHANNELS];
+  } audit_t;
+
+  entry_t entries [$];
+  int counted_left = -1;
+  int learnt_angles = 16;
+  start_t start_log [$];
+  reach_t reach_queue [$];
+  int reach [SLOTS][CHANNELS];
+  int drained_through [int];
+  int close_edges [$];
+  audit_t audits [$];
+  int credits_since_close = 0;
+  int credits_returned = 0;
+  int credits_at_close = 0;
+  int first_update_noted = -1;
+
   // Reporting
   function automatic void error(string message);
     errors++;
@@ -408,6 +454,18 @@ module pse_part_tb;
     completed.delete();
     late.delete();
     after_marker = 1'b0;
+    entries.delete();
+    counted_left = -1;
+    learnt_angles = 16;
+    start_log.delete();
+    start_log.push_back('{-1000, '0});
+    reach_queue.delete();
+    close_edges.delete();
+    audits.delete();
+    drained_through.delete();
+    credits_since_close = 0;
+    credits_at_close = 0;
+    first_update_noted = -1;
     for (int n = 0; n < SLOTS; n++) clear_slot(n);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int d = 0; d < DEPTHS; d++) begin
@@ -422,6 +480,7 @@ module pse_part_tb;
     drained_count[set_number % SLOTS] = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       last_drained[set_number % SLOTS][c] = -1;
+      reach[set_number % SLOTS][c] = 0;
       for (int d = 0; d < DEPTHS; d++) begin
         final_sum[set_number % SLOTS][c][d] = '0;
         drained[set_number % SLOTS][c][d] = 1'b0;
@@ -483,6 +542,7 @@ module pse_part_tb;
           error($sformatf("update of set %0d channel %0d depth %0d wrote %h, expected %h",
                           oldest.set_number, channel, depth, entry.data, oldest.partial));
         end
+        check_update_order(oldest.set_number, channel, depth);
       end else begin
         if (entry.data !== '0 && !(bank_known[channel][depth] && entry.data === bank_word[channel][depth])) begin
           error($sformatf("write of %h to channel %0d depth %0d with no update pending", entry.data, channel, depth));
@@ -549,6 +609,7 @@ module pse_part_tb;
     end
     drained[slot][channel][depth] = 1'b1;
     drained_count[slot]++;
+    drained_through[number * CHANNELS + channel] = depth;
     if (depth > last_drained[slot][channel]) last_drained[slot][channel] = depth;
   endfunction
 
@@ -573,7 +634,10 @@ module pse_part_tb;
       return;
     end
     if (in_credit === 1'b1) begin
+      audit_credit();
       credits++;
+      credits_since_close++;
+      credits_returned++;
       if (credits > STAGING_DEPTH) error("staging credit returned that was never spent");
     end
     if (drain_valid === 1'b1) begin
@@ -626,6 +690,160 @@ module pse_part_tb;
       end else begin
         break;
       end
+    end
+  endfunction
+
+  // Admission: depth words drained in order so far, per set and channel
+  function automatic int through(int set_number, int channel);
+    if (set_number < 0) return DEPTHS - 1;
+    if (!drained_through.exists(set_number * CHANNELS + channel)) return -1;
+    return drained_through[set_number * CHANNELS + channel];
+  endfunction
+
+  function automatic int slowest_through(int set_number);
+    int lowest;
+    lowest = DEPTHS - 1;
+    for (int c = 0; c < CHANNELS; c++) if (through(set_number, c) < lowest) lowest = through(set_number, c);
+    return lowest;
+  endfunction
+
+  function automatic int clamped_depth(logic [45:0] law, int index);
+    longint depth;
+    depth = law_position(law, index) >>> 16;
+    if (depth < 0) return 0;
+    if (depth > DEPTHS - 1) return DEPTHS - 1;
+    return int'(depth);
+  endfunction
+
+  // Admission: the index-0 high that the partition surely holds after an edge
+  // A beat's position reaches the admission logic 6 to 9 edges after the port takes it,
+  // so the bound is the lowest value the high can take over that span.
+  function automatic logic [CHANNELS-1:0][8:0] start_bound(int at_edge);
+    logic [CHANNELS-1:0][8:0] bound;
+    int sure;
+    sure = 0;
+    for (int k = 1; k < start_log.size(); k++) if (start_log[k].at <= at_edge - POSITION_DELAY) sure = k;
+    bound = start_log[sure].high;
+    for (int k = sure + 1; k < start_log.size() && start_log[k].at <= at_edge; k++) begin
+      for (int c = 0; c < CHANNELS; c++) if (start_log[k].high[c] < bound[c]) bound[c] = start_log[k].high[c];
+    end
+    return bound;
+  endfunction
+
+  // Admission: record a beat or marker at the port
+  function automatic void note_entry(int index, int angle, bit last_angle, bit marker, int take_edge);
+    int angles;
+    int left;
+    start_t start;
+    reach_t beat;
+    if (marker) begin
+      entries.push_back('{take_edge, -1});
+      return;
+    end
+
+    // Count the beats left as the partition does, with the angle count learnt from in_last_angle
+    angles = last_angle ? angle + 1 : learnt_angles;
+    learnt_angles = angles;
+    left = (511 - index) * angles + (angle < angles ? angles - angle - 1 : 0);
+    if (index == 511 && last_angle) left = -1;
+    entries.push_back('{take_edge, left});
+
+    beat.at = take_edge;
+    beat.set_number = input_set;
+    for (int c = 0; c < CHANNELS; c++) beat.depth[c] = 9'(clamped_depth(law_table[law_slot(c, angle)], index));
+    reach_queue.push_back(beat);
+
+    // Angle 0 restarts the index-0 high
+    if (index == 0) begin
+      start = start_log[start_log.size() - 1];
+      start.at = take_edge;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (angle == 0 || beat.depth[c] > start.high[c]) start.high[c] = beat.depth[c];
+      end
+      start_log.push_back(start);
+    end
+  endfunction
+
+  // Cycle bookkeeping: what the admission logic has seen
+  function automatic void fold_admission();
+    reach_t beat;
+    int slot;
+    while (entries.size() > 0 && entries[0].at <= cycle - COUNT_DELAY) begin
+      counted_left = entries[0].left;
+      void'(entries.pop_front());
+    end
+    while (reach_queue.size() > 0 && reach_queue[0].at <= cycle - POSITION_DELAY - DECISION_DELAY) begin
+      beat = reach_queue.pop_front();
+      slot = beat.set_number % SLOTS;
+      for (int c = 0; c < CHANNELS; c++) if (int'(beat.depth[c]) > reach[slot][c]) reach[slot][c] = int'(beat.depth[c]);
+    end
+    while (start_log.size() > 1 && start_log[1].at <= cycle - 40) void'(start_log.pop_front());
+  endfunction
+
+  // A credit is decided on the state two edges back, whose drained words show two cycles
+  // later. It needs every channel's older set drained past the newest set's reach plus the
+  // margin, and no third live set. Near a set end, a credit beyond the beats left needs even
+  // the next set's first positions below the newest set's own drain.
+  function automatic void audit_credit();
+    audit_t audit;
+    logic [CHANNELS-1:0][8:0] start;
+    int newest;
+    newest = 0;
+    while (newest < close_edges.size() && close_edges[newest] <= cycle - DECISION_DELAY - 1) newest++;
+    audit.due = cycle + DECISION_DELAY;
+    audit.newest = newest;
+    audit.free_needed = counted_left >= 0 && credits + entries.size() >= counted_left;
+    start = start_bound(cycle - DECISION_DELAY);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (newest >= 1 && cycle <= close_edges[newest - 1] + DECISION_DELAY + 1) audit.reach[c] = reach[(newest - 1) % SLOTS][c];
+      else audit.reach[c] = reach[newest % SLOTS][c];
+      audit.start[c] = int'(start[c]);
+    end
+    audits.push_back(audit);
+  endfunction
+
+  function automatic int margin_limit(int high);
+    return high + MARGIN < DEPTHS - 1 ? high + MARGIN : DEPTHS - 1;
+  endfunction
+
+  function automatic void check_audits();
+    audit_t audit;
+    int credit_cycle;
+    while (audits.size() > 0 && audits[0].due <= cycle) begin
+      audit = audits.pop_front();
+      credit_cycle = audit.due - DECISION_DELAY;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (audit.newest >= 2 && through(audit.newest - 2, c) < DEPTHS - 1) begin
+          error($sformatf("staging credit at cycle %0d with three sets live: channel %0d of set %0d drained through depth %0d",
+                          credit_cycle, c, audit.newest - 2, through(audit.newest - 2, c)));
+        end else if (audit.newest >= 1 && through(audit.newest - 1, c) < margin_limit(audit.reach[c])) begin
+          error($sformatf("staging credit at cycle %0d: channel %0d of set %0d drained through depth %0d, set %0d reaches %0d",
+                          credit_cycle, c, audit.newest - 1, through(audit.newest - 1, c), audit.newest, audit.reach[c]));
+        end
+        if (audit.free_needed) begin
+          if (audit.newest >= 1 && through(audit.newest - 1, c) < DEPTHS - 1) begin
+            error($sformatf("staging credit at cycle %0d beyond the beats left while channel %0d still drains set %0d",
+                            credit_cycle, c, audit.newest - 1));
+          end else if (through(audit.newest, c) < margin_limit(audit.start[c])) begin
+            error($sformatf("staging credit at cycle %0d beyond the beats left: channel %0d of set %0d drained through depth %0d, next set starts at %0d",
+                            credit_cycle, c, audit.newest, through(audit.newest, c), audit.start[c]));
+          end
+        end
+      end
+    end
+  endfunction
+
+  // An update may only reach a word that the older set has drained and cleared
+  function automatic void check_update_order(int set_number, int channel, int depth);
+    if (set_number < 1 || set_number - 1 < drain_number) return;
+    if (!drained[(set_number - 1) % SLOTS][channel][depth]) begin
+      error($sformatf("update of set %0d written to channel %0d depth %0d before set %0d drained that word",
+                      set_number, channel, depth, set_number - 1));
+    end
+    if (set_number > first_update_noted) begin
+      first_update_noted = set_number;
+      note($sformatf("first update of set %0d written while set %0d is drained through depth %0d",
+                     set_number, set_number - 1, slowest_through(set_number - 1)));
     end
   endfunction
 
@@ -701,8 +919,10 @@ module pse_part_tb;
     cycle++;
     track_reset();
     if (judging) begin
+      fold_admission();
       read_bank_log();
       check_outputs();
+      check_audits();
       check_idle();
       check_ages();
     end else begin
@@ -767,11 +987,18 @@ module pse_part_tb;
     next_spacing = next_random(spacing_min, spacing_max);
   endtask
 
+  // The newest set's reach starts at the index-0 high that the partition holds at the close
   function automatic void close_set();
+    logic [CHANNELS-1:0][8:0] start;
+    start = start_bound(last_take_edge + 1);
+    close_edges.push_back(last_take_edge);
+    credits_at_close = credits;
+    credits_since_close = 0;
     set_open = 1'b0;
     input_set++;
     stream_set++;
     clear_slot(input_set);
+    for (int c = 0; c < CHANNELS; c++) reach[input_set % SLOTS][c] = int'(start[c]);
   endfunction
 
   // Latency counts from the edge at which the port register takes the beat (in_valid high
@@ -810,7 +1037,9 @@ module pse_part_tb;
     if (!set_open) begin
       set_open = 1'b1;
       set_first_edge.push_back(last_take_edge);
-      note($sformatf("set %0d starts", input_set));
+      if (input_set == 0) note("set 0 starts");
+      else note($sformatf("set %0d starts, %0d credits after set %0d closed with %0d held, which is drained through depth %0d",
+                          input_set, credits_since_close, input_set - 1, credits_at_close, slowest_through(input_set - 1)));
     end
     in_valid = 1'b1;
     in_end_set = 1'b0;
@@ -821,6 +1050,7 @@ module pse_part_tb;
     last_angle_sent = angle;
     for (int c = 0; c < CHANNELS; c++) in_sample[32 * c +: 32] = beat_sample(index, angle, c);
     expect_beat(index, angle, last_take_edge);
+    note_entry(index, angle, last_angle, 1'b0, last_take_edge);
     if (last_angle && index == 511) begin
       note($sformatf("set %0d closes", input_set));
       close_set();
@@ -832,8 +1062,10 @@ module pse_part_tb;
     in_valid = 1'b1;
     in_end_set = 1'b1;
     after_marker = 1'b1;
-    note($sformatf("end-of-set marker closes set %0d", input_set));
-    if (set_open) close_set();
+    if (set_open) note($sformatf("end-of-set marker closes set %0d", input_set));
+    else note($sformatf("end-of-set marker closes set %0d, which is empty", input_set));
+    note_entry(0, 0, 1'b0, 1'b1, last_take_edge);
+    close_set();
   endtask
 
   // Stalls of the drain side in drain_stall
@@ -983,12 +1215,46 @@ module pse_part_tb;
   endtask
 
   task automatic run_drain_stall();
+    cycle_limit = 260000;
     realistic_laws(0.0);
     write_laws();
     spacing_max = 5;
     repeat (3) send_set(2);
     drain_all();
     report_set_periods();
+    spacing_max = 4;
+
+    note("16 angles that all start at depth 30, drain credits withheld through set A");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int a = 0; a < 16; a++) law_table[law_slot(c, a)] = law_entry(30.0, 1.0 + 0.004 * a + 0.03 * c, 0);
+    end
+    write_laws();
+    send_held_pair();
+
+    note("angles 1, 5 and 11 start at depth 300, the others at 30");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int a = 0; a < 16; a++) begin
+        law_table[law_slot(c, a)] = law_entry(a == 1 || a == 5 || a == 11 ? 300.0 + c : 30.0, 1.0 + 0.004 * a + 0.03 * c, 0);
+      end
+    end
+    write_laws();
+    send_held_pair();
+  endtask
+
+  // Set B is offered as soon as credits come back, while set A's drain is held
+  task automatic send_held_pair();
+    int returned;
+    credit_hold_until = cycle_limit;
+    send_set(16, 507, 15);
+    returned = credits_returned;
+    send_set_from(508, 16);
+    note($sformatf("%0d staging credits returned over set A's last 64 beats, %0d held at its last beat",
+                   credits_returned - returned, credits_at_close));
+    if (credits_at_close != 0) error("staging credits left over at the end of a set whose drain is held");
+    credit_hold_until = cycle + 6000;
+    note("drain credits withheld for 6000 more cycles");
+    send_set(16);
+    drain_all();
   endtask
 
   task automatic run_far_starts();
@@ -1004,9 +1270,28 @@ module pse_part_tb;
   endtask
 
   task automatic run_end_marker();
+    cycle_limit = 200000;
     realistic_laws(0.0);
     write_laws();
+    note("marker before any beat");
+    send_marker();
     send_set(2, 301, 0);
+    send_marker();
+    send_set(2);
+    drain_all();
+
+    note("marker after three beats");
+    send_set(2, 1, 0);
+    send_marker();
+    send_set(2);
+
+    note("marker right after a whole set");
+    send_marker();
+    send_set(2);
+
+    note("two markers in a row");
+    send_set(2, 40, 1);
+    send_marker();
     send_marker();
     send_set(2);
     drain_all();
@@ -1110,6 +1395,7 @@ module pse_part_tb;
 
   // A set closed by a marker, or followed by new laws, while its drain lags the next set's starts
   task automatic run_marker_reach();
+    cycle_limit = 100000;
     realistic_laws(0.0);
     write_laws();
     window_hold_until = cycle + 1800;
@@ -1118,15 +1404,39 @@ module pse_part_tb;
     send_marker();
     send_set(2);
     drain_all();
+
+    // The marker comes before angle 1 of index 0, so the closed set never shows the deep start
+    note("angle 1 starts at depth 300, marker after one beat");
+    for (int c = 0; c < CHANNELS; c++) begin
+      law_table[law_slot(c, 0)] = law_entry(30.0 + c, 1.1, 0);
+      law_table[law_slot(c, 1)] = law_entry(300.0 + c, 1.05, 0);
+    end
+    write_laws();
+    send_set(2, 0, 0);
+    send_marker();
+    send_set(2);
+    drain_all();
   endtask
 
   task automatic run_law_switch();
+    cycle_limit = 100000;
     realistic_laws(0.0);
     write_laws();
     send_set(2);
     note("new laws start 300 depths deeper");
     realistic_laws(300.0);
     write_laws();
+    send_set(2);
+    drain_all();
+
+    // An empty set is the first under new laws, as when a marker follows a preset load
+    note("shallow laws again, then deep laws behind an empty set");
+    realistic_laws(0.0);
+    write_laws();
+    send_set(2);
+    realistic_laws(300.0);
+    write_laws();
+    send_marker();
     send_set(2);
     drain_all();
   endtask
