@@ -421,7 +421,8 @@ its last value, zero after reset.
    * - ``law_address``
      - in
      - 6
-     - {local channel[1:0], angle[3:0]}
+     - {local channel[1:0], angle[3:0]}; a load writes all 16 angles of each
+       channel, from angle 0 upward
    * - ``law_data``
      - in
      - 46
@@ -512,9 +513,10 @@ Admission
    Owed staging credits are returned only while, in every channel, the newest
    set's highest position so far plus 4 x (``STAGING_DEPTH`` + 2) depth words
    lies below the older set's drain pointer (when a set closes, the newest
-   set's highest position starts at the highest position of sample index 0
-   over all angles of the set just closed under the same law, so an angle
-   whose start lies far above the others counts before its first beat), and while a closed newest set
+   set's highest position starts at the channel's highest start, the deepest
+   word that any of its 16 loaded law entries reaches at sample index 0, so an
+   angle whose start lies far above the others counts before its first beat,
+   even when the closed set ended early or was empty), and while a closed newest set
    would not meet a still-draining older one (three live sets). Near the end of
    a set (the partition counts the beats left from the sample index and the
    angle count, which it learns from ``in_last_angle``), a credit is returned

@@ -28,7 +28,6 @@ module pse_delay_unit
   output logic                     position_close,
   output logic                     position_first_angle,
   output logic                     position_last_angle,
-  output logic                     position_index_zero,
   output logic                     position_parity,
   output logic [31:0]              position_sample,
   output logic                     position_adds,
@@ -151,7 +150,6 @@ module pse_delay_unit
   logic                   product_close;
   logic                   product_first_angle;
   logic                   product_last_angle;
-  logic                   product_index_zero;
   logic                   product_parity;
   logic [31:0]            product_sample;
   logic                   product_aperture_ok;
@@ -180,7 +178,6 @@ module pse_delay_unit
     product_close <= law_close;
     product_first_angle <= law_first_angle;
     product_last_angle <= law_last_angle;
-    product_index_zero <= law_index == '0;
     product_parity <= law_parity;
     product_sample <= law_sample;
     product_aperture_ok <= law_index >= {law_aperture, 2'b00};
@@ -217,7 +214,6 @@ module pse_delay_unit
     position_close <= product_close;
     position_first_angle <= product_first_angle;
     position_last_angle <= product_last_angle;
-    position_index_zero <= product_index_zero;
     position_parity <= product_parity;
     position_sample <= product_sample;
     position_adds <= !product_marker && product_aperture_ok && position[28:25] == '0;

@@ -144,7 +144,6 @@ module pse_part
   logic                   position_close;
   logic                   position_first_angle;
   logic                   position_last_angle;
-  logic                   position_index_zero;
   logic                   position_parity;
   logic [31:0]            position_sample;
   logic                   position_adds;
@@ -305,7 +304,6 @@ module pse_part
     .position_close       (position_close),
     .position_first_angle (position_first_angle),
     .position_last_angle  (position_last_angle),
-    .position_index_zero  (position_index_zero),
     .position_parity      (position_parity),
     .position_sample      (position_sample),
     .position_adds        (position_adds),
@@ -386,8 +384,9 @@ module pse_part
     .entry_freed          (entry_freed),
     .position_data        (position_valid && !position_marker),
     .position_channel     (position_channel),
-    .position_index_zero  (position_index_zero),
-    .position_first_angle (position_first_angle),
+    .law_write            (law_write_q),
+    .law_address          (law_address_q),
+    .law_start            (law_data_q[38:29]),
     .position_parity      (position_parity),
     .position_raw         (position_raw),
     .drain_pointer        (drain_pointer),

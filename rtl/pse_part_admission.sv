@@ -14,10 +14,12 @@ module pse_part_admission
   output logic                   entry_parity,
   input  logic                   entry_freed,
 
+  input  logic                   law_write,
+  input  logic [5:0]             law_address,
+  input  logic signed [9:0]      law_start,
+
   input  logic                   position_data,
   input  logic [1:0]             position_channel,
-  input  logic                   position_index_zero,
-  input  logic                   position_first_angle,
   input  logic                   position_parity,
   input  logic signed [12:0]     position_raw,
 
@@ -146,27 +148,41 @@ module pse_part_admission
     end
   end
 
-  // Track each channel's reach
-  // start_high is the highest depth at sample index 0, which bounds the first
-  // beats of the next set because the law stays the same between loads. The
-  // newest set takes it as its reach one cycle after a set end, before any of
-  // its own updates can reach the position stage.
+  // Take each channel's highest start from its loaded law
+  // start_high is the deepest word that any angle reaches at sample index 0, so it
+  // bounds the first beats of the next set, because the law stays the same between
+  // loads. A load writes each channel's angles in order from angle 0, and it covers
+  // all 16 entries, used or not, so the bound never misses an angle that no beat
+  // of the last set reached.
+  logic [DEPTH_W-1:0] law_start_clamped;
   logic [DEPTH_W-1:0] start_high [CHANNELS];
-  logic [DEPTH_W-1:0] newest_high [CHANNELS];
+
+  assign law_start_clamped = law_start < 0 ? '0 : law_start[8:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int c = 0; c < CHANNELS; c++) begin
         start_high[c] <= '0;
+      end
+    end else if (law_write) begin
+      if (law_address[3:0] == '0 || law_start_clamped > start_high[law_address[5:4]]) begin
+        start_high[law_address[5:4]] <= law_start_clamped;
+      end
+    end
+  end
+
+  // Track each channel's reach
+  // The newest set takes start_high as its reach one cycle after a set end, before
+  // any of its own updates can reach the position stage.
+  logic [DEPTH_W-1:0] newest_high [CHANNELS];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         newest_high[c] <= '0;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (position_data && position_channel == 2'(c) && position_index_zero) begin
-          if (position_first_angle || position_clamped > start_high[c]) begin
-            start_high[c] <= position_clamped;
-          end
-        end
         if (close_entered) begin
           newest_high[c] <= start_high[c];
         end else if (position_data && position_channel == 2'(c) && position_parity == entry_set[0]) begin
