@@ -8,9 +8,9 @@ set trunk_y [expr {($part_height + $upper_y) / 2}]
 
 # Add a trunk buffer
 # Its output net is named apart from the buffer, which a parasitics reader can confuse.
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {master_name BUFx16f_ASAP7_75t_L}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_output]
     $output setSigType CLOCK
@@ -46,13 +46,17 @@ set net [trunk_buffer clk_trunk_3 [expr {($middle_x + $hub_x) / 2}] $trunk_y $mi
 set hub_net [trunk_buffer clk_trunk_4 $hub_x $trunk_y $net]
 
 # Drive each pair of partitions from its own tap buffer
-set middle_tap [trunk_buffer clk_tap_middle $middle_x [expr {$trunk_y + 2.0}] $middle_net]
+# The middle pair's pins arrived about 10 ps before the hub pair's, which sit two
+# repeaters further on, so the middle tap gets one smaller buffer more.
+set net [trunk_buffer clk_tap_middle_delay $middle_x [expr {$trunk_y - 2.0}] $middle_net BUFx12f_ASAP7_75t_L]
+set middle_tap [trunk_buffer clk_tap_middle $middle_x [expr {$trunk_y + 2.0}] $net]
 set hub_tap [trunk_buffer clk_tap_hub $hub_x [expr {$trunk_y + 2.0}] $hub_net]
 # The region's registers came out about 40 ps before the partitions' flops, whose own
-# tree the builder sees only as a pin delay. Two more buffers ahead of the region's root
+# tree the builder sees only as a pin delay. Three more buffers ahead of the region's root
 # move them later by about that much.
 set net [trunk_buffer clk_tap_region_delay_0 [expr {$hub_x + 4.0}] [expr {$trunk_y - 2.0}] $hub_net]
 set net [trunk_buffer clk_tap_region_delay_1 [expr {$hub_x + 4.0}] [expr {$trunk_y - 4.0}] $net]
+set net [trunk_buffer clk_tap_region_delay_2 [expr {$hub_x + 4.0}] [expr {$trunk_y - 6.0}] $net BUFx12f_ASAP7_75t_L]
 set region_root [trunk_buffer clk_tap_region [expr {$hub_x + 4.0}] $trunk_y $net]
 foreach {tap net} [list middle $middle_tap hub_parts $hub_tap hub_region $region_root] {
     foreach iterm [dict get $taps $tap] {
@@ -65,7 +69,7 @@ global_connect
 # Legalize the trunk, then fix it so that the tree builder keeps its places
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_t* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+    if {[string match clk_t* [$inst getName]] && [string match BUFx1*f_ASAP7_75t_L [[$inst getMaster] getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
