@@ -52,7 +52,11 @@ if {[llength $placeholder]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, which a timing model would
+# otherwise count into every arc.
+if {![info exists ::env(TOP_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Sort the ports by clock

@@ -141,12 +141,23 @@ eco-top:
 	$(TOP_FLOW_NEXT) FLOW_VARIANT=eco do-6_report do-gds
 	$(call final_views,eco)
 
-# Hand-off views: netlist, parasitics, constraints and GDS from the final folder, and
-# the top's own abstract
+# Hand-off views: netlist, parasitics, constraints and GDS from the final folder, the
+# top's own abstract, and one Liberty view a corner, each written in a session of its own
+TOP_TYPICAL_VIEW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
+	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
+	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_typical.lib
+top_view = VIEW_ODB=$(TOP_FINAL)/pse_top.odb VIEW_SPEF=$(TOP_FINAL)/pse_top.spef VIEW_DIR=$(TOP_FINAL) \
+	VIEW_SDC=constraints/pse_top.sdc VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
+	$(call pnr_script,flow/pse_top/liberty.tcl,$(TOP_FINAL)/liberty_$(1).log)
+
 views-top:
 	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_LEF=$(TOP_FINAL)/pse_top.lef \
 		$(call pnr_script,flow/pse_top/abstract.tcl,$(TOP_FINAL)/abstract.log)
-	ls $(addprefix $(TOP_FINAL)/pse_top.,v spef sdc lef gds)
+	$(call top_view,slow,$(TOP_SLOW_LIBS))
+	$(call top_view,fast,$(TOP_FAST_LIBS))
+	$(call top_view,typical,$(TOP_TYPICAL_VIEW_LIBS))
+	ls $(addprefix $(TOP_FINAL)/pse_top.,v spef sdc lef gds) $(TOP_FINAL)/pse_top_slow.lib \
+		$(TOP_FINAL)/pse_top_fast.lib $(TOP_FINAL)/pse_top_typical.lib
 
 # Pictures of the placed and the routed top for the documents
 top_picture = PLATFORM_DIR=$(KIT_PLATFORM_DIR) MACRO_LEFS='$(TOP_MACRO_LEFS)' STAGE_DEF=$(1) PICTURE=$(2) \
