@@ -66,9 +66,9 @@ in the order listed.
    * - notch's lower edge
      - M5
      - ``out_clk``, ``out_rst_n``, ``out_valid``, ``out_ready``,
-       ``out_last``, ``out_data[0]`` to ``out_data[127]``
-     - x 288.492 to 313.836, 0.192 apart
-     - 133
+       ``out_first``, ``out_last``, ``out_data[0]`` to ``out_data[127]``
+     - x 288.492 to 314.028, 0.192 apart
+     - 134
 
 The output pins end two M5 pitches (96 nm) below the notch edge, because the
 notch counts as a wide obstruction that needs 72 nm of M5 spacing. Your wires
@@ -117,8 +117,14 @@ The reset rules as built are these:
 
 * ``in_ready`` is its ready register gated by the ``rst_n`` pin, and
   ``out_valid`` is its valid register gated by the ``out_rst_n`` pin. Both
-  fall as soon as their reset is asserted, before any clock edge, so no
+  fall as soon as their own reset is asserted, before any clock edge, so no
   handshake completes while a reset is low.
+* A reset of the other domain reaches a port's logic only through two more
+  flops of that port's clock, so ``out_valid`` and the output data change
+  only at ``out_clk`` edges when ``rst_n`` alone is asserted, two to four
+  edges after it falls, and ``in_ready`` never follows ``out_rst_n``.
+* After either reset your receiver must discard any partial set and wait for
+  a beat with ``out_first``, which marks depth 0, beat 0 of every set.
 * The delay from ``rst_n`` to ``in_ready`` is held to 400 ps inside the
   block, and from ``out_rst_n`` to ``out_valid`` to 733 ps, which leaves each
   port its output budget below.
@@ -144,7 +150,7 @@ from the mean clock arrival at the block's registers.
    * - ``out_ready``
      - ``out_clk``
      - 400 ps of input delay
-   * - ``out_valid``, ``out_data``, ``out_last``
+   * - ``out_valid``, ``out_data``, ``out_first``, ``out_last``
      - ``out_clk``
      - 600 ps of output delay
    * - scan ports
@@ -275,6 +281,11 @@ timing views of the partition, then builds the top on those views.
    * -
      - ``pse_top.sdc``
      - constraints as the layout flow wrote them
+   * -
+     - ``pse_top_slow.lib``, ``pse_top_fast.lib``, ``pse_top_typical.lib``
+     - timing views of the block, one a corner, each written in a session of
+       its own from the constraints without port drivers; paths through the
+       SRAMs rest on their typical-only views and are estimates
 
 The constraints by mode are ``constraints/pse_top.sdc`` and
 ``constraints/pse_part.sdc``. Each reads its mode (``func`` or ``shift``) from
@@ -285,7 +296,6 @@ Note these gaps in the hand-off:
 
 * The SRAMs have no layout in the kit, so their cells are empty in both GDS
   files. The memory release's layouts must be merged in their place.
-* The top has no Liberty view of its own yet.
 * The partition's parasitics stay in the layout flow's results and are not
   copied to its final folder.
 
