@@ -180,11 +180,6 @@ module pse_part_tb;
 
   typedef struct {
     int at;
-    logic [CHANNELS-1:0][8:0] high;
-  } start_t;
-
-  typedef struct {
-    int at;
     int set_number;
     logic [CHANNELS-1:0][8:0] depth;
   } reach_t;
@@ -200,7 +195,7 @@ module pse_part_tb;
   entry_t entries [$];
   int counted_left = -1;
   int learnt_angles = 16;
-  start_t start_log [$];
+  int start_high [CHANNELS];
   reach_t reach_queue [$];
   int reach [SLOTS][CHANNELS];
   int drained_through [int];
@@ -457,8 +452,7 @@ module pse_part_tb;
     entries.delete();
     counted_left = -1;
     learnt_angles = 16;
-    start_log.delete();
-    start_log.push_back('{-1000, '0});
+    for (int c = 0; c < CHANNELS; c++) start_high[c] = 0;
     reach_queue.delete();
     close_edges.delete();
     audits.delete();
@@ -715,26 +709,10 @@ module pse_part_tb;
     return int'(depth);
   endfunction
 
-  // Admission: the index-0 high that the partition surely holds after an edge
-  // A beat's position reaches the admission logic 6 to 9 edges after the port takes it,
-  // so the bound is the lowest value the high can take over that span.
-  function automatic logic [CHANNELS-1:0][8:0] start_bound(int at_edge);
-    logic [CHANNELS-1:0][8:0] bound;
-    int sure;
-    sure = 0;
-    for (int k = 1; k < start_log.size(); k++) if (start_log[k].at <= at_edge - POSITION_DELAY) sure = k;
-    bound = start_log[sure].high;
-    for (int k = sure + 1; k < start_log.size() && start_log[k].at <= at_edge; k++) begin
-      for (int c = 0; c < CHANNELS; c++) if (start_log[k].high[c] < bound[c]) bound[c] = start_log[k].high[c];
-    end
-    return bound;
-  endfunction
-
   // Admission: record a beat or marker at the port
   function automatic void note_entry(int index, int angle, bit last_angle, bit marker, int take_edge);
     int angles;
     int left;
-    start_t start;
     reach_t beat;
     if (marker) begin
       entries.push_back('{take_edge, -1});
@@ -752,16 +730,6 @@ module pse_part_tb;
     beat.set_number = input_set;
     for (int c = 0; c < CHANNELS; c++) beat.depth[c] = 9'(clamped_depth(law_table[law_slot(c, angle)], index));
     reach_queue.push_back(beat);
-
-    // Angle 0 restarts the index-0 high
-    if (index == 0) begin
-      start = start_log[start_log.size() - 1];
-      start.at = take_edge;
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (angle == 0 || beat.depth[c] > start.high[c]) start.high[c] = beat.depth[c];
-      end
-      start_log.push_back(start);
-    end
   endfunction
 
   // Cycle bookkeeping: what the admission logic has seen
@@ -777,7 +745,6 @@ module pse_part_tb;
       slot = beat.set_number % SLOTS;
       for (int c = 0; c < CHANNELS; c++) if (int'(beat.depth[c]) > reach[slot][c]) reach[slot][c] = int'(beat.depth[c]);
     end
-    while (start_log.size() > 1 && start_log[1].at <= cycle - 40) void'(start_log.pop_front());
   endfunction
 
   // A credit is decided on the state two edges back, whose drained words show two cycles
@@ -786,18 +753,16 @@ module pse_part_tb;
   // the next set's first positions below the newest set's own drain.
   function automatic void audit_credit();
     audit_t audit;
-    logic [CHANNELS-1:0][8:0] start;
     int newest;
     newest = 0;
     while (newest < close_edges.size() && close_edges[newest] <= cycle - DECISION_DELAY - 1) newest++;
     audit.due = cycle + DECISION_DELAY;
     audit.newest = newest;
     audit.free_needed = counted_left >= 0 && credits + entries.size() >= counted_left;
-    start = start_bound(cycle - DECISION_DELAY);
     for (int c = 0; c < CHANNELS; c++) begin
       if (newest >= 1 && cycle <= close_edges[newest - 1] + DECISION_DELAY + 1) audit.reach[c] = reach[(newest - 1) % SLOTS][c];
       else audit.reach[c] = reach[newest % SLOTS][c];
-      audit.start[c] = int'(start[c]);
+      audit.start[c] = start_high[c];
     end
     audits.push_back(audit);
   endfunction
@@ -975,6 +940,14 @@ module pse_part_tb;
       law_data = law_table[k];
       tick();
     end
+
+    // Take each channel's highest start over all 16 entries, as the partition does
+    for (int c = 0; c < CHANNELS; c++) begin
+      start_high[c] = 0;
+      for (int a = 0; a < 16; a++) begin
+        if (clamped_depth(law_table[law_slot(c, a)], 0) > start_high[c]) start_high[c] = clamped_depth(law_table[law_slot(c, a)], 0);
+      end
+    end
     note("64 law entries written");
   endtask
 
@@ -987,10 +960,8 @@ module pse_part_tb;
     next_spacing = next_random(spacing_min, spacing_max);
   endtask
 
-  // The newest set's reach starts at the index-0 high that the partition holds at the close
+  // The newest set's reach starts at the highest start of the loaded laws
   function automatic void close_set();
-    logic [CHANNELS-1:0][8:0] start;
-    start = start_bound(last_take_edge + 1);
     close_edges.push_back(last_take_edge);
     credits_at_close = credits;
     credits_since_close = 0;
@@ -998,7 +969,7 @@ module pse_part_tb;
     input_set++;
     stream_set++;
     clear_slot(input_set);
-    for (int c = 0; c < CHANNELS; c++) reach[input_set % SLOTS][c] = int'(start[c]);
+    for (int c = 0; c < CHANNELS; c++) reach[input_set % SLOTS][c] = start_high[c];
   endfunction
 
   // Latency counts from the edge at which the port register takes the beat (in_valid high
@@ -1261,6 +1232,18 @@ module pse_part_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int a = 0; a < 16; a++) begin
         law_table[law_slot(c, a)] = law_entry(0.4 + 24.0 * c + 0.5 * a, (c == 0 ? 1.0 : 1.02) + 0.01 * a, 0);
+      end
+    end
+    write_laws();
+    send_set(2);
+    send_set(2);
+    drain_all();
+
+    // Channel 1 runs deepest, so that its own positions hold the next set behind the older drain
+    note("channel 1 starts 60 words below the others and runs steeper");
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int a = 0; a < 16; a++) begin
+        law_table[law_slot(c, a)] = law_entry(c == 1 ? 64.3 + 0.5 * a : 4.1 + c + 0.5 * a, (c == 1 ? 1.3 : 1.02) + 0.01 * a, 0);
       end
     end
     write_laws();
