@@ -422,7 +422,8 @@ its last value, zero after reset.
      - in
      - 6
      - {local channel[1:0], angle[3:0]}; a load writes all 16 angles of each
-       channel, from angle 0 upward
+       channel, from angle 0 upward; a reset clears the highest starts taken
+       from it, so a set after a reset must follow a load, as the top ensures
    * - ``law_data``
      - in
      - 46
