@@ -20,9 +20,9 @@ OWN_PART_MODELS := tb/models/pse_bank_log.sv tb/models/fakeram7_128x64.sv tb/mod
 OWN_TOP_MODELS := $(OWN_PART_MODELS) tb/models/fakeram7_2048x39.sv
 
 OWN_CHECKS := scan-shift reset-x slvt-share part-utilization clock-tree no-256x64 bench-figures flat-timing \
-	reset-retiming
+	reset-retiming drc-macros
 OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case clock-tree-case no-256x64-case \
-	bench-figures-case flat-timing-case reset-retiming-case
+	bench-figures-case flat-timing-case reset-retiming-case drc-macros-case
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
@@ -183,3 +183,19 @@ reset-retiming-case:
 	mkdir -p $(OWN_DIR)/retiming_case
 	@$(call own_case,reset-retiming-case,( $(OWN_RETIMING) --liberty $(OWN_KIT_LIBS) --netlist $(OWN_RETIMING_CASE) \
 		| tee $(OWN_DIR)/retiming_case/check.log || ! grep -qF '$(OWN_RETIMING_FAULT)' $(OWN_DIR)/retiming_case/check.log ))
+
+# Top DRC markers on the partitions' SRAM abstracts
+# Sign-off draws each SRAM from its LEF pins and leaves the markers inside an SRAM out of
+# the partition's own run, but not when the SRAM sits inside a partition at the top. This
+# shows that every marker of those rules lies inside a partition's SRAM outline.
+OWN_TOP_DRC ?= build/signoff/pse_top/drc/violations.txt
+OWN_DRC_RULES := M4.S.2 M4.W.3
+OWN_DRC = python3 scripts/drc_in_macros.py --top-def build/pse_top/final/pse_top.def --part-def $(OWN_PART_DEF) \
+	--lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46) --rule $(OWN_DRC_RULES)
+
+drc-macros:
+	$(OWN_DRC) --violations $(OWN_TOP_DRC)
+
+drc-macros-case:
+	@$(call own_case,drc-macros-case,( $(OWN_DRC) --violations tests/cases/drc_macros/violations.txt; \
+		test $$? -eq 0 ) | tee $(OWN_DIR)/drc_macros_case.log; ! grep -q 'FAIL 1 markers lie outside' $(OWN_DIR)/drc_macros_case.log)
