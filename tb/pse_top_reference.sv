@@ -81,6 +81,11 @@ package pse_top_reference;
     return result;
   endfunction
 
+  // Mark the first and the last beat of a set as {out_first, out_last}
+  function automatic logic [1:0] beat_marks(int beat);
+    return {beat == 0, beat == SET_BEATS - 1};
+  endfunction
+
   // Encode a law entry from depth words
   function automatic logic [38:0] law_entry(real start, real slope);
     logic [20:0] start_field;

@@ -10,8 +10,11 @@ module pse_top_tb;
   localparam int ERROR_SETTLE = 16;
   localparam int STALL_LIMIT = 40000;
   localparam int MAX_FAILURES = 20;
+  localparam int HOLD_CYCLES = 8000;
   localparam int CASE_LINES = 4096;
   localparam longint FULL_SET_CYCLES = 32768;
+  localparam int CUT_EDGES = 3;
+  localparam real EDGE_WINDOW_NS = 0.300;
 
   localparam int LAW_REALISTIC = 0;
   localparam int LAW_DENSE = 1;
@@ -19,6 +22,8 @@ module pse_top_tb;
   localparam int LAW_STEEP = 3;
   localparam int LAW_SPREAD = 4;
   localparam int LAW_BOUNDARY = 5;
+  localparam int LAW_LEVEL = 6;
+  localparam int LAW_RAISED = 7;
 
   // Clocks and ports
   real period_ns = 1.0;
@@ -39,6 +44,7 @@ module pse_top_tb;
   wire          out_valid;
   logic         out_ready = 1'b0;
   wire  [127:0] out_data;
+  wire          out_first;
   wire          out_last;
 
   pse_top dut (
@@ -57,6 +63,7 @@ module pse_top_tb;
     .out_valid (out_valid),
     .out_ready (out_ready),
     .out_data  (out_data),
+    .out_first (out_first),
     .out_last  (out_last)
   );
 
@@ -67,6 +74,18 @@ module pse_top_tb;
   longint last_progress = 0;
   int     failures = 0;
   bit     checking = 1'b0;
+
+  // Clock and reset edge times
+  realtime core_edge_time = -1.0;
+  realtime out_edge_time = -1.0;
+  realtime core_reset_time = -1.0;
+  realtime out_reset_time = -1.0;
+  longint  core_rise_ps = 0;
+  longint  out_rise_ps = 0;
+  longint  core_period_ps = 1000;
+  longint  out_period_ps = 1333;
+  logic [1:0]   watched_input = '0;
+  logic [130:0] watched_output = '0;
 
   function automatic void fail(string message);
     failures++;
@@ -80,8 +99,12 @@ module pse_top_tb;
   // Drive the core clock
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = 2 * longint'($rtoi(period_ns * 500.0 + 0.5));
     forever begin
-      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0);
+      core_edge_time = $realtime;
+      core_rise_ps = now_ps();
+      clk = 1'b1;
       #(period_ns / 2.0) clk = 1'b0;
     end
   end
@@ -96,8 +119,11 @@ module pse_top_tb;
     void'($value$plusargs("period_ns=%f", core_ns));
     out_period_ns = 1.333 * core_ns;
     high_ns = $floor(out_period_ns * 500.0) / 1000.0;
+    out_period_ps = longint'($rtoi(high_ns * 1000.0 + 0.5)) + longint'($rtoi((out_period_ns - high_ns) * 1000.0 + 0.5));
     #0.377;
     forever begin
+      out_edge_time = $realtime;
+      out_rise_ps = now_ps();
       out_clk = 1'b1;
       #(high_ns);
       out_clk = 1'b0;
@@ -136,7 +162,7 @@ module pse_top_tb;
 
   logic [31:0]  expected_i [SLOTS][16][DEPTHS];
   logic [31:0]  expected_q [SLOTS][16][DEPTHS];
-  logic [128:0] received [SLOTS][SET_BEATS];
+  logic [129:0] received [SLOTS][SET_BEATS];
   bit           received_valid [SLOTS][SET_BEATS];
   bit           slot_busy [SLOTS];
   bit           slot_closed [SLOTS];
@@ -153,9 +179,12 @@ module pse_top_tb;
   longint       output_position = 0;
   longint       accepted_beats = 0;
 
-  bit           core_flush = 1'b0;
+  bit           core_cut = 1'b0;
+  int           core_cut_edges = 0;
+  int           core_cut_beats = 0;
   bit           core_window = 1'b1;
   int           core_window_edges = 0;
+  int           core_fall_edges = 0;
   bit           out_window = 1'b1;
   int           out_reset_edges = 0;
   int           out_window_edges = 0;
@@ -221,12 +250,12 @@ module pse_top_tb;
     error_reported = 1'b0;
   endfunction
 
-  function automatic logic [128:0] expected_beat(int slot, int beat);
+  function automatic logic [129:0] expected_beat(int slot, int beat);
     int depth;
     int pair;
     depth = beat >> 3;
     pair = beat & 7;
-    return {beat == SET_BEATS - 1,
+    return {beat_marks(beat),
             expected_q[slot][2 * pair + 1][depth], expected_i[slot][2 * pair + 1][depth],
             expected_q[slot][2 * pair][depth], expected_i[slot][2 * pair][depth]};
   endfunction
@@ -512,9 +541,13 @@ module pse_top_tb;
   always @(negedge rst_n) begin
     reset_reference();
     reset_wait = 1'b0;
-    core_flush = 1'b1;
+    core_cut = 1'b1;
+    core_cut_edges = 0;
+    core_cut_beats = 0;
+    core_fall_edges = 0;
     core_window = 1'b1;
     reset_fell = 1'b1;
+    lose_alignment();
   end
 
   always @(posedge rst_n) begin
@@ -531,8 +564,10 @@ module pse_top_tb;
   } ready_step_t;
 
   ready_step_t ready_plan [$];
+  bit          output_held = 1'b0;
 
   logic [127:0] previous_data = '0;
+  logic         previous_first = 1'b0;
   logic         previous_last = 1'b0;
   logic         previous_valid = 1'b0;
   logic         previous_ready = 1'b0;
@@ -546,10 +581,10 @@ module pse_top_tb;
       if (ready_plan[0].cycles <= 1) ready_plan.delete(0);
       else ready_plan[0].cycles = ready_plan[0].cycles - 1;
     end
-    out_ready = $urandom_range(99) < percent;
+    out_ready = $urandom_range(99) < percent && !output_held;
   end
 
-  function automatic bit peek_expected(int offset, output logic [128:0] beat);
+  function automatic bit peek_expected(int offset, output logic [129:0] beat);
     int position;
     int index;
     position = output_beat + offset;
@@ -577,8 +612,74 @@ module pse_top_tb;
     end
   endfunction
 
-  function automatic void take_beat(logic [128:0] beat);
-    logic [128:0] want;
+  // Receiver view
+
+  bit receiver_aligned = 1'b0;
+  int receiver_beat = 0;
+  int receiver_wrong = 0;
+  int receiver_dropped = 0;
+  int receiver_sets = 0;
+  bit realign_due = 1'b0;
+  int realignments = 0;
+
+  // Drop the set in progress, as the receiver does after either reset
+  function automatic void lose_alignment();
+    if (!checking) return;
+    receiver_aligned = 1'b0;
+    receiver_dropped = 0;
+    realign_due = 1'b1;
+  endfunction
+
+  // Count beats from out_first, and check the first whole set after a reset
+  function automatic void receive(logic [129:0] beat, bit correct);
+    bit first;
+    bit last;
+    first = beat[129];
+    last = beat[128];
+
+    if (first) begin
+      if (receiver_aligned && receiver_beat != 0) fail($sformatf("out_first on beat %0d of a set", receiver_beat));
+      if (!receiver_aligned && receiver_dropped > 0)
+        $display("bench: out_cycle %0d receiver dropped %0d beats of a partial set and took out_first", out_cycle,
+                 receiver_dropped);
+      receiver_aligned = 1'b1;
+      receiver_beat = 0;
+      receiver_wrong = 0;
+    end else if (!receiver_aligned) begin
+      receiver_dropped++;
+      return;
+    end else if (receiver_beat == 0) begin
+      fail("a set began without out_first");
+      receiver_aligned = 1'b0;
+      return;
+    end
+
+    if (!correct) receiver_wrong++;
+    if (last != (receiver_beat == SET_BEATS - 1)) begin
+      fail($sformatf("out_last is %b on beat %0d of a set", last, receiver_beat));
+      receiver_aligned = 1'b0;
+      return;
+    end
+
+    if (!last) begin
+      receiver_beat++;
+      return;
+    end
+    receiver_sets++;
+    receiver_beat = 0;
+    if (realign_due) begin
+      if (receiver_wrong == 0) begin
+        realign_due = 1'b0;
+        realignments++;
+        $display("bench: out_cycle %0d first whole set after the reset matches from out_first to out_last", out_cycle);
+      end else begin
+        fail($sformatf("the first whole set after a reset has %0d wrong beats", receiver_wrong));
+      end
+    end
+  endfunction
+
+  function automatic void take_beat(logic [129:0] beat);
+    logic [129:0] want;
     int slot;
     int skip;
     last_progress = cycle;
@@ -604,15 +705,17 @@ module pse_top_tb;
 
     if (output_queue.size() == 0) begin
       fail($sformatf("beat %h with no set due", beat[127:0]));
+      receive(beat, 1'b0);
       return;
     end
     slot = output_queue[0];
     want = expected_beat(slot, output_beat);
     if (beat !== want) begin
-      fail($sformatf("set %0d beat %0d (depth %0d, channels %0d and %0d): out_last %b out_data %h, expected %b %h",
+      fail($sformatf("set %0d beat %0d (depth %0d, channels %0d and %0d): out_first %b out_last %b out_data %h, expected %b %b %h",
                      slot_label[slot], output_beat, output_beat >> 3, 2 * (output_beat & 7) + 1,
-                     2 * (output_beat & 7), beat[128], beat[127:0], want[128], want[127:0]));
+                     2 * (output_beat & 7), beat[129], beat[128], beat[127:0], want[129], want[128], want[127:0]));
     end
+    receive(beat, beat === want);
     received[slot][output_beat] = beat;
     received_valid[slot][output_beat] = 1'b1;
     if (slot_label[slot] < 2) workload_capture[slot_label[slot] * SET_BEATS + output_beat] = beat[127:0];
@@ -624,52 +727,62 @@ module pse_top_tb;
     bit relaxed;
     out_cycle++;
     relaxed = core_window || out_window;
+    if (core_cut) core_cut_edges++;
     if (checking) begin
       if ($isunknown(out_valid)) fail("out_valid is unknown");
-      if (out_valid === 1'b1 && $isunknown({out_last, out_data})) fail("out_data or out_last is unknown with out_valid high");
+      if (out_valid === 1'b1 && $isunknown({out_first, out_last, out_data}))
+        fail("out_data, out_first or out_last is unknown with out_valid high");
 
       if (out_rst_n !== 1'b1) begin
         if (out_valid !== 1'b0) fail("out_valid is high while out_rst_n is low");
-        if (out_reset_edges >= 1 && (out_data !== '0 || out_last !== 1'b0)) fail("out_data or out_last not cleared by the output reset");
+        if (out_reset_edges >= 1 && (out_data !== '0 || out_first !== 1'b0 || out_last !== 1'b0))
+          fail("out_data, out_first or out_last not cleared by the output reset");
       end else if (reset_fell) begin
         // A beat loaded on the last edge may lose its valid to a reset before this sample
       end else if (!relaxed) begin
-        if (previous_valid && !previous_ready && (out_valid !== 1'b1 || out_data !== previous_data || out_last !== previous_last))
+        if (previous_valid && !previous_ready && (out_valid !== 1'b1 || out_data !== previous_data ||
+                                                  out_first !== previous_first || out_last !== previous_last))
           fail("a beat changed or was withdrawn before it was taken");
-        if (out_valid !== 1'b1 && (out_data !== previous_data || out_last !== previous_last))
-          fail("out_data or out_last changed while out_valid was low");
+        if (out_valid !== 1'b1 && (out_data !== previous_data || out_first !== previous_first || out_last !== previous_last))
+          fail("out_data, out_first or out_last changed while out_valid was low");
       end else if (out_valid !== 1'b1) begin
-        if ((out_data !== previous_data && out_data !== '0) || (out_last !== previous_last && out_last !== 1'b0))
-          fail("out_data or out_last changed to a value other than zero around a reset");
+        if ((out_data !== previous_data && out_data !== '0) || (out_first !== previous_first && out_first !== 1'b0) ||
+            (out_last !== previous_last && out_last !== 1'b0))
+          fail("out_data, out_first or out_last changed to a value other than zero around a reset");
       end
 
       if (out_valid === 1'b1 && out_ready === 1'b1 && out_rst_n === 1'b1) begin
-        take_beat({out_last, out_data});
-      end else if (out_valid === 1'b1 && output_queue.size() == 0 && !core_flush) begin
+        if (core_cut) core_cut_beats++;
+        take_beat({out_first, out_last, out_data});
+      end else if (out_valid === 1'b1 && output_queue.size() == 0 && !core_cut) begin
         fail("out_valid is high with no set due");
       end
     end
 
     previous_data = out_data;
+    previous_first = out_first;
     previous_last = out_last;
     previous_valid = out_valid;
     previous_ready = out_ready;
     reset_fell = 1'b0;
 
-    // Drop every set that the core reset ended, after the one edge that may still move a beat
-    if (core_flush) begin
+    // Drop every set that the core reset ended, once its copy in this domain has reached the port
+    if (core_cut && core_cut_edges >= CUT_EDGES) begin
+      $display("bench: out_cycle %0d core reset let %0d beats of the cut set leave", out_cycle, core_cut_beats);
       for (int s = 0; s < SLOTS; s++) slot_busy[s] = 1'b0;
       output_queue.delete();
       output_beat = 0;
       loss_allowed = 1'b0;
-      core_flush = 1'b0;
+      core_cut = 1'b0;
     end
 
     // Reset windows
     if (out_rst_n !== 1'b1) out_reset_edges++;
+    // The core reset reaches the read side two edges after it falls, however short it is
+    if (core_window) core_fall_edges++;
     if (rst_n === 1'b1 && core_window) begin
       core_window_edges++;
-      if (core_window_edges >= 3) core_window = 1'b0;
+      if (core_window_edges >= 3 && core_fall_edges >= CUT_EDGES + 2) core_window = 1'b0;
     end
     if (out_rst_n === 1'b1 && out_window) begin
       out_window_edges++;
@@ -683,11 +796,131 @@ module pse_top_tb;
     out_window = 1'b1;
     loss_allowed = 1'b1;
     reset_fell = 1'b1;
+    lose_alignment();
   end
 
   always @(posedge out_rst_n) begin
     out_window_edges = 0;
   end
+
+  // Port edges
+
+  function automatic bit just_after(realtime mark);
+    return mark >= 0.0 && $realtime - mark <= EDGE_WINDOW_NS + 0.0005;
+  endfunction
+
+  function automatic void drive_core_reset(logic level);
+    if (level === 1'b0) core_reset_time = $realtime;
+    rst_n = level;
+  endfunction
+
+  function automatic void drive_out_reset(logic level);
+    if (level === 1'b0) out_reset_time = $realtime;
+    out_rst_n = level;
+  endfunction
+
+  // Let the input port change only at a clk edge or as rst_n falls
+  always @(in_ready or in_error) begin
+    string changed;
+    if (checking && !just_after(core_edge_time) && !just_after(core_reset_time)) begin
+      changed = "";
+      if (in_ready !== watched_input[1]) changed = {changed, "in_ready "};
+      if (in_error !== watched_input[0]) changed = {changed, "in_error "};
+      fail($sformatf("%schanged at %.3f ns, %.3f ns after the last clk edge and %.3f ns after the last rst_n fall",
+                     changed, $realtime, $realtime - core_edge_time, $realtime - core_reset_time));
+    end
+    watched_input = {in_ready, in_error};
+  end
+
+  // Let the output port change only at an out_clk edge or as out_rst_n falls
+  always @(out_valid or out_first or out_last or out_data) begin
+    string changed;
+    if (checking && !just_after(out_edge_time) && !just_after(out_reset_time)) begin
+      changed = "";
+      if (out_valid !== watched_output[130]) changed = {changed, "out_valid "};
+      if (out_first !== watched_output[129]) changed = {changed, "out_first "};
+      if (out_last !== watched_output[128]) changed = {changed, "out_last "};
+      if (out_data !== watched_output[127:0]) changed = {changed, "out_data "};
+      fail($sformatf("%schanged at %.3f ns, %.3f ns after the last out_clk edge and %.3f ns after the last out_rst_n fall",
+                     changed, $realtime, $realtime - out_edge_time, $realtime - out_reset_time));
+    end
+    watched_output = {out_valid, out_first, out_last, out_data};
+  end
+
+  // Off-edge reset times
+
+  // Read the time into a real first, since the simulator otherwise takes it in whole nanoseconds here
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'($rtoi(now * 1000.0 + 0.5));
+  endfunction
+
+  function automatic longint rise_after(longint last_rise, longint period, longint moment);
+    return last_rise + period * ((moment - last_rise) / period + 1);
+  endfunction
+
+  // A moment more than 300 ps after the last rising edge of both clocks and at least 30 ps before the next
+  function automatic bit between_edges(longint moment);
+    longint core_next;
+    longint out_next;
+    core_next = rise_after(core_rise_ps, core_period_ps, moment);
+    out_next = rise_after(out_rise_ps, out_period_ps, moment);
+    return moment - (core_next - core_period_ps) > 300 && core_next - moment >= 30 &&
+           moment - (out_next - out_period_ps) > 300 && out_next - moment >= 30;
+  endfunction
+
+  // Wait until 30 ps before a rising edge of one clock that lies off the other clock's edges
+  task automatic wait_before_edge(bit output_clock);
+    longint now;
+    longint target;
+    forever begin
+      now = now_ps();
+      if (output_clock) target = rise_after(out_rise_ps, out_period_ps, now) - 30;
+      else target = rise_after(core_rise_ps, core_period_ps, now) - 30;
+      if (target > now && between_edges(target)) begin
+        #(real'(target - now) / 1000.0);
+        return;
+      end
+      if (output_clock) @(posedge out_clk);
+      else @(posedge clk);
+    end
+  endtask
+
+  function automatic void drive_reset(bit output_domain, logic level);
+    if (output_domain) drive_out_reset(level);
+    else drive_core_reset(level);
+    $display("bench: cycle %0d out_cycle %0d at %.3f ns %s %s", cycle, out_cycle, $realtime,
+             output_domain ? string'("out_rst_n") : string'("rst_n"), level ? string'("released") : string'("asserted"));
+  endfunction
+
+  // Hold a reset over some edges of its clock, asserting and releasing it between edges
+  task automatic pulse_off_edge(bit output_domain, bit before_output_edge, int edges);
+    wait_before_edge(before_output_edge);
+    drive_reset(output_domain, 1'b0);
+    repeat (edges) begin
+      if (output_domain) @(posedge out_clk);
+      else @(posedge clk);
+    end
+    wait_before_edge(!before_output_edge);
+    drive_reset(output_domain, 1'b1);
+  endtask
+
+  // Pulse a reset over exactly one rising edge of its own clock
+  task automatic short_reset(bit output_domain);
+    longint own_edge;
+    longint release_time;
+    longint period;
+    wait_before_edge(output_domain);
+    own_edge = now_ps() + 30;
+    drive_reset(output_domain, 1'b0);
+    period = output_domain ? out_period_ps : core_period_ps;
+    release_time = own_edge + 330;
+    while (release_time < own_edge + period - 30 && !between_edges(release_time)) release_time += 10;
+    if (!between_edges(release_time)) fail("no moment between edges to release a one-edge reset pulse");
+    #(real'(release_time - now_ps()) / 1000.0);
+    drive_reset(output_domain, 1'b1);
+  endtask
 
   // Stimulus
 
@@ -727,6 +960,22 @@ module pse_top_tb;
           start = 60.0 - 5.0 * real'(angle) + real'(channel % 4);
           slope = 1.15;
         end
+      end
+      // Every law starts at depth 30, so the next set's first samples land where the held set
+      // still has undrained words.
+      LAW_LEVEL: begin
+        start = 30.0;
+        slope = 1.0 + 0.012 * real'(angle) + 0.004 * real'(channel);
+      end
+      // As the level laws, but angle 1 and a few other laws start at depth 300, which the
+      // next set reaches only through its last angles at sample index 0.
+      LAW_RAISED: begin
+        if (angle == 1 || (angle == 6 && channel / 4 == 1) || (angle == 11 && channel == 13) ||
+            (angle == 14 && channel % 4 == 2))
+          start = 300.0;
+        else
+          start = 30.0;
+        slope = 1.0 + 0.012 * real'(angle) + 0.004 * real'(channel);
       end
       LAW_STEEP: begin
         start = -120.0 + 7.0 * real'(channel) + 0.45 * real'(paired);
@@ -851,21 +1100,21 @@ module pse_top_tb;
   task automatic pulse_core_reset(int cycles);
     @(negedge clk);
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    drive_core_reset(1'b0);
     $display("bench: cycle %0d rst_n asserted", cycle);
     repeat (cycles) @(negedge clk);
-    rst_n = 1'b1;
+    drive_core_reset(1'b1);
     $display("bench: cycle %0d rst_n released", cycle);
   endtask
 
   task automatic pulse_out_reset(int cycles);
     @(negedge out_clk);
     #(out_period_ns / 4.0);
-    out_rst_n = 1'b0;
+    drive_out_reset(1'b0);
     $display("bench: out_cycle %0d out_rst_n asserted", out_cycle);
     repeat (cycles) @(negedge out_clk);
     #(out_period_ns / 3.0);
-    out_rst_n = 1'b1;
+    drive_out_reset(1'b1);
     $display("bench: out_cycle %0d out_rst_n released", out_cycle);
   endtask
 
@@ -890,6 +1139,26 @@ module pse_top_tb;
     $display("bench: %s, sets %0d to %0d took %0d cycles", what, first, second, period);
     if (period > limit) fail($sformatf("%s: set period %0d cycles above %0d", what, period, limit));
   endfunction
+
+  // Hold the output over a whole set of 16 angles and offer the next set at once, so that no
+  // credit granted before the set boundary may let the next set onto undrained words
+  task automatic hold_over_boundary(int preset, int kind, int set_number);
+    longint taken;
+    wait_quiet();
+    ready_plan.delete();
+    output_held = 1'b1;
+    configure(preset, kind, 0, 16, 0);
+    push_set(set_number, 16);
+    push_set(set_number + 1, 16);
+    while (closed_sets_due() == 0) @(posedge clk);
+    taken = accepted_beats;
+    $display("bench: cycle %0d set in with the output held, the next set offered", cycle);
+    repeat (HOLD_CYCLES) @(posedge clk);
+    $display("bench: cycle %0d the next set had %0d beats taken in %0d cycles, output released", cycle,
+             accepted_beats - taken, HOLD_CYCLES);
+    output_held = 1'b0;
+    wait_quiet();
+  endtask
 
   // Tests
 
@@ -1005,11 +1274,11 @@ module pse_top_tb;
       int synchronized_delay;
       synchronized_delay = ready_delay;
       @(negedge clk);
-      rst_n = 1'b0;
+      drive_core_reset(1'b0);
       repeat (3) @(negedge clk);
       test_mode = 1'b1;
       repeat (3) @(negedge clk);
-      rst_n = 1'b1;
+      drive_core_reset(1'b1);
       $display("bench: cycle %0d rst_n released with test_mode high", cycle);
       while (in_ready !== 1'b1) @(posedge clk);
       @(posedge clk);
@@ -1061,21 +1330,21 @@ module pse_top_tb;
     wait_received(600);
     do @(negedge out_clk); while (!(out_valid === 1'b1 && out_ready === 1'b1));
     #(out_period_ns / 4.0);
-    out_rst_n = 1'b0;
+    drive_out_reset(1'b0);
     $display("bench: out_cycle %0d out_rst_n asserted with a beat on the port", out_cycle);
     repeat (5) @(negedge out_clk);
-    out_rst_n = 1'b1;
+    drive_out_reset(1'b1);
 
     // Core reset in the same cycle as a transfer
     while (set_counter < 2) @(posedge clk);
     wait_accepted(accepted_beats + 700);
     do @(negedge clk); while (!(in_valid === 1'b1 && in_ready === 1'b1));
     #(period_ns / 4.0);
-    rst_n = 1'b0;
+    drive_core_reset(1'b0);
     $display("bench: cycle %0d rst_n asserted with a beat on the port", cycle);
     repeat (3) @(negedge clk);
     drop_queued(1'b1);
-    rst_n = 1'b1;
+    drive_core_reset(1'b1);
 
     // The held beat is taken first and dropped for want of a preset
     settle_error();
@@ -1112,6 +1381,10 @@ module pse_top_tb;
     push_set(42, 2);
     wait_quiet();
     $display("bench: beats waited %0d cycles on in_ready", held_cycles);
+
+    // Output held over a whole set of 16 angles that all start at depth 30
+    gap_percent = 0;
+    hold_over_boundary(1, LAW_LEVEL, 43);
   endtask
 
   task automatic run_few_angles();
@@ -1284,6 +1557,13 @@ module pse_top_tb;
       end
     end
     push_set(83, 2);
+
+    // A stray beat at the set boundary, then an order error right after the next set's first beat
+    // The broken set holds u_part0's first beat alone, and the other partitions close it empty.
+    push_beat(data_beat(84, 0, 0, 1));
+    push_beat(data_beat(85, 0, 0, 0));
+    push_beat(data_beat(85, 0, 0, 2));
+    push_set(86, 2);
     wait_quiet();
   endtask
 
@@ -1306,6 +1586,64 @@ module pse_top_tb;
     push_set(94, 3);
     push_set(95, 3);
     wait_quiet();
+
+    // Output held over a whole set whose angle 1 and a few other laws start at depth 300
+    gap_percent = 0;
+    hold_over_boundary(7, LAW_RAISED, 96);
+  endtask
+
+  // Make out_valid stay high by taking fewer beats than the merge sends
+  task automatic fill_output();
+    ready_plan.delete();
+    ready_plan.push_back(ready_step_t'{40, 200});
+    repeat (120) @(posedge out_clk);
+  endtask
+
+  task automatic restart_after_core_reset(int preset, int variant, int set_number);
+    drop_queued(1'b0);
+    ready_plan.delete();
+    configure(preset, LAW_DENSE, variant, 1, 0);
+    push_set(set_number, 1);
+  endtask
+
+  // Wait until a beat of a numbered set leaves
+  task automatic wait_output_at(int label, int beat);
+    while (output_queue.size() == 0 || slot_label[output_queue[0]] < label ||
+           (slot_label[output_queue[0]] == label && output_beat < beat)) @(posedge out_clk);
+  endtask
+
+  task automatic run_realign();
+    int first;
+
+    first = set_counter;
+    configure(2, LAW_DENSE, 4, 1, 0);
+    push_set(140, 1);
+
+    // Core reset 30 ps before a clk edge in mid-drain, held over four clk edges
+    wait_output_at(first, 1200);
+    fill_output();
+    pulse_off_edge(1'b0, 1'b0, 4);
+    first = set_counter;
+    restart_after_core_reset(2, 5, 141);
+    for (int n = 142; n <= 146; n++) push_set(n, 1);
+
+    // Output reset 30 ps before an out_clk edge, held over three out_clk edges
+    wait_output_at(first + 1, 1500);
+    fill_output();
+    pulse_off_edge(1'b1, 1'b1, 3);
+
+    // Output reset over one out_clk edge
+    wait_output_at(first + 3, 1500);
+    fill_output();
+    short_reset(1'b1);
+
+    // Core reset over one clk edge
+    wait_output_at(first + 5, 1500);
+    fill_output();
+    short_reset(1'b0);
+    restart_after_core_reset(3, 6, 147);
+    wait_quiet();
+    if (realignments != 4) fail($sformatf("%0d of 4 resets were followed by a whole set", realignments));
   endtask
 
   // Queue one configuration beat of a random kind that sets no error
@@ -1375,9 +1713,9 @@ module pse_top_tb;
     checking = 1'b1;
     repeat (6) @(posedge clk);
     @(negedge out_clk);
-    out_rst_n = 1'b1;
+    drive_out_reset(1'b1);
     @(negedge clk);
-    rst_n = 1'b1;
+    drive_core_reset(1'b1);
     last_progress = cycle;
 
     case (test_name)
@@ -1392,14 +1730,17 @@ module pse_top_tb;
       "dropped_beat": run_dropped_beat();
       "far_starts": run_far_starts();
       "mixed": run_mixed();
+      "realign": run_realign();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Close the run
     repeat (ERROR_SETTLE + 8) @(posedge clk);
     if (closed_sets_due() > 0) fail($sformatf("%0d closed sets never fully sent", closed_sets_due()));
+    if (realign_due) fail("no whole set from out_first to out_last after the last reset");
     $display("bench: %0d beats taken, %0d beats received, %0d sets checked, %0d preset loads", accepted_beats,
              received_beats, sets_checked, loads);
+    $display("bench: receiver took %0d whole sets, %0d of them first after a reset", receiver_sets, realignments);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
     $finish;
