@@ -67,7 +67,8 @@
       "+test=config_errors",
       "+test=dropped_beat",
       "+test=far_starts",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=realign"
     ]
   },
   "spec": "doc/interface.rst",
