@@ -30,5 +30,36 @@ levels.
        states at the first clock edge, on an assertion that the partition's
        random reset register had not yet disabled. No logic changed.
 
+Changes after the freeze
+------------------------
+
+A second review of the plan gave five cases (findings 16 to 20 in the design
+review). Three changed the RTL, each shown first by a test or check that
+failed on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``7da52ef``, ``a83a534``
+     - Each foreign reset passes two plain flops of the receiving domain after
+       its synchronizer. Each output FIFO side stays in reset until the other
+       side's copy of the reset has risen and fallen. ``out_valid`` is gated
+       by ``out_rst_n`` alone. The new output ``out_first`` marks beat 0 of
+       depth 0.
+     - Review findings 18 and 20. The own check ``reset-retiming`` found the
+       output domain's reset reaching 1,613 running core registers, and the
+       core reset 153 output-side registers, straight from their
+       synchronizers.
+   * - ``01df5ef``
+     - The partition takes each channel's highest start from its law as it
+       is loaded, instead of from the index-0 updates that passed.
+     - Review finding 16. ``pse_part_tb +test=marker_reach`` and
+       ``+test=law_switch`` failed on the frozen RTL: the position-stage
+       assertion fired at cycles 20133 and 29033, and the next set wrote
+       depths 300 to 347 before the closed set drained them.
+
 The partition passed a whole sign-off on the frozen RTL
-(:doc:`pse_part_signoff`).
+(:doc:`pse_part_signoff`), and again after ``01df5ef``.
