@@ -12,6 +12,70 @@ with PASS or FAIL and its figure. The inputs are make variables in
 netlist, parasitics and report of each level. The simulator and router
 command lines are in ``tools/``.
 
+Run after the second review
+---------------------------
+
+The checks ran a third time on the layouts that were signed off after the
+second review (partition from the RTL of ``01df5ef``, top at ``185f10c``),
+with the default inputs: each level's sign-off layout netlist, its parasitics
+at SS, TT and FF, and its report. Every bad case failed as it must. The two
+new checks are ``reset-retiming`` (review finding 18) and ``drc-macros``,
+which stands in for the top's DRC items that ``signoff/pending`` lists as tool
+items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``scan-shift``
+     - pass: 8 partition chains of 801 to 802 flops, 37 chains at the top of
+       146 to 976 flops, 29,704 of 29,704 scan flops on a chain
+   * - ``reset-x``
+     - pass: 3 partition and 4 top control outputs known after reset
+   * - ``slvt-share``
+     - pass: partition 5.9%, top 2.0%, block 5.1% of 108,159 cells
+   * - ``part-utilization``
+     - pass: 52.9% (9,941.0 of 18,793.2 um2)
+   * - ``clock-tree``
+     - fail: whole block 59.1 ps at SS (bound 50 ps), partition alone 54.8 ps
+   * - ``no-256x64``
+     - pass: none of 1,329 files
+   * - ``bench-figures``
+     - pass: ``sample_latency`` 14 from the port, ``set_cycles`` 32,768 at
+       both levels on the layout netlists
+   * - ``flat-timing``
+     - pass: flat setup +15.6 ps (func SS), hold +9.0 ps (FF); partition alone
+       +1.0 and +5.5 ps, top alone +63.2 and +9.0 ps
+   * - ``reset-retiming``
+     - pass on the top's synthesized, layout and final netlists; each foreign
+       reset passes two plain flops after its synchronizer
+   * - ``drc-macros``
+     - pass: all 102 M4.S.2 and 6,812 M4.W.3 markers of the top's DRC lie
+       inside a partition SRAM
+
+.. code-block:: text
+
+   flat: mode   corner    setup     hold   part alone (setup, hold)   top alone (setup, hold)
+   flat: func   SS       0.0156   0.0279     0.0010    0.0214           0.0632    0.0289
+   flat: func   FF       0.2032   0.0090     0.0773    0.0055           0.2442    0.0090
+   flat: PASS worst flat setup 0.0156 ns, hold 0.0090 ns over 6 mode and corner pairs
+   timing: tree pse_top SS clk own_flops 3920 pins, insertion 447.4 to 465.9 ps, mean 456.1, spread 18.5 ps
+   timing: tree pse_top SS clk partition_flops 25656 pins, insertion 406.8 to 464.5 ps, mean 426.3, spread 57.7 ps
+   tree: FAIL worst flop spread 59.1 ps (pse_top SS clk, bound 50.0 ps), over at pse_part SS clk 54.8 ps;
+   pse_top SS clk 59.1 ps; pse_top TT clk 50.4 ps
+
+The clock spread fails at both levels. Inside the partition, the tree that was
+rebuilt with the admission fix spreads 54.8 ps, 9 ps more than before. At the
+top, the middle tap's extra buffer brought the four partitions within 2 ps of
+each other, and the region's delay buffers, tuned on the flow's own
+extraction before the partition was rebuilt, now put the top's own flops
+about 30 ps after the partitions' mean, still inside their range. Flat timing
+meets with these arrivals, and sign-off's clocks check passes at both levels.
+
+Earlier runs
+------------
+
 Inputs
 ------
 

@@ -1,17 +1,17 @@
-Top sign-off on the routed partition
-====================================
+Top sign-off
+============
 
-This is the top as built on the partition's third routed views, with the
-input skid pushing on its ready register (:doc:`pse_top_final`). The run was
-``signoff run signoff/pse_top.toml -j 4 --record`` with every check but drc,
-which ran beside it as ``--only drc -j 4``, because its 270 windows take about
-two hours at 4 jobs. Both modes (func and shift) were timed at SS, TT and FF
-with the extracted parasitics, and power came from the top bench's workload.
-The drop check fed each rail from the chip's bumps, 50 um apart, at points
-3 um apart along the M9 straps under each 16 um pad.
+The top was rebuilt with ``make route-top views-top`` at commit ``185f10c``
+on the partition's views from the RTL of ``01df5ef``, and signed off with
+``signoff run signoff/pse_top.toml -j 10 --record`` (every check, both modes,
+SS, TT and FF, extracted parasitics, power from the bench's workload run, and
+the drop fed from the chip's bumps as ``doc/integration.rst`` describes). The
+bench was that of ``48da24e``. The SRAM views are typical only, so paths
+through the macros, power and drop are estimates.
 
-Results
--------
+The run ended ``SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc``.
+Every check but drc passed. The drc check failed on two rules beyond a stock
+block's, and both are listed in ``signoff/pending`` as tool items (below).
 
 .. list-table::
    :header-rows: 1
@@ -19,72 +19,83 @@ Results
    * - Check
      - Result
      - Figure
-   * - lock, design, bench, coverage, size, equiv, rtl, structure
+   * - lock, design, bench, coverage, size, equiv, rtl, structure, crossings
      - pass
-     -
-   * - placement, macros, grid, routing, lvs
+     - coverage 99.84% of lines, 99.69% of branches
+   * - placement, macros, grid, routing, lvs, levels, goals
      - pass
-     -
-   * - slack, clocks, electrical, corners, parasitics
+     - 32,768 cycles a 16-angle set, 8,192 with one angle
+   * - slack, clocks, electrical, corners, parasitics, sdc, constrained,
+       exceptions
      - pass
-     - setup +153.7 ps (SS), hold +8.6 ps (FF)
-   * - sdc, constrained, exceptions
+     - setup +63.2 ps (SS), hold +9.0 ps (FF)
+   * - power, ir
      - pass
-     -
-   * - power
-     - pass
-     - each partition counted with the 98.45 mW of its own run
-   * - crossings
-     - fail, on a stale pending row only
-     - the reset crossing is clean
+     - 417.9 mW at TT; drop 1.33% on VDD, 1.63% on VSS (at most 2%)
    * - gatesim
-     - fail
-     - 22 of 22 runs fail from some start
-   * - ir
-     - fail
-     - 2.12% on VDD, 2.52% on VSS (at most 2.0%)
-   * - mutants
-     - fail, on a stale pending row only
-     - the benches now catch enough mutants
-   * - levels, goals
      - pass
-     - 32,768 cycles a set
+     - every run from three random starts and from all ones, on both netlists
+   * - mutants
+     - pass
+     - 26 of 30 and 18 of 20 caught
    * - drc
-     - not finished
-     - see below
+     - open
+     - M4.S.2 (102) and M4.W.3 (6,812), all on the partitions' SRAM abstracts
    * - antenna
      - not applicable
      - the kit has no antenna rules
 
 .. code-block:: text
 
-   PASS  slack        42 of 42 items passed, 831 s
-   PASS  clocks       16 of 16 items passed, 1655 s
-   FAIL  crossings    7 of 8 items passed, 478 s
-           fail pending/reset/rst_n: nothing fails under the pending row
-           pse_top:crossings:reset/rst_n: remove the row
-   FAIL  ir           0 of 2 items passed, 1290 s
-           fail drop/VDD: 2.1177 % (at most 2), 14.8 mV at
-           u_merge.u_odd_buffer.u_macro (360.44, 162)
-           fail drop/VSS: 2.5156 % (at most 2), 17.6 mV at u_part2 (68.16, 70.74)
-   FAIL  gatesim      0 of 22 items passed, 1224 s
-           fail synth/test=core_reset: fails from seed1, seed3, ones:
-           %Error: pse_part.sv:457: Assertion failed in pse_top_tb.dut.u_u_part1
+   OPEN  drc          3 of 5 items passed, 3073 s
+           fail rule/M4.S.2: 102 of 'Min. horizontal spacing between M4 : 40nm' at (17.78, 165.71) ...
+           fail rule/M4.W.3: 6812 of 'M4 vertical width may not be an even integer multiple of its
+           minimum width' at (237.83, 138.24) ...
+           note: the deck ran on 270 of the die's 1350 windows; --seed draws others
+           note: 461789 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  ir           drop/VDD 1.3277 % (at most 2), 9.29 mV at u_merge.u_odd_buffer.u_macro (360.44, 162)
+                      drop/VSS 1.6297 % (at most 2), 11.4 mV at u_part2 (68.16, 70.74)
+   figures: synth_cells=14104 cell_area_um2=3050.8 power_mw=417.92 setup_slack_ns=0.063156
+            hold_slack_ns=0.008981 timed_endpoints=18680 exceptions=15
+   SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna,
+   rebuilt, faults, record
 
-Cause and fix
+DRC markers on the SRAM abstracts
+---------------------------------
+
+The SRAMs have no layout, so sign-off draws each from its LEF pins. In the
+128x64 SRAM's LEF each M4 signal pin ends 24 nm from a supply rail on the
+same track, and each rail is 96 nm tall, an even multiple of the 24 nm width.
+Both break the deck (M4.S.2 and M4.W.3). In the partition's own run the
+markers inside an SRAM are left out, and the partition passes. At the top the
+partitions' SRAMs lie inside the hardened partition, and their markers are
+counted. The own check ``make drc-macros`` maps every SRAM of the partition's
+layout into the four instances and found all 102 and all 6,812 markers inside
+an SRAM outline, none elsewhere. It fails on a hand-written marker in the top
+region. The top's own SRAMs (the merge buffers and the presets memory) give no
+marker that counts.
+
+Review findings in the layout
+-----------------------------
+
+The other domain's reset now passes two more flops after its synchronizer
+(finding 18), and each FIFO side's reset hold crosses back through a new
+synchronizer, which ``signoff/pse_top.toml`` lists with its reason and with
+the holds as clears of the pointer synchronizers. The own check
+``reset-retiming`` passes on the synthesized, layout and final netlists. The
+output stream has one more pin, ``out_first``, on the notch's lower edge.
+
+Clock balance
 -------------
 
-The crossings check is clean since the skid takes its push from the ready
-register, and the mutants check now finds enough mutants caught. Both failed
-only because their pending rows were still listed, and the rows have been
-removed.
+The middle tap got one more buffer, so that the four partitions' flops arrive
+within 2 ps of each other, and the top region's tree got two buffers ahead of
+its root and one after the tree was built, because the tree builder gave
+back buffers put only ahead of the root. The own check ``clock-tree`` still
+fails (see :doc:`own_checks`).
 
-The gate-level runs fail at the first clock edge, before any reset has reached
-the partitions. The partitions run as RTL inside the top's netlist, and the
-assertion at ``pse_part.sv:457`` is disabled only by the partition's own
-``reset`` register, which holds its random start value at that edge. Every run
-passes from the second seed. The assertion must also stay off until the first
-reset has been seen, which is a change in the partition's RTL.
+Power grid history
+------------------
 
 The drop is set by the partitions, which draw 98.45 mW each in their own run,
 about twice the 2.4 W/mm2 for which the mesh was sized. The first run left out
@@ -111,56 +122,6 @@ partition's M5 pins and brings both rails under the limit.
      - 1.69%
      - 1.63%
 
-Layout with the closer grid
----------------------------
-
-The top was rebuilt with the M7 drops and the partitions' M6 straps at 5.4 um and
-the SRAM M5 straps at 0.216 um, and the checks that the layout can move ran
-again (``--only`` with every check but the function group and drc, then
-``--only power,ir,levels`` once the partition's own run had finished):
-
-.. code-block:: text
-
-   PASS  crossings    7 of 7 items passed, 628 s
-   PASS  slack        42 of 42 items passed, 625 s
-   PASS  lvs          7 of 7 items passed, 980 s
-   PASS  ir           2 of 2 items passed, 821 s
-           drop/VDD 1.3253 % (at most 2), 9.28 mV at u_merge.u_odd_buffer.u_macro
-           drop/VSS 1.632 % (at most 2), 11.4 mV at u_part2 (68.16, 70.74)
-   PASS  levels       1 of 1 items passed, 0 s
-
-The first of these two runs found no run of the partition on its GDS, because
-the partition's own sign-off was being run again at the time. It then counted
-the partitions without their power (24.34 mW for the whole top), so its drop
-and power figures were not taken. Setup slack on this layout is +69.6 ps (SS)
-and hold slack +8.3 ps (FF).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - Setup (ps)
-     - Hold (ps)
-     - VDD drop
-     - VSS drop
-     - Crossings
-   * - M7 at 10.8 um
-     - +153.7
-     - +8.6
-     - 2.12%
-     - 2.52%
-     - clean, stale row
-   * - M7 and partition M6 at 5.4 um, SRAM M5 at 0.216 um
-     - +69.6
-     - +8.3
-     - 1.33%
-     - 1.63%
-     - pass
-
-The drop on the second row is from the second run, with each partition at its
-own 98.45 mW (418.15 mW for the top in all). The same grid with the narrower
-SRAM straps had read 1.69% on VDD.
-
 ECO stage
 ---------
 
@@ -179,27 +140,6 @@ marker, and the flow's report and GDS merge then ran on the result.
 Not checked
 -----------
 
-- DRC did not finish. On the first 68 windows of the earlier grid, the deck's
-  own reports showed markers beyond a stock block's only at the merge buffers
-  (``M5.AUX.3``, M5 may not bend, and ``M4.S.2`` where the buffers' M4 pins
-  meet the router's wires) and six ``M5.W.5``. On the first 20 windows of the
-  closer grid only eight ``M5.W.5`` were seen, and the windows over the merge
-  buffers were not reached. None of this is a verdict of sign-off.
-- The function group (bench, coverage, mutants, gatesim) ran on the earlier
-  grid only. Synthesis is the same for both, but the final netlist of the
-  closer grid has other repair buffers and was not simulated.
-- Flat timing across both levels.
-
-Gate-level runs on the frozen RTL
----------------------------------
-
-With the partition's checks held off until its reset has acted (commit
-``e80255e``), ``signoff run signoff/pse_top.toml -j 6 --only gatesim`` ran
-every bench run on the top's synthesized and final netlists of the last layout,
-from three random starts and from all ones. All 22 runs passed, so the
-gate-level miss is closed.
-
-.. code-block:: text
-
-   FAIL  gatesim      22 of 23 items passed, 371 s
-           fail pending/*: nothing fails under the pending row pse_top:gatesim: remove the row
+- The layout netlist of this run was simulated by sign-off's gatesim only
+  with the bench of ``48da24e``. Later bench changes ran on the RTL.
+- The DRC deck ran on a fifth of the die's windows, as sign-off draws them.

@@ -15,16 +15,16 @@ pse_part,timed_endpoints,28530
 pse_part,wire_length_um,218427
 pse_top,bench_set_cycles,32768
 pse_top,bench_set_cycles_one_angle,8192
-pse_top,cell_area_um2,2952.16
+pse_top,cell_area_um2,3050.81
 pse_top,core_area_um2,130396
 pse_top,die_area_um2,130396
-pse_top,excepted_endpoints,4744
-pse_top,exceptions,13
-pse_top,hold_slack_ns,0.008309
+pse_top,excepted_endpoints,4770
+pse_top,exceptions,15
+pse_top,hold_slack_ns,0.008981
 pse_top,max_delays_ns,12.333
 pse_top,period_ns,1
-pse_top,power_mw,418.146
-pse_top,setup_slack_ns,0.069606
-pse_top,synth_cells,14432
-pse_top,timed_endpoints,18610
-pse_top,wire_length_um,253602
+pse_top,power_mw,417.921
+pse_top,setup_slack_ns,0.063156
+pse_top,synth_cells,14104
+pse_top,timed_endpoints,18680
+pse_top,wire_length_um,255123
