@@ -758,37 +758,40 @@ Top
 ``clk`` enters the left edge at y 147.408 um, the middle of the horizontal
 centre channel, and runs through five ``BUFx16f_ASAP7_75t_L`` repeaters about
 70 um apart along that channel (``flow/pse_top/clock.tcl``). A tap buffer where
-the channels cross (x 143.05 um) drives ``u_part0`` and ``u_part2``, one at
-the hub (x 289.47 um) drives ``u_part1`` and ``u_part3``, and a third at the
-hub is the root of the top region's tree. The tree builder keeps the trunk and
-the taps, balances the gated branches of the region, and reads the partition's
-insertion delay from its views, so that the top's registers that meet a
-partition are clocked level with the partition's own.
+the channels cross (x 143.05 um) drives ``u_part0`` and ``u_part2`` behind one
+more ``BUFx12f_ASAP7_75t_L``, which makes up for the two repeaters that lie
+between the middle and the hub. One at the hub (x 289.47 um) drives
+``u_part1`` and ``u_part3``, and a third at the hub is the root of the top
+region's tree, behind three delay buffers. The tree builder keeps the trunk
+and the taps, balances the gated branches of the region, and reads the
+partition's insertion delay from its views. Because it gave back delay put only
+ahead of the region's root, one more buffer goes in at the root after the tree
+is built (``flow/pse_top/post_cts.tcl``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure at SS, top signed off at ``185f10c``
      - Value
-     - Record
-   * - skew among the top's registers, at sign-off
-     - 15 ps (10 ps on port paths)
-     - ``pse_top_final.rst``, ``8415b15``
-   * - spread over every flop of the block at SS
-     - 79.6 ps, the top's own flops about 40 ps before the partitions'
-     - ``own_checks.rst``, ``baabc23``
-   * - ``out_clk`` spread over its 157 flops
-     - 2.8 ps
-     - ``own_checks.rst``, ``baabc23``
+   * - four partitions' flops
+     - 406.8 to 464.5 ps, each partition's mean within 2 ps of the others
+   * - the top's own flops
+     - 447.4 to 465.9 ps
+   * - spread over every flop of the block
+     - 59.1 ps (the partition alone 54.8 ps)
+   * - ``out_clk`` spread over its flops
+     - 3.2 ps
 
 No limit applies to the spread over the whole block. The project's own
-check holds it to 5% of the period (50 ps), which is the share that sign-off
-allows at port registers, and fails. Sign-off's skew check at the port
-registers passes.
+check (``own_checks.rst``) holds it to 5% of the period (50 ps), which is the
+share that sign-off allows at port registers, and fails at both levels.
+Sign-off's clocks check passes at both levels, and flat timing across the
+hierarchy meets (+15.6 ps setup, +9.0 ps hold).
 
 ``out_clk`` feeds only the read side of the output FIFO and the output
-registers at the notch edge. The output FIFO pointers and the reset
-synchronizers are the only crossings between the two clocks. They are bounded
+registers at the notch edge. The output FIFO pointers, the reset
+synchronizers and the two reset handshake synchronizers of the FIFO sides
+are the only crossings between the two clocks. They are bounded
 by maximum delays of one core cycle rather than cut.
 
 Scan
@@ -835,9 +838,10 @@ by the skew between them, and the reorder cut the hold buffers from 3,313 to
 ``5195f5d``).
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``pse_clock_gate``, with the
-test enable on ``scan_en``. The reset synchronizers and the output FIFO's
-pointer synchronizers stay out of the chains, so that a first stage feeds only
-its second. ``make own-checks`` flushes every chain in a shift simulation.
+test enable on ``scan_en``. The reset synchronizers with their retiming
+flops, the FIFO sides' reset handshake and the output FIFO's pointer
+synchronizers stay out of the chains, so that a first stage feeds only its
+second. These 36 flops are all that the chains leave out. ``make own-checks`` flushes every chain in a shift simulation.
 
 Timing
 ------
