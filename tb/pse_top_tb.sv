@@ -13,6 +13,8 @@ module pse_top_tb;
   localparam int HOLD_CYCLES = 8000;
   localparam int CASE_LINES = 4096;
   localparam longint FULL_SET_CYCLES = 32768;
+  // A core reset reaches the read side through its synchronizer and two further flops, so
+  // beats of the cut set may still leave at three out_clk edges after rst_n falls.
   localparam int CUT_EDGES = 3;
   localparam real EDGE_WINDOW_NS = 0.300;
 
@@ -870,15 +872,22 @@ module pse_top_tb;
            moment - (out_next - out_period_ps) > 300 && out_next - moment >= 30;
   endfunction
 
-  // Wait until 30 ps before a rising edge of one clock that lies off the other clock's edges
-  task automatic wait_before_edge(bit output_clock);
+  // Wait until 30 ps before a rising edge of one clock, off the other clock's edges and at
+  // least other_lead ps before its next one
+  task automatic wait_before_edge(bit output_clock, longint other_lead = 30);
     longint now;
     longint target;
+    longint other_next;
     forever begin
       now = now_ps();
-      if (output_clock) target = rise_after(out_rise_ps, out_period_ps, now) - 30;
-      else target = rise_after(core_rise_ps, core_period_ps, now) - 30;
-      if (target > now && between_edges(target)) begin
+      if (output_clock) begin
+        target = rise_after(out_rise_ps, out_period_ps, now) - 30;
+        other_next = rise_after(core_rise_ps, core_period_ps, target);
+      end else begin
+        target = rise_after(core_rise_ps, core_period_ps, now) - 30;
+        other_next = rise_after(out_rise_ps, out_period_ps, target);
+      end
+      if (target > now && between_edges(target) && other_next - target >= other_lead) begin
         #(real'(target - now) / 1000.0);
         return;
       end
@@ -907,11 +916,13 @@ module pse_top_tb;
   endtask
 
   // Pulse a reset over exactly one rising edge of its own clock
+  // An output reset falls at least 400 ps ahead of a clk edge, so that its copy from the core
+  // domain comes back only after the read side's own release, which must wait for it.
   task automatic short_reset(bit output_domain);
     longint own_edge;
     longint release_time;
     longint period;
-    wait_before_edge(output_domain);
+    wait_before_edge(output_domain, output_domain ? 400 : 30);
     own_edge = now_ps() + 30;
     drive_reset(output_domain, 1'b0);
     period = output_domain ? out_period_ps : core_period_ps;
@@ -967,8 +978,8 @@ module pse_top_tb;
         start = 30.0;
         slope = 1.0 + 0.012 * real'(angle) + 0.004 * real'(channel);
       end
-      // As the level laws, but angle 1 and a few other laws start at depth 300, which the
-      // next set reaches only through its last angles at sample index 0.
+      // As the level laws, but angle 1 and a few other laws start at depth 300, so that the
+      // next set's first beats reach far above the depth of its very first sample.
       LAW_RAISED: begin
         if (angle == 1 || (angle == 6 && channel / 4 == 1) || (angle == 11 && channel == 13) ||
             (angle == 14 && channel % 4 == 2))
