@@ -157,9 +157,95 @@ plusarg (``pse_part_tb +test=reset``, for example).
 These points were also checked and found sound: the count of
 75 macros and 37 scan ports, the bank port schedule, one forwarding
 comparison within a set, the frontier taken at the write stage, the
-unstalled latency of 13 cycles, 32,768 cycles per 16-angle set, drain credits
+unstalled latency of 13 cycles from the FIFO write (14 from the port, see
+finding 19), 32,768 cycles per 16-angle set, drain credits
 of four or more against the round trip, the output bandwidth, the preset copy
 behind ``idle``, the top's pin counts against its edges, and the port timing
 of ``in_ready`` and the output registers.
 
 A later change to the architecture gets the same review before it is built.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases,
+each written as a failing scenario before anything was run. Each got a
+directed test or check, which was run on the design as it stood. The table
+gives what the test showed and what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4, 30, 12, 28, 26
+
+   * - No.
+     - Case
+     - Outcome
+     - Fix
+     - Shown by
+   * - 16
+     - Credits returned before a set boundary let the next set add into
+       words of the old set that had not been drained, and a later angle
+       whose start lies far above angle 0 escaped the margin. The normal set
+       end held: a credit near the end is returned only for a beat of the
+       same set. The tests found two ways round it. A set closed by a marker
+       after angle 0 of index 0, and an empty set closed by a marker as the
+       first under new laws, handed the next set a reach that knew only the
+       starts that had passed the position stage, and the next set wrote
+       depths 300 to 347 before the closed set drained them.
+     - fixed
+     - Each channel's highest start is taken from its law as the law is
+       loaded, over all 16 entries, and the newest set's reach starts from
+       it at every set end.
+     - ``pse_part_tb +test=drain_stall``, ``+test=marker_reach`` and
+       ``+test=law_switch`` (the last two failing before the fix), and
+       ``pse_top_tb +test=backpressure`` and ``+test=far_starts`` (an 8,000
+       cycle hold of ``out_ready`` across a 16-angle set boundary, with all
+       starts at 30 and with some at 300)
+   * - 17
+     - An order error right after a set's first beat, which only ``u_part0``
+       had taken, could leave the other partitions one set behind, so that
+       the merge joined words of two sets from then on.
+     - already handled
+     - None in the design. Every partition closes one set at each marker,
+       an empty one where it has taken no beat, and drains it as zeros. The
+       specification now says so, and that no marker is sent when no beat
+       of the set was taken.
+     - ``pse_part_tb +test=end_marker`` and ``pse_top_tb +test=dropped_beat``,
+       passing before and after the other changes
+   * - 18
+     - The other domain's reset reached running logic (the merge's stall,
+       the FIFO side not being reset) straight from its synchronizer, so it
+       asserted between clock edges, inside the setup window of registers
+       that were not being reset. The core reset also gated ``out_valid``
+       at its pin, between ``out_clk`` edges.
+     - fixed
+     - After its synchronizer, each foreign reset passes two plain flops of
+       the receiving domain. Each FIFO side stays in reset until the other
+       side's copy of the reset has risen and fallen, so a pulse across one
+       edge empties both. ``out_valid`` is gated by ``out_rst_n`` alone.
+     - own check ``reset-retiming`` on the top's netlists, and
+       ``pse_top_tb +test=realign`` with the edge monitor of every run, which
+       allows a port output to change only just after its own clock's edge
+       or its own reset's fall (both failing before the fix: ``out_valid``
+       fell 0.888 ns after an ``out_clk`` edge, and a one-edge ``rst_n``
+       pulse gave it a 360 ps glitch)
+   * - 19
+     - The 14-cycle latency was counted from the staging FIFO write, one
+       cycle after the port register takes the sample, and the plan kept a
+       spare cycle for a third rotator stage that the bound no longer had.
+     - fixed
+     - Latency is counted and measured from the edge at which the port
+       register takes the beat. It is 14 as designed, and no cycle is
+       spare. The design did not change.
+     - ``FIGURE sample_latency`` of every ``pse_part_tb`` run (14)
+   * - 20
+     - After a reset of one domain alone the receiver could not find the
+       start of a set, since the stream carried no depth or start mark and an
+       output reset could lose the ``out_last`` beat.
+     - fixed
+     - A new output ``out_first`` marks beat 0 of depth 0. After either reset
+       the receiver discards a partial set and realigns on it.
+     - ``pse_top_tb +test=realign``, ``+test=core_reset`` and
+       ``+test=out_reset``, whose receiver drops a partial set and checks the
+       next whole one, and the check of ``out_first`` on every beat of every
+       run
