@@ -65,9 +65,10 @@ Core reset alone
    both sides. Preset valid flags, the apertures, the angle count field (0,
    which means N = 1) and the selected preset are cleared, so data beats are dropped with ``in_error`` set
    until a preset is selected again. The output domain keeps running and sees
-   an empty FIFO. Its read side enters reset at an ``out_clk`` edge at most
-   three edges after ``rst_n`` falls, and beats already in the FIFO may leave
-   up to and including that edge. Each is a whole beat of the cut set. The set that was leaving is cut short, without its ``out_last``, and
+   an empty FIFO. Its read side enters reset at the third ``out_clk`` edge
+   after ``rst_n`` falls (the fourth if ``rst_n`` falls inside the first
+   retiming flop's setup window), and beats already in the FIFO may leave up
+   to and including that edge. Each is a whole beat of the cut set. The set that was leaving is cut short, without its ``out_last``, and
    the next beat that leaves is the first of a new set, with ``out_first``.
 
 Output reset alone
