@@ -143,7 +143,7 @@ the paths or report lines, the cause and the fix.
      - 22 gcell edges
      - 0
      - 9,869
-   * - ``pse_part`` sign-off of record (:doc:`pse_part_signoff`)
+   * - ``pse_part`` sign-off on the frozen RTL (:doc:`pse_part_signoff`)
      - sign-off, pass
      - +6.1
      - 0
@@ -167,3 +167,19 @@ the paths or report lines, the cause and the fix.
      - 0
      - not finished
      - 2,952
+   * - ``pse_part`` sign-off after the admission fix, of record (:doc:`pse_part_signoff`)
+     - sign-off, pass
+     - +1.0
+     - 0
+     - +5.5
+     - not read
+     - 0
+     - 9,941
+   * - ``pse_top`` retimed resets, out_first, balanced taps, of record (:doc:`pse_top_signoff`)
+     - sign-off, drc open
+     - +63.2
+     - 0
+     - +9.0
+     - 0
+     - M4.S.2, M4.W.3, all on SRAM abstracts
+     - 3,051
