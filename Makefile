@@ -27,7 +27,7 @@ help:
 test: lock model-test bench ci-flow
 
 # Flow checks of CI: the partition through global placement, the top's constraints
-ci-flow: check-no256 ci-part-flow check-floorplan-part ci-eqcheck-part early-part synth-top early-top-synth
+ci-flow: check-no256 ci-part-flow check-floorplan-part ci-equiv-part early-part synth-top early-top-synth
 
 lock:
 	$(SIGNOFF) lock

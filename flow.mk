@@ -12,7 +12,7 @@ PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* 
 include tools/tools.mk
 -include $(KIT_DIR)/macros.mk
 
-.PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-eqcheck-part \
+.PHONY: kit synth-part floorplan-part place-part ci-part-flow ci-equiv-part \
 	check-floorplan-part check-no256 early-part abstract-part picture-part ir-part \
 	cts-part grt-part route-part eco-part gds-part views-part picture-route-part
 
@@ -236,8 +236,8 @@ check-floorplan-part: $(PART_GP)/pse_part.def
 	grep '^floorplan:' $(PART_GP)/floorplan.log
 
 # CI: equivalence of the globally placed netlist with the RTL
-ci-eqcheck-part: ci-part-flow
-	$(call prove_equal,$(PART_JSON),$(KIT_DIR),$(PART_GP)/pse_part.v,$(PART_DIR)/synth/stages,$(PART_DIR)/eqcheck)
+ci-equiv-part: ci-part-flow
+	$(call prove_equal,$(PART_JSON),$(KIT_DIR),$(PART_GP)/pse_part.v,$(PART_DIR)/synth/stages,$(PART_DIR)/equiv)
 
 # CI: early sign-off of the constraints and taps on the globally placed DEF
 early-part: ci-part-flow
