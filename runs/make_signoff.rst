@@ -1,0 +1,44 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` was run with ``JOBS=8`` in a fresh clone of ``61bc1c5``, with
+an empty build folder. It rebuilt the kit set-up, the partition from its RTL
+to GDS with its three timing views, and the top to GDS with its abstract and
+three timing views (``make handoff``). It then ran ``signoff`` at each level
+and the project's own checks. It took about two hours, most of it the top's DRC
+(270 windows at 8 jobs, 64 minutes) and the top's gate-level figures, beside
+a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/pse_part.toml``
+     - ``SIGNOFF PASS pse_part: 28 passed``
+   * - ``signoff run signoff/pse_top.toml``
+     - ``SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc``
+   * - own checks
+     - every bad case failed as it must, and every check passed but ``clock-tree``, so the target ended with ``own-checks: FAIL clock-tree`` and exit 2
+
+The rebuilt layouts gave the same sign-off figures as the runs of record in
+``build/`` (partition setup +1.0 ps and hold +5.5 ps, top setup +63.2 ps and
+hold +9.0 ps), and the top's DRC found the same 102 M4.S.2 and 6,812 M4.W.3
+markers on the partitions' SRAM abstracts, which ``signoff/pending`` lists as
+tool items. The failures are the next work: the two DRC tool items stay open
+with sign-off, and the clock spread needs the partition's tree rebalanced.
+
+.. code-block:: text
+
+   SIGNOFF PASS pse_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   OPEN  drc          3 of 5 items passed, 3864 s
+           fail rule/M4.S.2: 102 of 'Min. horizontal spacing between M4 : 40nm' at (17.78, 165.71) ...
+           fail rule/M4.W.3: 6812 of 'M4 vertical width may not be an even integer multiple of its
+           minimum width' at (237.83, 138.24) ...
+   SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc; not applicable: lock, frozen, antenna,
+   rebuilt, faults
+   flat: PASS worst flat setup 0.0156 ns, hold 0.0090 ns over 6 mode and corner pairs
+   reset-retiming: PASS 3 netlists
+   drc-macros: PASS
+   tree: FAIL worst flop spread 59.1 ps (pse_top SS clk, bound 50.0 ps), over at pse_part SS clk 54.8 ps
+   own-checks: FAIL clock-tree
