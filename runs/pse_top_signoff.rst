@@ -60,6 +60,28 @@ block's, and both are listed in ``signoff/pending`` as tool items (below).
    SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna,
    rebuilt, faults, record
 
+Surviving mutants
+-----------------
+
+The mutants check passed at its bars, and these mutants survived. Each is a
+weakness of the bench that no test yet tells from the design:
+
+.. code-block:: text
+
+   all: set aside by rule, without proof, and redrawn: 13, 19. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+   survivor 3 (all): rtl/pse_presets.sv:109: '!read_returned' inverted, in the logic of u_presets.state
+   survivor 17 (all): rtl/pse_fifo_reset.sv:70: the value after 'read_acknowledged <= 1'b1;' stuck at 1, in the logic of u_fifo_reset_sync.read_acknowledged
+   survivor 27 (all): rtl/pse_accumulator.sv:174: 'phase == 2'd3' stuck at 1 as the condition of 'if (phase == 2'd3) begin', in the logic of u_part3.g_channel[1].u_accumulator.last_parity
+   survivor 29 (all): rtl/pse_merge.sv:99: u_merge.g_queue[3].u_queue.even_valid stuck at 0 in 'want[position]', in the logic of u_merge.pick_even (Yosys's $bmux, pin A, bit 3 of 4)
+   survivor 104 (control): rtl/pse_part_admission.sv:165: u_part2.rst_n_q stuck at 1 in 'start_high[c] <= '0', in the logic of u_part2.u_admission.start_high
+   survivor 106 (control): rtl/pse_staging_fifo.sv:30: 'write_pointer == POINTER_W'(e)' stuck at 1, in the logic of u_part3.g_channel[3].u_fifo.g_entry[7].u_gate.enable
+
+Survivor 17 holds the read side's reset acknowledgement set, which changes
+nothing when the read side waits at most one ``out_clk`` edge for the other
+side. The short ``out_rst_n`` pulse of ``+test=realign`` was moved after this
+run (``1261b67``) so that the wait happens every time, and the mutants were
+not run again.
+
 DRC markers on the SRAM abstracts
 ---------------------------------
 
