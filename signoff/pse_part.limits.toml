@@ -34,3 +34,7 @@ max = 14
 [[goal]]
 figure = "bench_set_cycles"
 max = 32768
+
+[[goal]]
+figure = "die_area_um2"
+max = 19500

@@ -58,3 +58,7 @@ fakeram7_2048x39 = 3.0
 [[goal]]
 figure = "bench_set_cycles"
 max = 32768
+
+[[goal]]
+figure = "die_area_um2"
+max = 131000
