@@ -12,6 +12,7 @@ include tools/sim.mk
 -include flow.mk
 -include flow/pse_top/top.mk
 -include signoff.mk
+-include bank_map.mk
 
 .PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
