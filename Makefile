@@ -11,6 +11,7 @@ TEST ?= workload
 include tools/sim.mk
 -include flow.mk
 -include flow/pse_top/top.mk
+-include flow/trial/trial.mk
 -include signoff.mk
 -include bank_map.mk
 
