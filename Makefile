@@ -14,6 +14,7 @@ include tools/sim.mk
 -include flow/trial/trial.mk
 -include signoff.mk
 -include bank_map.mk
+-include handoff.mk
 
 .PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 

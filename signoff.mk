@@ -20,9 +20,9 @@ OWN_PART_MODELS := tb/models/pse_bank_log.sv tb/models/fakeram7_128x64.sv tb/mod
 OWN_TOP_MODELS := $(OWN_PART_MODELS) tb/models/fakeram7_2048x39.sv
 
 OWN_CHECKS := scan-shift reset-x slvt-share part-utilization clock-tree no-256x64 bench-figures flat-timing \
-	reset-retiming drc-macros
+	reset-retiming drc-macros check-views
 OWN_CASES := scan-shift-case reset-x-case slvt-share-case part-utilization-case clock-tree-case no-256x64-case \
-	bench-figures-case flat-timing-case reset-retiming-case drc-macros-case
+	bench-figures-case flat-timing-case reset-retiming-case drc-macros-case check-views-case
 
 .PHONY: own-checks own-cases $(OWN_CHECKS) $(OWN_CASES)
 
