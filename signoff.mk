@@ -185,17 +185,30 @@ reset-retiming-case:
 		| tee $(OWN_DIR)/retiming_case/check.log || ! grep -qF '$(OWN_RETIMING_FAULT)' $(OWN_DIR)/retiming_case/check.log ))
 
 # Top DRC markers on the partitions' SRAM abstracts
-# Sign-off draws each SRAM from its LEF pins and leaves the markers inside an SRAM out of
-# the partition's own run, but not when the SRAM sits inside a partition at the top. This
-# shows that every marker of those rules lies inside a partition's SRAM outline.
+# The SRAM cells are empty in the GDS. In the partition's own run sign-off draws them from
+# their LEF pins and leaves out the markers on them, but at the top it does neither, so the
+# partition's grid landings and pin wires on each SRAM are measured alone. This shows that
+# each marker lies on those shapes, on a rail or at a pin and rail gap of the SRAM's LEF.
 OWN_TOP_DRC ?= build/signoff/pse_top/drc/violations.txt
-OWN_DRC_RULES := M4.S.2 M4.W.3
-OWN_DRC = python3 scripts/drc_in_macros.py --top-def build/pse_top/final/pse_top.def --part-def $(OWN_PART_DEF) \
-	--lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46) --rule $(OWN_DRC_RULES)
+OWN_DRC_TOP_DEF ?= build/pse_top/final/pse_top.def
+OWN_DRC_TOP_GDS ?= build/pse_top/final/pse_top.gds
+OWN_DRC = python3 scripts/drc_in_macros.py --lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46) \
+	--gap-rule M4.S.2 --gap-under 0.040 --rail-rule M4.W.3
 
 drc-macros:
-	$(OWN_DRC) --violations $(OWN_TOP_DRC)
+	$(OWN_DRC) --top-def $(OWN_DRC_TOP_DEF) --top-gds $(OWN_DRC_TOP_GDS) --part-def $(OWN_PART_DEF) \
+		--violations $(OWN_TOP_DRC)
+
+# A bad case must fail on its own markers: $(call OWN_DRC_CASE,NAME,MARKERS,COUNT,REASON)
+OWN_DRC_CASES := $(OWN_DIR)/drc_macros_case
+OWN_DRC_CASE = $(call own_case,drc-macros-case $(1),! { $(OWN_DRC) --violations $(2) \
+	--top-def tests/cases/drc_macros_layout/pse_top.def --part-def tests/cases/drc_macros_layout/pse_part.def \
+	--top-gds $(OWN_DRC_CASES)/pse_top.gds > $(OWN_DRC_CASES)/$(1).log; status=$$?; cat $(OWN_DRC_CASES)/$(1).log; \
+	test $$status -ne 0 && grep -q 'FAIL $(3) markers' $(OWN_DRC_CASES)/$(1).log && grep -q '$(4)' $(OWN_DRC_CASES)/$(1).log; })
 
 drc-macros-case:
-	@$(call own_case,drc-macros-case,( $(OWN_DRC) --violations tests/cases/drc_macros/violations.txt; \
-		test $$? -eq 0 ) | tee $(OWN_DIR)/drc_macros_case.log; ! grep -q 'FAIL 1 markers lie outside' $(OWN_DIR)/drc_macros_case.log)
+	@mkdir -p $(OWN_DRC_CASES)
+	@python3 tests/cases/drc_macros_layout/layout.py $(OWN_DRC_CASES)/pse_top.gds
+	@$(call OWN_DRC_CASE,top-region,tests/cases/drc_macros/violations.txt,1,in no partition SRAM)
+	@$(call OWN_DRC_CASE,wire-in-gap,tests/cases/drc_macros_layout/wire_in_gap.txt,2,on no pin and rail gap)
+	@$(call OWN_DRC_CASE,top-wire,tests/cases/drc_macros_layout/top_wire.txt,2,own wiring)
