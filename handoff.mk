@@ -44,4 +44,4 @@ check-views-case:
 		|| { cat $(VIEWS_DIR)/case/good.log; exit 1; }
 	@$(call views_bad,pin_renamed,tests/cases/views_pin_renamed/case_top.lef,$(VIEWS_CASE)/case_top_slow.lib,port in_date is not in the RTL)
 	@$(call views_bad,pin_buried,tests/cases/views_pin_buried/case_top.lef,$(VIEWS_CASE)/case_top_slow.lib,cannot be reached from outside (out_data[0]))
-	@$(call views_bad,arc_shifted,$(VIEWS_CASE)/case_top.lef,tests/cases/views_arc_shifted/case_top_slow.lib,setup of in_data[0] rise against clk)
+	@$(call views_bad,arc_shifted,$(VIEWS_CASE)/case_top.lef,tests/cases/views_arc_shifted/case_top_slow.lib,the farthest in_data[0] rise: view -60.00 ps)

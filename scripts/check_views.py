@@ -747,28 +747,37 @@ def compare_timing(corner, view_path, view, layout_path, layout):
     rows = {}
     for key in sorted(set(view) | set(layout)):
         kind = key[0] if key[0] != "output" else f"clock-to-output {key[4]}"
-        base = bus_name(key[1])[0]
-        row = rows.setdefault((kind, base), {"count": 0, "worst": 0.0, "at": None, "lost": []})
+        row = rows.setdefault((kind, bus_name(key[1])[0], key[2]), {"count": 0, "worst": None, "over": [], "lost": []})
         if key not in view or key not in layout:
             row["lost"].append((key, "view" if key not in view else "layout"))
             continue
         row["count"] += 1
         difference = view[key] - layout[key]
         allowed = TOLERANCE_PS + TOLERANCE_SHARE * abs(layout[key])
-        if row["at"] is None or abs(difference) > abs(row["worst"]):
-            row["worst"], row["at"] = difference, key
+        if row["worst"] is None or abs(difference) > abs(row["worst"][0]):
+            row["worst"] = (difference, key)
         if abs(difference) > allowed:
-            fault(f"timing {corner}: {kind} of {key[1]} {key[3]} against {key[2]}: view {view[key]:.2f} ps, "
+            row["over"].append((abs(difference) - allowed, difference, allowed, key))
+
+    for (kind, base, clock), row in sorted(rows.items()):
+        if row["worst"] is None:
+            worst = "none"
+        else:
+            difference, key = row["worst"]
+            worst = f"{difference:+.2f} ps ({key[1]} {key[3]}: view {view[key]:.2f}, layout {layout[key]:.2f})"
+        arcs = f"{row['count']} arc{'' if row['count'] == 1 else 's'}"
+        say(f"timing {corner}: {kind} of {base} against {clock}, {arcs}, worst view - layout {worst}")
+        if row["over"]:
+            _, difference, allowed, key = max(row["over"])
+            fault(f"timing {corner}: {kind} of {base} against {clock}: {len(row['over'])} of {row['count']} arcs "
+                  f"outside the tolerance, the farthest {key[1]} {key[3]}: view {view[key]:.2f} ps, "
                   f"layout {layout[key]:.2f} ps, off by {difference:+.2f} ps, allowed {allowed:.2f}")
-    for (kind, base), row in sorted(rows.items()):
-        worst = f"{row['worst']:+.2f} ps" if row["at"] else "none"
-        where = f" ({row['at'][1]} {row['at'][3]}: view {view[row['at']]:.2f}, layout {layout[row['at']]:.2f})" \
-            if row["at"] else ""
-        say(f"timing {corner}: {kind} of {base}, {row['count']} arcs, worst view - layout {worst}{where}")
-        for key, missing in row["lost"][:4]:
-            fault(f"timing {corner}: {kind} of {key[1]} {key[3]} against {key[2]} is missing from the {missing}")
-        if len(row["lost"]) > 4:
-            fault(f"timing {corner}: and {len(row['lost']) - 4} more {kind} arcs of {base} missing")
+        for side in ("view", "layout"):
+            lost = [key for key, missing in row["lost"] if missing == side]
+            if lost:
+                names = ", ".join(f"{key[1]} {key[3]}" for key in lost[:4]) + (" and more" if len(lost) > 4 else "")
+                fault(f"timing {corner}: {len(lost)} {kind} arcs of {base} against {clock} are missing from the "
+                      f"{side} ({names})")
 
 
 # Port lists side by side
