@@ -1,10 +1,15 @@
 # Hand-off set and the top's view check
 
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_BANK_MAP ?= build/bank_map/pse_bank_map.csv
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
-.PHONY: check-views check-views-case
+.PHONY: handoff-set handoff-case check-views check-views-case
 
-check-views check-views-case: PNR_THREADS = $(HANDOFF_THREADS)
+handoff-set handoff-case check-views check-views-case: PNR_THREADS = $(HANDOFF_THREADS)
 
 # Top's own views against the RTL and the routed top
 # The routed top is timed with sign-off's parasitics of each corner, and its outputs see
@@ -45,3 +50,77 @@ check-views-case:
 	@$(call views_bad,pin_renamed,tests/cases/views_pin_renamed/case_top.lef,$(VIEWS_CASE)/case_top_slow.lib,port in_date is not in the RTL)
 	@$(call views_bad,pin_buried,tests/cases/views_pin_buried/case_top.lef,$(VIEWS_CASE)/case_top_slow.lib,cannot be reached from outside (out_data[0]))
 	@$(call views_bad,arc_shifted,$(VIEWS_CASE)/case_top.lef,tests/cases/views_arc_shifted/case_top_slow.lib,the farthest in_data[0] rise: view -60.00 ps)
+
+# Final databases, and the sign-off parasitics that the set hands over at each corner
+HANDOFF_PART_ODB = $(PART_ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB = $(TOP_FINAL)/pse_top.odb
+handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+
+# Views of a level: $(call handoff_views,LEVEL,FINAL_FOLDER,VIEW_FOLDER)
+handoff_views = --view $(1) gds - $(2)/$(1).gds --view $(1) netlist - $(2)/$(1).v \
+	--view $(1) lvs_netlist - $(HANDOFF_DIR)/$(1)/$(1)_lvs.v --view $(1) lef - $(3)/$(1).lef \
+	--view $(1) liberty SS $(3)/$(1)_slow.lib --view $(1) liberty TT $(3)/$(1)_typical.lib \
+	--view $(1) liberty FF $(3)/$(1)_fast.lib \
+	$(foreach corner,$(HANDOFF_CORNERS),--view $(1) spef $(corner) $(call handoff_spef,$(1),$(corner))) \
+	$(foreach mode,$(HANDOFF_MODES),--view $(1) sdc $(mode) $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
+	--report $(1) $(HANDOFF_SIGNOFF)/$(1)/report.json
+
+HANDOFF_ARGS = $(call handoff_views,pse_part,$(PART_FINAL),$(PART_VIEWS)) \
+	$(call handoff_views,pse_top,$(TOP_FINAL),$(TOP_FINAL)) \
+	--view - bank_map - $(HANDOFF_BANK_MAP) --view - guide - doc/integration.rst
+
+HANDOFF_INPUTS = $(HANDOFF_PART_ODB) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_MAP) \
+	$(foreach level,pse_part pse_top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))))
+
+# Constraints of one mode, and with lvs the netlist with physical cells:
+# $(call handoff_level,LEVEL,ODB,LIBS,SDC,MODE,LVS)
+handoff_level = HANDOFF_LIBS='$(3)' HANDOFF_ODB=$(2) HANDOFF_SPEF=$(call handoff_spef,$(1),SS) \
+	HANDOFF_SDC=$(4) HANDOFF_MODE=$(5) HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(5).sdc \
+	HANDOFF_LVS=$(if $(6),$(HANDOFF_DIR)/$(1)/$(1)_lvs.v) \
+	$(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/$(1)_$(5).log)
+
+# Collect the set from the built views
+# The parasitics come from the levels' sign-off runs, because the layout flow extracts
+# once, without via resistance. A missing one stops the set.
+handoff-set:
+	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "handoff: FAIL missing$$missing"; \
+	  echo "handoff: the parasitics come from a sign-off run of each level, the depth-bank map from make bank-map"; \
+	  exit 1; fi
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/pse_part $(HANDOFF_DIR)/pse_top
+	@echo "handoff: partition constraints and LVS netlist"
+	$(call handoff_level,pse_part,$(HANDOFF_PART_ODB),$(call part_libs,SS),constraints/pse_part.sdc,func,lvs)
+	$(call handoff_level,pse_part,$(HANDOFF_PART_ODB),$(call part_libs,SS),constraints/pse_part.sdc,shift)
+	@echo "handoff: top constraints and LVS netlist"
+	$(call handoff_level,pse_top,$(HANDOFF_TOP_ODB),$(TOP_SLOW_LIBS),constraints/pse_top.sdc,func,lvs)
+	$(call handoff_level,pse_top,$(HANDOFF_TOP_ODB),$(TOP_SLOW_LIBS),constraints/pse_top.sdc,shift)
+	grep -h '^handoff:' $(HANDOFF_DIR)/logs/*.log
+	python3 scripts/handoff.py --out $(HANDOFF_DIR) --kit $(KIT_PLATFORM_DIR) $(HANDOFF_ARGS)
+	scripts/no_256x64.sh $(HANDOFF_DIR)
+
+# The set must stop on missing parasitics, and must write a verdict for another GDS, or
+# no verdict, as such and never as a pass
+HANDOFF_CASE := build/views_check/handoff_case
+HANDOFF_CASE_VIEWS := tests/cases/handoff_stale
+HANDOFF_CASE_STALE := ,stale (PASS for another GDS),
+HANDOFF_CASE_MISSING := ,missing,tests/cases/handoff_no_parasitics/signoff/pse_top/report.json
+handoff_case = python3 scripts/handoff.py --out $(HANDOFF_CASE)/$(1) --kit $(KIT_PLATFORM_DIR) \
+	--view pse_top gds - $(HANDOFF_CASE_VIEWS)/pse_top.gds --view pse_top netlist - $(HANDOFF_CASE_VIEWS)/pse_top.v \
+	--view pse_top lvs_netlist - $(HANDOFF_CASE_VIEWS)/pse_top_lvs.v --view pse_top lef - $(HANDOFF_CASE_VIEWS)/pse_top.lef \
+	--view pse_top liberty SS $(HANDOFF_CASE_VIEWS)/pse_top_slow.lib \
+	--view pse_top liberty TT $(HANDOFF_CASE_VIEWS)/pse_top_typical.lib \
+	--view pse_top liberty FF $(HANDOFF_CASE_VIEWS)/pse_top_fast.lib \
+	$(foreach corner,$(HANDOFF_CORNERS),--view pse_top spef $(corner) $(2)/pse_top/parasitics/$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),--view pse_top sdc $(mode) $(HANDOFF_CASE_VIEWS)/pse_top_$(mode).sdc) \
+	--report pse_top $(3)/pse_top/report.json | tee $(HANDOFF_CASE)/$(1).log
+
+handoff-case:
+	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
+	@$(call own_case,handoff-case missing parasitics,( $(call handoff_case,missing,tests/cases/handoff_no_parasitics/signoff,$(HANDOFF_CASE_VIEWS)/signoff) \
+		|| ! grep -qF 'FAIL missing pse_top spef FF' $(HANDOFF_CASE)/missing.log ))
+	$(call handoff_case,stale,$(HANDOFF_CASE_VIEWS)/signoff,$(HANDOFF_CASE_VIEWS)/signoff)
+	@$(call own_case,handoff-case verdict for another GDS,! grep -qF '$(HANDOFF_CASE_STALE)' $(HANDOFF_CASE)/stale/manifest.csv)
+	$(call handoff_case,unread,$(HANDOFF_CASE_VIEWS)/signoff,tests/cases/handoff_no_parasitics/signoff)
+	@$(call own_case,handoff-case no verdict,! grep -qF '$(HANDOFF_CASE_MISSING)' $(HANDOFF_CASE)/unread/manifest.csv)

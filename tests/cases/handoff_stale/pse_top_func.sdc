@@ -1,0 +1,2 @@
+current_design pse_top
+create_clock -name clk -period 1000
