@@ -63,7 +63,7 @@ handoff_views = --view $(1) gds - $(2)/$(1).gds --view $(1) netlist - $(2)/$(1).
 	--view $(1) liberty FF $(3)/$(1)_fast.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),--view $(1) spef $(corner) $(call handoff_spef,$(1),$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),--view $(1) sdc $(mode) $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
-	--report $(1) $(HANDOFF_SIGNOFF)/$(1)/report.json
+	--report $(1) $(HANDOFF_SIGNOFF)/$(1)/report.json --layout $(1) $(2)/$(1).def
 
 HANDOFF_ARGS = $(call handoff_views,pse_part,$(PART_FINAL),$(PART_VIEWS)) \
 	$(call handoff_views,pse_top,$(TOP_FINAL),$(TOP_FINAL)) \
@@ -100,8 +100,8 @@ handoff-set:
 	python3 scripts/handoff.py --out $(HANDOFF_DIR) --kit $(KIT_PLATFORM_DIR) $(HANDOFF_ARGS)
 	scripts/no_256x64.sh $(HANDOFF_DIR)
 
-# The set must stop on missing parasitics, and must write a verdict for another GDS, or
-# no verdict, as such and never as a pass
+# The set must stop on missing parasitics or parasitics of another layout, and must write
+# a verdict for another GDS, or no verdict, as such and never as a pass
 HANDOFF_CASE := build/views_check/handoff_case
 HANDOFF_CASE_VIEWS := tests/cases/handoff_stale
 HANDOFF_CASE_STALE := ,stale (PASS for another GDS),
@@ -114,12 +114,15 @@ handoff_case = python3 scripts/handoff.py --out $(HANDOFF_CASE)/$(1) --kit $(KIT
 	--view pse_top liberty FF $(HANDOFF_CASE_VIEWS)/pse_top_fast.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),--view pse_top spef $(corner) $(2)/pse_top/parasitics/$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),--view pse_top sdc $(mode) $(HANDOFF_CASE_VIEWS)/pse_top_$(mode).sdc) \
-	--report pse_top $(3)/pse_top/report.json | tee $(HANDOFF_CASE)/$(1).log
+	--report pse_top $(3)/pse_top/report.json --layout pse_top $(HANDOFF_CASE_VIEWS)/pse_top.def \
+	| tee $(HANDOFF_CASE)/$(1).log
 
 handoff-case:
 	rm -rf $(HANDOFF_CASE) && mkdir -p $(HANDOFF_CASE)
 	@$(call own_case,handoff-case missing parasitics,( $(call handoff_case,missing,tests/cases/handoff_no_parasitics/signoff,$(HANDOFF_CASE_VIEWS)/signoff) \
 		|| ! grep -qF 'FAIL missing pse_top spef FF' $(HANDOFF_CASE)/missing.log ))
+	@$(call own_case,handoff-case parasitics of another layout,( $(call handoff_case,other,$(HANDOFF_CASE_VIEWS)/signoff,tests/cases/handoff_other_layout/signoff) \
+		|| ! grep -qF 'parasitics come from a sign-off run on another' $(HANDOFF_CASE)/other.log ))
 	$(call handoff_case,stale,$(HANDOFF_CASE_VIEWS)/signoff,$(HANDOFF_CASE_VIEWS)/signoff)
 	@$(call own_case,handoff-case verdict for another GDS,! grep -qF '$(HANDOFF_CASE_STALE)' $(HANDOFF_CASE)/stale/manifest.csv)
 	$(call handoff_case,unread,$(HANDOFF_CASE_VIEWS)/signoff,tests/cases/handoff_no_parasitics/signoff)

@@ -64,16 +64,19 @@ def git(root, *args):
     return result.stdout
 
 
-def verdict(level, report, gds_source, gds_hash):
-    """The level's sign-off verdict, if the run judged this GDS."""
+def read_report(level, report):
     if not report or not os.path.isfile(report):
-        return "missing", report or "none"
+        return None
     try:
         with open(report) as handle:
-            data = json.load(handle)
+            return json.load(handle)
     except (OSError, ValueError) as error:
         say(f"{level}: cannot read {report}: {error}")
-        return "missing", report
+        return None
+
+
+def verdict(data, report, gds_source, gds_hash):
+    """The level's sign-off verdict, if the run judged this GDS."""
     found = data.get("verdict")
     if not found:
         return "missing", report
@@ -155,7 +158,9 @@ def main():
     parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("LEVEL", "KIND", "TAG", "PATH"),
                         help="a view of a level; TAG is its corner, its mode or -")
     parser.add_argument("--report", nargs=2, action="append", default=[], metavar=("LEVEL", "REPORT"),
-                        help="the level's sign-off report")
+                        help="the sign-off report of the run that gave the level's parasitics")
+    parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("LEVEL", "DEF"),
+                        help="the level's final DEF, from which its parasitics must have been extracted")
     parser.add_argument("--kit", required=True, help="the run-time copy of the ASAP7 platform")
     args = parser.parse_args()
 
@@ -166,6 +171,7 @@ def main():
 
     levels = sorted({level for level, *_ in args.view if level != "-"})
     reports = dict(args.report)
+    layouts = dict(args.layout)
     rows, placed = [], set()
     for level, kind, tag, source in args.view:
         if not os.path.isfile(source) or os.path.getsize(source) == 0:
@@ -184,13 +190,26 @@ def main():
                      "bytes": os.path.getsize(path), "sha256": sha256(path), "source": source})
         say(f"{target} from {source}")
 
-    # Read each level's verdict against its GDS
+    # Hold each level's parasitics to its layout, and read its verdict against its GDS
+    # The sign-off report lists the layout that its run extracted, so parasitics from a run
+    # on another layout, or from a run without a report, stop the set.
     verdicts = {}
     for level in levels:
+        data = read_report(level, reports.get(level))
+        if level not in layouts:
+            fail(f"no layout given for {level}")
+        layout = os.path.normpath(layouts[level])
+        inputs = {os.path.normpath(path): digest for path, digest in (data or {}).get("inputs", {}).items()}
+        extracted = inputs.get(layout)
+        if extracted is None:
+            fail(f"{level}: no sign-off report lists the layout {layout}, so its parasitics are of an unknown layout")
+        if extracted != sha256(layout):
+            fail(f"{level}: the parasitics come from a sign-off run on another version of {layout}")
+        say(f"{level} parasitics: extracted from {layout} as it is now")
         gds = [row for row in rows if row["level"] == level and row["view"] == "gds"]
         if len(gds) != 1:
             fail(f"{level} has {len(gds)} GDS files")
-        verdicts[level] = verdict(level, reports.get(level), gds[0]["source"], gds[0]["sha256"])
+        verdicts[level] = verdict(data, reports.get(level), gds[0]["source"], gds[0]["sha256"])
         say(f"{level} sign-off: {verdicts[level][0]} ({verdicts[level][1]})")
 
     # List the logs of the set's own runs
