@@ -61,9 +61,14 @@ early-top-synth: synth-top
 		-D top_dir=$(TOP_DIR) -D part_views=$(TOP_PART_VIEWS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
+# The set takes the levels' sign-off parasitics and verdicts, so under make signoff it is
+# collected by the own check no-256x64, after sign-off has run.
 .PHONY: handoff signoff
 
 handoff: gds-part views-part route-top views-top
+ifeq ($(filter signoff,$(MAKECMDGOALS)),)
+	$(MAKE) --no-print-directory handoff-set
+endif
 
 # Rebuild every level, run sign-off at each, then the own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.

@@ -104,13 +104,18 @@ part-utilization-case:
 	@$(call own_case,part-utilization-case,( $(call own_utilization,tests/cases/util_short_core/edit.tcl,$(OWN_DIR)/utilization/case.log) ))
 
 # Withdrawn 256x64 view
+# The hand-off set is collected here first, because under make signoff this is the first
+# step after sign-off has written the parasitics and verdicts that the set takes.
 OWN_BUILD_FOLDERS ?= build/kit build/pse_part build/pse_top build/signoff/pse_part build/signoff/pse_top
+OWN_HANDOFF ?= $(HANDOFF_DIR)
 
 no-256x64:
-	scripts/no_256x64.sh $(OWN_BUILD_FOLDERS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-set
+	scripts/no_256x64.sh $(OWN_BUILD_FOLDERS) $(OWN_HANDOFF)
 
 no-256x64-case:
 	@$(call own_case,no-256x64-case,scripts/no_256x64.sh tests/cases/view_256x64)
+	@$(call own_case,no-256x64-case hand-off set,scripts/no_256x64.sh tests/cases/handoff_256x64)
 
 # Bench figures on the final netlists
 OWN_FIGURES = python3 scripts/bench_figures.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)

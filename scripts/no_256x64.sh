@@ -19,11 +19,15 @@ for folder in "$@"; do
   fi
   count=0
   while IFS= read -r -d '' file; do
+    if [ ! -r "$file" ]; then
+      echo "no256: FAIL cannot read $file"
+      exit 1
+    fi
     files+=("$file")
     count=$((count + 1))
   done < <(find -L "$folder" -type f \( -name '*.log' -o -name '*.v' -o -name '*.def' -o -name '*.lef' \
     -o -name '*.lib' -o -name '*.list' -o -name '*.mk' -o -name '*.f' -o -name '*.tcl' -o -name '*.cfg' \
-    -o -name '*.json' -o -name '*.sdc' \) -print0)
+    -o -name '*.json' -o -name '*.sdc' -o -name '*.spef' -o -name '*.gds' -o -name '*.csv' -o -name '*.rst' \) -print0)
   echo "no256: $folder, $count files"
 done
 if [ ${#files[@]} -eq 0 ]; then
@@ -41,10 +45,12 @@ for file in "${files[@]}"; do
       ;;
   esac
 done
-while IFS= read -r line; do
-  echo "no256: $line"
+# A layout names its cells in binary records, so grep lists such a file by name only
+while IFS= read -r file; do
+  line=$(grep -I -F -m 1 -n "$macro" "$file" | cut -c1-200)
+  echo "no256: $file:${line:-a binary record names it}"
   found=$((found + 1))
-done < <(printf '%s\0' "${files[@]}" | xargs -0 grep -F -m 1 -H -n "$macro" 2>/dev/null | cut -c1-200)
+done < <(printf '%s\0' "${files[@]}" | xargs -0 grep -F -l "$macro" 2>/dev/null)
 
 if [ $found -ne 0 ]; then
   echo "no256: FAIL $macro named in $found places of ${#files[@]} files"
