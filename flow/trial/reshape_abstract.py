@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Abstract with the notch cut out of its obstructions
+# Abstract with its obstructions cut to the outline
 
 import argparse
 import re
@@ -29,9 +29,14 @@ def subtract(rect, hole):
     return [part for part in parts if part[2] - part[0] > 1e-9 and part[3] - part[1] > 1e-9]
 
 
+def clip(rect, frame):
+    x0, y0, x1, y1 = max(rect[0], frame[0]), max(rect[1], frame[1]), min(rect[2], frame[2]), min(rect[3], frame[3])
+    return [(x0, y0, x1, y1)] if x1 - x0 > 1e-9 and y1 - y0 > 1e-9 else []
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Cut the notch, and optionally a way to each notch pin, "
-                                                 "out of a block abstract's obstructions")
+    parser = argparse.ArgumentParser(description="Clip a block abstract's obstructions to the L outline, and "
+                                                 "optionally clear a way to each notch pin")
     parser.add_argument("lef")
     parser.add_argument("--macro", default="pse_top")
     parser.add_argument("--notch", nargs=2, type=float, default=(287.469, 176.904), metavar=("X", "Y"))
@@ -55,6 +60,8 @@ def main():
     channels = 0
     if args.channels:
         for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            if re.search(r"\bUSE\s+(POWER|GROUND)\b", pin.group(2)):
+                continue
             layer = None
             for line in pin.group(2).splitlines():
                 words = line.split()
@@ -81,7 +88,7 @@ def main():
             layer = words[1]
             lines.append(f"    LAYER {layer} ;")
         elif words[0] == "RECT" and len(words) == 5:
-            parts = [tuple(float(value) for value in words[1:5])]
+            parts = clip(tuple(float(value) for value in words[1:5]), (0.0, 0.0, width, height))
             for hole in holes[None] + holes.get(layer, []):
                 parts = [piece for part in parts for piece in subtract(part, hole)]
             before += 1
@@ -93,7 +100,8 @@ def main():
     text = text[:obs.start()] + section + text[obs.end():]
     with open(args.out, "w") as handle:
         handle.write(text)
-    say(f"{before} obstruction rectangles became {after}, notch cut out at ({notch_x}, {notch_y}), "
+    say(f"{before} obstruction rectangles became {after}, clipped to the die and with the notch cut out "
+        f"at ({notch_x}, {notch_y}), "
         f"{channels} pin channels, in {args.out}")
 
 

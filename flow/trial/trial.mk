@@ -68,7 +68,7 @@ trial-timing:
 integration-trial:
 	$(call trial_run,$(TRIAL_VIEWS)/pse_top.lef,$(TRIAL_VIEWS)/pse_top_slow.lib,$(TRIAL_VIEWS)/pse_top_fast.lib,$(TRIAL_DIR)/handed)
 
-# The same trial with the notch cut out of the abstract's obstructions, first alone and then
+# The same trial with the abstract's obstructions clipped to the L outline, first alone and then
 # with a cleared way from each notch pin up to the notch edge
 integration-trial-reshaped:
 	mkdir -p $(TRIAL_DIR)/outline $(TRIAL_DIR)/channels
