@@ -104,7 +104,7 @@ handoff-set:
 # a verdict for another GDS, or no verdict, as such and never as a pass
 HANDOFF_CASE := build/views_check/handoff_case
 HANDOFF_CASE_VIEWS := tests/cases/handoff_stale
-HANDOFF_CASE_STALE := ,stale (PASS for another GDS),
+HANDOFF_CASE_STALE := ,stale (PASS for another tests/cases/handoff_stale/pse_top.gds),
 HANDOFF_CASE_MISSING := ,missing,tests/cases/handoff_no_parasitics/signoff/pse_top/report.json
 handoff_case = python3 scripts/handoff.py --out $(HANDOFF_CASE)/$(1) --kit $(KIT_PLATFORM_DIR) \
 	--view pse_top gds - $(HANDOFF_CASE_VIEWS)/pse_top.gds --view pse_top netlist - $(HANDOFF_CASE_VIEWS)/pse_top.v \

@@ -75,19 +75,20 @@ def read_report(level, report):
         return None
 
 
-def verdict(data, report, gds_source, gds_hash):
-    """The level's sign-off verdict, if the run judged this GDS."""
+def verdict(data, report, hashes, gds_source):
+    """The level's sign-off verdict, if the run judged this GDS and every other view of the set it read."""
     found = data.get("verdict")
     if not found:
         return "missing", report
     if data.get("early"):
         found = f"{found} (early run)"
     judged = {os.path.normpath(path): digest for path, digest in data.get("inputs", {}).items()}
-    if gds_hash in judged.values():
-        return found, report
-    if os.path.normpath(gds_source) in judged:
-        return f"stale ({found} for another GDS)", report
-    return f"unconfirmed ({found} for a run that lists no GDS of this level)", report
+    other = sorted(path for path, digest in judged.items() if path in hashes and hashes[path] != digest)
+    if other:
+        return f"stale ({found} for another {', '.join(other)})", report
+    if os.path.normpath(gds_source) not in judged:
+        return f"unconfirmed ({found} for a run that lists no GDS of this level)", report
+    return found, report
 
 
 def netlist_masters(path):
@@ -209,7 +210,8 @@ def main():
         gds = [row for row in rows if row["level"] == level and row["view"] == "gds"]
         if len(gds) != 1:
             fail(f"{level} has {len(gds)} GDS files")
-        verdicts[level] = verdict(data, reports.get(level), gds[0]["source"], gds[0]["sha256"])
+        hashes = {os.path.normpath(row["source"]): row["sha256"] for row in rows}
+        verdicts[level] = verdict(data, reports.get(level), hashes, gds[0]["source"])
         say(f"{level} sign-off: {verdicts[level][0]} ({verdicts[level][1]})")
 
     # List the logs of the set's own runs
