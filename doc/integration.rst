@@ -237,69 +237,147 @@ flop along a chain. The partition chains therefore pass their data through
 upright, and the top's five chains invert it. The reset synchronizers and the
 output FIFO's pointer synchronizers are not on any chain.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-``make handoff`` builds the views of both levels from a clean checkout. It
-runs synthesis, the layout, the partition's timing ECO, the GDS merge and the
-timing views of the partition, then builds the top on those views.
+``make handoff`` builds both levels from the committed sources (synthesis,
+layout, the partition's timing ECO, the GDS merge and the timing views) and
+then collects what you need into one folder, ``build/handoff/``. Set
+``HANDOFF_DIR`` to collect it elsewhere. The parasitics and the sign-off
+verdicts in the set are taken from the sign-off run of each level, so the set
+can be collected only after both levels have been signed off.
+``make signoff`` does this in the right order and collects the set after both
+sign-off runs. The set is not collected when a level's parasitics or the
+depth-bank map (``make bank-map``) are missing, or when the report of the
+sign-off run that extracted a level's parasitics does not list that level's
+final DEF as it is now.
 
 .. list-table::
    :header-rows: 1
 
-   * - Folder
-     - File
+   * - File
      - Contents
-   * - ``build/pse_part/final/``
-     - ``pse_part.gds``
-     - partition layout, with its pin shapes copied onto drawn metal
-   * -
-     - ``pse_part.def``
-     - routed partition after the ECO
-   * -
-     - ``pse_part.v``, ``pse_part_synth.v``
-     - routed netlist, and the synthesized netlist it was made from
-   * - ``build/pse_part/views/``
-     - ``pse_part.lef``
-     - abstract with pins, supply pins and obstructions
-   * -
-     - ``pse_part_slow.lib``, ``pse_part_typical.lib``, ``pse_part_fast.lib``
-     - timing views at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C, each
-       written in a separate session from the extracted partition
-   * - ``build/pse_top/final/``
-     - ``pse_top.gds``
-     - merged layout of the top with the four partitions
-   * -
-     - ``pse_top.lef``
-     - abstract of the block, leaving the notch free
-   * -
-     - ``pse_top.v``, ``pse_top.def``
-     - routed netlist and layout of the top
-   * -
-     - ``pse_top.spef``
-     - extracted parasitics of the top, from the kit's single set of RC rules
-   * -
-     - ``pse_top.sdc``
-     - constraints as the layout flow wrote them
-   * -
-     - ``pse_top_slow.lib``, ``pse_top_fast.lib``, ``pse_top_typical.lib``
-     - timing views of the block, one a corner, each written in a session of
-       its own from the constraints without port drivers; paths through the
-       SRAMs rest on their typical-only views and are estimates
+   * - ``pse_top/pse_top.gds``, ``pse_part/pse_part.gds``
+     - layouts; the top's contains the four partitions
+   * - ``LEVEL.v``
+     - layout netlist for timing, without fill, taps and decaps
+   * - ``LEVEL_lvs.v``
+     - layout netlist for LVS, with every physical cell and the supply
+       connections, written from the final database
+   * - ``LEVEL.lef``
+     - abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS 0.63 V 100 C, TT 0.7 V 25 C and FF 0.77 V 0 C
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics at SS, TT and FF from the level's sign-off run
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the two modes
+   * - ``pse_bank_map.csv``
+     - depth-bank map for memory test
+   * - ``integration.rst``
+     - this guide
+   * - ``manifest.csv``
+     - every file of the set and every kit view it needs
+   * - ``logs/``
+     - runs that wrote the constraints and the LVS netlists
 
-The constraints by mode are ``constraints/pse_top.sdc`` and
-``constraints/pse_part.sdc``. Each reads its mode (``func`` or ``shift``) from
-the variable ``SIGNOFF_MODE`` and counts its port budgets with the sign-off
-command's ``at_mean_arrival`` helper, which your timing tool must load.
+The kit has one set of RC rules, so the three parasitics files of a level
+hold the same extraction, and their SHA-256 in the manifest are equal. They
+are the parasitics on which sign-off timed the level. The layout flow's own
+extraction, from which the timing views were written, leaves out the via
+resistances that sign-off adds.
+
+The committed constraints (``constraints/pse_top.sdc`` and
+``constraints/pse_part.sdc``) pick their mode from ``SIGNOFF_MODE`` and count
+the port budgets with a helper of the sign-off command. The set's constraints
+are written by the timer after it has read them on the routed level, so your
+tool reads them without the helper. Each port budget counts from the clock pin
+of the register that ``-reference_pin`` names, which is the register nearest
+the mean clock arrival. The loads and drivers of the level's own ports are left
+out, since your design sets them.
+
+The manifest has one row for each file, with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``file``, ``level``, ``view``
+     - path in the set, ``pse_top``, ``pse_part`` or ``kit``, and kind of view
+   * - ``corner``, ``mode``
+     - SS, TT or FF for timing views and parasitics, ``func`` or ``shift``
+       for constraints
+   * - ``bytes``, ``sha256``
+     - size and SHA-256 of the file
+   * - ``in_set``, ``source``
+     - whether the file is in the folder, and where it was taken from
+   * - ``commit``, ``tree``
+     - the commit from which the set was collected, and whether the work tree
+       held changes
+   * - ``signoff``, ``signoff_report``
+     - the level's verdict and the report it was read from
+
+The verdict is read from the level's sign-off report
+(``build/signoff/LEVEL/report.json``). It is given as it stands only when that
+report lists the level's GDS, and every other file of the set that the run
+read (such as the partition's views at the top), with the set's SHA-256. A
+verdict for another version of any of them is written as ``stale``, one from a
+run that does not list the GDS (a run of some checks only) as
+``unconfirmed``, and a report without a verdict as ``missing``. The runs table (``runs/signoff.csv``) holds figures but no
+verdicts, so it is not read.
+
+The rows of level ``kit`` name the ASAP7 views that the netlists need, which
+the set does not copy: the technology LEF, the LVT and SLVT cell LEF and GDS,
+the cells' Liberty at each corner, and the LEF and Liberty of the three
+SRAMs. Each is named by its path in the ASAP7 platform of
+OpenROAD-flow-scripts, with the SHA-256 of the copy that the build read.
 
 Note these gaps in the hand-off:
 
 * The SRAMs have no layout in the kit, so their cells are empty in both GDS
   files. The memory release's layouts must be merged in their place.
-* The partition's parasitics stay in the layout flow's results and are not
-  copied to its final folder.
+* The SRAM Liberty views are typical only, so every timing figure through
+  them is an estimate.
 
-The depth-bank map that memory test needs is given in :doc:`plan`.
+View check
+----------
+
+``make check-views`` holds the top's own views to the RTL and to the routed
+top, because no sign-off run reads them. (The top's sign-off reads the
+partition's LEF and Liberty.) It checks three things:
+
+* The ports have the same names, directions and widths in ``rtl/pse_top.sv``,
+  the layout netlist, the LEF and each Liberty view.
+* Every signal pin can be reached from outside the outline. A straight wire on
+  the pin's layer, along that layer's routing direction, must run from the pin
+  across the edge and past the last shape of the abstract without coming
+  within the layer's spacing of any obstruction or other pin on that layer.
+  Each supply pin must have a shape that no obstruction on a higher layer
+  covers, and no shape of the abstract may lie outside the outline.
+* The setup and hold constraint of every input and the clock-to-output of
+  every output agree at SS and FF with the router's timing of the routed top,
+  which uses the sign-off parasitics of that corner.
+
+The timing is compared as a timing view states it. Each input arrives at the
+edge of each clock with no slew. Its setup constraint is the data delay to a
+register less that register's clock latency plus its setup time, and its hold
+constraint is the latency less the data delay plus the hold time, taking the
+largest over all registers. Recovery and removal count as setup and hold. Path
+delay exceptions do not change these figures, but a false path removes its
+check. Each output drives 10 fF, and its clock-to-output is timed without the
+on-chip derate, because your timing tool applies its own derate to the
+block's arcs as to any cell's. The combinational arcs from the resets to
+``in_ready`` and ``out_valid`` are not compared.
+
+A figure passes when the view and the layout agree within 2 ps plus 1% of the
+layout's figure, and an arc that only one of them has fails. The view and the check read the same database and
+constraints, so they can differ only by the parasitics (the views are written
+from the flow's extraction), by the view's tables between their load points
+and by the printed precision, which is 0.01 ps. An error in the view moves your
+slack at the port by the same amount. The smallest margin at these ports is
+the 8 ps of hold uncertainty, and 2 ps is a quarter of it. For long paths, 1%
+is the agreement that sign-off asks of a rebuilt Liberty view.
 
 Sign-off state
 --------------
