@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
 }
 puts "clock: [dict size $leaves] leaf nets on the ungated register tree"
 
-# Give each SRAM a clock buffer of its own beside its clock pin, fed from the net above
-# the nearest leaf. The SRAM then sees about the leaf's latency without loading a leaf
-# buffer, which was sized for its registers, with a long wire.
+# Give each SRAM a clock buffer of its own beside its clock pin, fed from the tree net two
+# levels above its nearest leaf. The bank is then clocked about one stage ahead of the
+# registers that drive its inputs, which covers most of its 50 ps input hold, while every
+# register stays on the balanced tree.
 set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set index 0
 foreach entry $::sram_clock_pins {
@@ -70,11 +71,12 @@ foreach entry $::sram_clock_pins {
             set best_distance $distance
         }
     }
-    set step [tree_parent $best]
-    if {$best eq "" || $step eq "" || [lindex $step 1]} {
-        utl::error FLW 302 "no upright tree net near $name"
+    set parent [expr {$best eq "" ? "" : [tree_parent $best]}]
+    set grandparent [expr {$parent eq "" ? "" : [tree_parent [lindex $parent 0]]}]
+    if {$grandparent eq "" || [lindex $parent 1] != [lindex $grandparent 1]} {
+        utl::error FLW 302 "no upright tree net two levels above the leaf near $name"
     }
-    set source [lindex $step 0]
+    set source [lindex $grandparent 0]
     set buffer [odb::dbInst_create $block $master clk_sram_buf_$index]
     set output [odb::dbNet_create $block clk_sram_$index]
     $output setSigType CLOCK
@@ -86,43 +88,6 @@ foreach entry $::sram_clock_pins {
     puts [format "clock: %-48s on its own buffer from %s" $name [$source getName]]
     incr index
 }
-detailed_placement
-
-# Clock each bank early against the registers that drive its inputs
-# A buffer in front of those registers' clock pins, one leaf net at a time, moves them
-# later by one stage, which covers most of the banks' 50 ps input hold. Registers on port
-# paths keep their place in the tree, so that port budgets still count from the mean.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set bank_inputs {}
-foreach cell [get_cells -filter "ref_name == fakeram7_128x64"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk"} { lappend bank_inputs $pin }
-    }
-}
-set port_registers {}
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    dict set port_registers [get_full_name [$pin instance]] 1
-}
-set data_inputs [get_ports -filter "direction == input" {in_* law_* drain_* rst_n}]
-foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-    dict set port_registers [get_full_name [$pin instance]] 1
-}
-set by_net {}
-foreach pin [get_fanin -to $bank_inputs -startpoints_only -flat] {
-    if {[get_property $pin direction] ne "input"} continue
-    if {[dict exists $port_registers [get_full_name [$pin instance]]]} continue
-    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set delayed 0
-set index 0
-dict for {net_name pins} $by_net {
-    insert_buffer -buffer_cell $::env(BANK_SKEW_BUFFER) -load_pins $pins \
-        -buffer_name clk_skew_buf_$index -net_name clk_skew_$index
-    incr delayed [llength $pins]
-    incr index
-}
-puts "clock: $delayed bank input registers on $index leaf nets clocked one stage later"
 detailed_placement
 
 # Reorder the scan chains by clock leaf

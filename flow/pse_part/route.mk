@@ -9,7 +9,6 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pse_part/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PART_SDC = $(PROJECT_ROOT)/constraints/pse_part.sdc
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
-export BANK_SKEW_BUFFER = BUFx4f_ASAP7_75t_L
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN = 5
