@@ -926,19 +926,26 @@ are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
      - 8 ns
    * - ``pse_part``
      - inputs and outputs in ``func``
-     - 800 ps
-     - 200 ps
+     - 780 ps
+     - 220 ps
    * - ``pse_part``
      - inputs and outputs in ``shift``
      - 2 ns
      - 8 ns
 
-The partition registers all its ports within a few microns of its pins. Its
-side of a port path is a port buffer, a short wire and the setup or
-clock-to-output of a register, which 200 ps covers together with the 30 ps
-uncertainty and the 5% derate. The top then has 800 ps for up to 150 um of
-repeated wire between the hub and a pin corner. These partition budgets are
-the project's and are not locked.
+Every partition port is registered, and its side of a port path is a port
+buffer, a wire and the setup or clock-to-output of a register, together with
+the 30 ps uncertainty and the 5% derate. The derate also counts against the
+mean arrival that the budget starts from, which costs about 10% of the 236 ps
+insertion at SS. Registers with a wide fanout are placed among their loads, up
+to 67 um from their pin (``in_sample_q[32]`` feeds 64 FIFO entries), and their
+inputs carry that wire and the hold buffers that FF asks for. With 200 ps the
+rebuilt partition missed setup by 0.6 ps on such inputs while hold at FF had
+17 ps to spare. The partition therefore keeps 220 ps. The top has the other
+780 ps for up to 150 um of repeated wire between the hub and a pin corner,
+and its worst setup path keeps more than 60 ps of that. Flat timing across
+both levels judges the real paths. These partition budgets are the project's
+and are not locked.
 
 Outside ``shift`` the scan ports carry nothing, so they get no setup check in
 ``func``, and their hold checks stay. ``scan_en`` changes only between shift

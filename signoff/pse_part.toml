@@ -17,8 +17,8 @@ sdc = ["constraints/pse_part.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.800]
-output_ns = [0.0, 0.800]
+input_ns = [0.0, 0.780]
+output_ns = [0.0, 0.780]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
