@@ -153,6 +153,7 @@ top_view = VIEW_ODB=$(TOP_FINAL)/pse_top.odb VIEW_SPEF=$(TOP_FINAL)/pse_top.spef
 views-top:
 	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_LEF=$(TOP_FINAL)/pse_top.lef \
 		$(call pnr_script,flow/pse_top/abstract.tcl,$(TOP_FINAL)/abstract.log)
+	python3 flow/pse_top/abstract_outline.py --def $(TOP_FINAL)/pse_top.def --lef $(TOP_FINAL)/pse_top.lef
 	$(call top_view,slow,$(TOP_SLOW_LIBS))
 	$(call top_view,fast,$(TOP_FAST_LIBS))
 	$(call top_view,typical,$(TOP_TYPICAL_VIEW_LIBS))
