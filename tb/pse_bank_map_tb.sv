@@ -6,7 +6,7 @@ module pse_bank_map_tb;
   localparam int GROUPS = 4;
   localparam int SET_BEATS = 4096;
   localparam int READY_LIMIT = 400;
-  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int STALL_CYCLES = 2000;
 
   // Start 0 and slope 1.0 put sample index s of every channel at depth s with phase 0
   localparam logic [38:0] LAW_ENTRY = 39'h10000;
@@ -67,6 +67,7 @@ module pse_bank_map_tb;
   int     beats_file;
   int     output_file;
   longint cycle = 0;
+  longint last_progress = 0;
   int     failures = 0;
   int     sent = 0;
   int     received = 0;
@@ -81,17 +82,28 @@ module pse_bank_map_tb;
 
   always @(posedge clk) cycle++;
 
+  // Flag unknown handshakes once the resets are released
+  bit checking = 1'b0;
+  bit reported = 1'b0;
+
+  always @(posedge clk) begin
+    if (checking && !reported && $isunknown({in_ready, in_error, out_valid})) begin
+      fail($sformatf("in_ready %b, in_error %b, out_valid %b", in_ready, in_error, out_valid));
+      reported = 1'b1;
+    end
+  end
+
   // Input beats
   function automatic logic [143:0] config_beat(logic [2:0] opcode, logic [139:0] payload);
     return {1'b1, opcode, payload};
   endfunction
 
-  function automatic logic [143:0] preset_beat(int address, logic [38:0] entry);
+  function automatic logic [143:0] preset_beat(int address, int count, logic [38:0] entry);
     logic [139:0] payload;
     payload = '0;
     payload[138:128] = 11'(address);
-    payload[121:120] = 2'd1;
-    payload[38:0] = entry;
+    payload[121:120] = 2'(count);
+    for (int k = 0; k < count; k++) payload[39 * k +: 39] = entry;
     return config_beat(3'd1, payload);
   endfunction
 
@@ -120,6 +132,7 @@ module pse_bank_map_tb;
     do @(posedge clk); while (in_ready !== 1'b1);
     $fdisplay(beats_file, "%036h", beat);
     sent++;
+    last_progress = cycle;
   endtask
 
   // Take every output beat
@@ -137,6 +150,7 @@ module pse_bank_map_tb;
       end
       $fdisplay(output_file, "%0d %b %b %032h", received, out_first, out_last, out_data);
       received++;
+      last_progress = cycle;
     end
   end
 
@@ -164,6 +178,8 @@ module pse_bank_map_tb;
     @(negedge clk);
     rst_n = 1'b1;
     out_ready = 1'b1;
+    @(posedge clk);
+    checking = 1'b1;
 
     // Record every bank write from the reset sweep on
     pse_bank_log::enabled = 1'b1;
@@ -176,8 +192,12 @@ module pse_bank_map_tb;
     if (in_ready !== 1'b1) fail($sformatf("in_ready still low %0d cycles after reset", READY_LIMIT));
     $display("bench: cycle %0d in_ready after the reset sweep", cycle);
 
-    // Load one law for every channel at angle 0 of preset 0, one angle a set
-    for (int c = 0; c < CHANNELS; c++) send(preset_beat(16 * c, LAW_ENTRY));
+    // Write the same law into all 16 angles of every channel of preset 0, and use one angle a set.
+    // A load copies every angle and the partitions take the highest start among them, so an entry
+    // left unwritten would load unknown starts.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int a = 0; a < 16; a += 3) send(preset_beat(16 * c + a, (a + 3 > 16) ? 16 - a : 3, LAW_ENTRY));
+    end
     send(config_beat(3'd3, 140'd0));
     send(config_beat(3'd4, 140'd0));
     $display("bench: cycle %0d preset 0 written and selected", cycle);
@@ -210,12 +230,15 @@ module pse_bank_map_tb;
     $finish;
   end
 
-  // Stop a run that hangs
-  initial begin
-    #(1.0 * WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: %0d beats sent and %0d received after %0d cycles", sent, received, WATCHDOG_CYCLES));
-    $display("BENCH FAIL %0d failures", failures);
-    $finish;
+  // Stop a run in which neither port moves, and keep its write record
+  always @(posedge clk) begin
+    if (cycle - last_progress > STALL_CYCLES) begin
+      fail($sformatf("no transfer at either port for %0d cycles: %0d beats sent, %0d received, in_ready %b, out_valid %b",
+                     STALL_CYCLES, sent, received, in_ready, out_valid));
+      $display("bench: %0d bank writes recorded in %s", pse_bank_log::dump(record_path), record_path);
+      $display("BENCH FAIL %0d failures", failures);
+      $finish;
+    end
   end
 
 endmodule
