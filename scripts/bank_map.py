@@ -415,7 +415,7 @@ def build(arguments):
             errors.append(f"{path} ({master}) is mapped {mapped.get(path, 0)} times")
     if errors:
         raise MapError(f"{len(errors)} map errors:\n  " + "\n  ".join(errors))
-    say(f"netlists: every macro mapped exactly once")
+    say("netlists: every macro mapped exactly once")
 
     # Place every macro at the top
     top_def = read_def(arguments.top_def)

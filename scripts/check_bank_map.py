@@ -183,7 +183,7 @@ def check(arguments):
         if len(beats) != len(output):
             problems.append(f"{len(beats)} output beats, the model gives {len(output)}")
         for number, (beat, (data, first, last)) in enumerate(zip(beats, output)):
-            if len(beat) != 4 or beat[3] in ("", None) or int(beat[3], 16) != data or \
+            if len(beat) != 4 or not re.fullmatch(r"[0-9a-fA-F]+", beat[3]) or int(beat[3], 16) != data or \
                     beat[1:3] != [str(int(first)), str(int(last))]:
                 problems.append(f"output beat {number} is {' '.join(beat)}, the model gives "
                                 f"{int(first)} {int(last)} {data:032x}")
