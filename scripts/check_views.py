@@ -410,12 +410,15 @@ def check_reach(abstract, outline, layers, order, path):
     shapes = [(f"OBS {layer}", layer, rect) for layer, rect in abstract.obstructions]
     for name, pin in abstract.pins.items():
         shapes.extend((f"pin {name}", layer, rect) for layer, rect in pin["shapes"])
-    outside = [(name, layer, rect) for name, layer, rect in shapes if not covered(rect, outline)]
-    for name, layer, rect in outside[:10]:
-        fault(f"{path}: {name} on {layer} at ({um(rect[0])} {um(rect[1])}) ({um(rect[2])} {um(rect[3])}) "
-              f"lies outside the outline")
-    if outside:
-        say(f"{len(outside)} shapes of the abstract lie outside the outline")
+    outside = {}
+    for name, layer, rect in shapes:
+        if not covered(rect, outline):
+            outside.setdefault((name, layer), []).append(rect)
+    for (name, layer), rects in sorted(outside.items()):
+        rect = rects[0]
+        shapes_of = f"{len(rects)} shapes of" if len(rects) > 1 else "a shape of"
+        reach = "reach" if len(rects) > 1 else "reaches"
+        fault(f"{path}: {shapes_of} {name} on {layer} {reach} outside the outline, such as ({um(rect[0])} {um(rect[1])}) ({um(rect[2])} {um(rect[3])})")
     by_layer = {}
     for name, layer, rect in shapes:
         by_layer.setdefault(layer, []).append((name, rect))
@@ -769,7 +772,7 @@ def compare_timing(corner, view_path, view, layout_path, layout):
         say(f"timing {corner}: {kind} of {base} against {clock}, {arcs}, worst view - layout {worst}")
         if row["over"]:
             _, difference, allowed, key = max(row["over"])
-            fault(f"timing {corner}: {kind} of {base} against {clock}: {len(row['over'])} of {row['count']} arcs "
+            fault(f"timing {corner}: {kind} of {base} against {clock}: {len(row['over'])} of {arcs} "
                   f"outside the tolerance, the farthest {key[1]} {key[3]}: view {view[key]:.2f} ps, "
                   f"layout {layout[key]:.2f} ps, off by {difference:+.2f} ps, allowed {allowed:.2f}")
         for side in ("view", "layout"):
