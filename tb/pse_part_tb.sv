@@ -206,6 +206,26 @@ module pse_part_tb;
   int credits_at_close = 0;
   int first_update_noted = -1;
 
+  // Staging credits that must come back
+  // A beat or marker is counted against the beats left at the third edge after the port takes
+  // it and frees its entry at the fifth.
+  localparam int COUNTED_DELAY = 3;
+  localparam int FREED_DELAY = 5;
+
+  typedef struct {
+    int at;
+    int left;
+  } take_t;
+
+  take_t takes [$];
+  int takes_counted = 0;
+  int takes_freed = 0;
+  int credits_since_reset = 0;
+  int beats_left_counted = STAGING_DEPTH + 1;
+  bit credit_due = 1'b0;
+  string credit_due_state = "";
+  int credits_due_met = 0;
+
   // Reporting
   function automatic void error(string message);
     errors++;
@@ -460,6 +480,12 @@ module pse_part_tb;
     credits_since_close = 0;
     credits_at_close = 0;
     first_update_noted = -1;
+    takes.delete();
+    takes_counted = 0;
+    takes_freed = 0;
+    credits_since_reset = 0;
+    beats_left_counted = STAGING_DEPTH + 1;
+    credit_due = 1'b0;
     for (int n = 0; n < SLOTS; n++) clear_slot(n);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int d = 0; d < DEPTHS; d++) begin
@@ -574,6 +600,10 @@ module pse_part_tb;
     owed_drain_credits++;
     words_drained++;
     if (outstanding_drain > DRAIN_CREDITS) error("drained word sent with no drain credit free");
+    if (swept_count < CHANNELS * DEPTHS) begin
+      error($sformatf("channel %0d depth %0d drained while %0d bank words still wait for the reset sweep",
+                      channel, depth, CHANNELS * DEPTHS - swept_count));
+    end
     if (!set_live(number)) begin
       error($sformatf("channel %0d depth %0d drained while set %0d has not started", channel, depth, number));
       return;
@@ -627,8 +657,11 @@ module pse_part_tb;
       end
       return;
     end
+    if (credit_due && in_credit !== 1'b1) error($sformatf("staging credit withheld with %s", credit_due_state));
+    if (credit_due && in_credit === 1'b1) credits_due_met++;
     if (in_credit === 1'b1) begin
       audit_credit();
+      credits_since_reset++;
       credits++;
       credits_since_close++;
       credits_returned++;
@@ -645,6 +678,33 @@ module pse_part_tb;
       last_channel = drain_channel;
       last_depth = drain_depth;
     end
+  endfunction
+
+  // Cycle bookkeeping: staging credits that the next edge must return
+  // Once every closed set has drained and the sweep is over, no channel can block, and the
+  // partition owes a credit back whenever fewer credits are out than beats are left in the set.
+  // A beat counted as closing the set leaves no limit.
+  function automatic void expect_credit();
+    int outstanding;
+    int owed;
+    bit close_entered;
+    while (takes_counted < takes.size() && takes[takes_counted].at + COUNTED_DELAY <= cycle) begin
+      beats_left_counted = takes[takes_counted].left < 0 ? STAGING_DEPTH + 1 : takes[takes_counted].left;
+      takes_counted++;
+    end
+    while (takes.size() > 0 && takes[0].at + FREED_DELAY <= cycle) begin
+      void'(takes.pop_front());
+      takes_counted--;
+      takes_freed++;
+    end
+    close_entered = 1'b0;
+    foreach (takes[k]) if (takes[k].at == cycle - 1 && takes[k].left < 0) close_entered = 1'b1;
+    outstanding = credits + takes.size() - takes_counted;
+    owed = takes_freed - credits_since_reset;
+    credit_due = owed > 0 && !close_entered && drain_number == input_set && release_edge >= 0
+                 && cycle >= release_edge + SWEEP_LIMIT && outstanding < beats_left_counted;
+    credit_due_state = $sformatf("%0d owed, %0d out and %0d beats left in set %0d", owed, outstanding,
+                                 beats_left_counted, input_set);
   endfunction
 
   // Cycle bookkeeping: idle
@@ -716,6 +776,7 @@ module pse_part_tb;
     reach_t beat;
     if (marker) begin
       entries.push_back('{take_edge, -1});
+      takes.push_back('{take_edge, -1});
       return;
     end
 
@@ -725,6 +786,7 @@ module pse_part_tb;
     left = (511 - index) * angles + (angle < angles ? angles - angle - 1 : 0);
     if (index == 511 && last_angle) left = -1;
     entries.push_back('{take_edge, left});
+    takes.push_back('{take_edge, left});
 
     beat.at = take_edge;
     beat.set_number = input_set;
@@ -865,6 +927,7 @@ module pse_part_tb;
 
   task automatic finish_bench();
     if (samples_measured == 0) error("no sample latency was measured");
+    note($sformatf("%0d staging credits came back at the first edge that the beats left allowed", credits_due_met));
     $display("FIGURE sample_latency %0d", max_latency < 0 ? 0 : max_latency);
     if (max_latency > LATENCY_LIMIT) error($sformatf("sample latency %0d above %0d", max_latency, LATENCY_LIMIT));
     if (errors == 0) begin
@@ -887,6 +950,7 @@ module pse_part_tb;
       fold_admission();
       read_bank_log();
       check_outputs();
+      expect_credit();
       check_audits();
       check_idle();
       check_ages();
@@ -1330,6 +1394,13 @@ module pse_part_tb;
       wait_idle();
     end
     send_set(2);
+    drain_all();
+
+    // Close an empty set while the sweep still runs over the cut set's partial sums
+    send_set(2, 120, 1);
+    note("reset in mid-traffic, then an end-of-set marker during the sweep");
+    apply_reset(2);
+    send_marker();
     drain_all();
   endtask
 
