@@ -49,6 +49,21 @@ module pse_bank_map_tb;
 
   always #0.5 clk = ~clk;
 
+  // Write the bank log to a file, one write a line (time in ns, row, data, instance), and
+  // return the number of writes, or -1 if the file cannot be opened. The shared log model
+  // writes no file, because the sign-off benches include it.
+  function automatic int dump_writes(string path);
+    int handle;
+    handle = $fopen(path, "w");
+    if (handle == 0) return -1;
+    foreach (pse_bank_log::writes[k]) begin
+      $fdisplay(handle, "%0.3f %0d %h %s", pse_bank_log::writes[k].at, pse_bank_log::writes[k].address,
+                pse_bank_log::writes[k].data, pse_bank_log::writes[k].where);
+    end
+    $fclose(handle);
+    return pse_bank_log::writes.size();
+  endfunction
+
   // Start the output clock off the core clock's edges
   initial begin
     #0.377;
@@ -219,7 +234,7 @@ module pse_bank_map_tb;
     if (in_error !== 1'b0) fail($sformatf("in_error is %b", in_error));
 
     // Dump the write record
-    written = pse_bank_log::dump(record_path);
+    written = dump_writes(record_path);
     if (written < 0) fail($sformatf("cannot write %s", record_path));
     else $display("bench: %0d bank writes recorded in %s", written, record_path);
     $fclose(beats_file);
@@ -235,7 +250,7 @@ module pse_bank_map_tb;
     if (cycle - last_progress > STALL_CYCLES) begin
       fail($sformatf("no transfer at either port for %0d cycles: %0d beats sent, %0d received, in_ready %b, out_valid %b",
                      STALL_CYCLES, sent, received, in_ready, out_valid));
-      $display("bench: %0d bank writes recorded in %s", pse_bank_log::dump(record_path), record_path);
+      $display("bench: %0d bank writes recorded in %s", dump_writes(record_path), record_path);
       $display("BENCH FAIL %0d failures", failures);
       $finish;
     end

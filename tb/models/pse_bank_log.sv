@@ -28,17 +28,4 @@ package pse_bank_log;
     writes.push_back(entry);
   endfunction
 
-  // Write the log to a file, one write a line (time in ns, row, data, instance), and
-  // return the number of writes, or -1 if the file cannot be opened
-  function automatic int dump(string path);
-    int handle;
-    handle = $fopen(path, "w");
-    if (handle == 0) return -1;
-    foreach (writes[k]) begin
-      $fdisplay(handle, "%0.3f %0d %h %s", writes[k].at, writes[k].address, writes[k].data, writes[k].where);
-    end
-    $fclose(handle);
-    return writes.size();
-  endfunction
-
 endpackage
