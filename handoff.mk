@@ -80,8 +80,8 @@ handoff_level = HANDOFF_LIBS='$(3)' HANDOFF_ODB=$(2) HANDOFF_SPEF=$(call handoff
 	$(call pnr_script,scripts/handoff_views.tcl,$(HANDOFF_DIR)/logs/$(1)_$(5).log)
 
 # Collect the set from the built views
-# The parasitics come from the levels' sign-off runs, because the layout flow extracts
-# once, without via resistance. A missing one stops the set.
+# The parasitics come from the levels' sign-off runs, because the layout flow's own
+# extraction is not the one that sign-off times. A missing one stops the set.
 handoff-set:
 	@missing=""; for file in $(HANDOFF_INPUTS); do test -s $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then \

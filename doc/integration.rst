@@ -284,8 +284,8 @@ final DEF as it is now.
 The kit has one set of RC rules, so the three parasitics files of a level
 hold the same extraction, and their SHA-256 in the manifest are equal. They
 are the parasitics on which sign-off timed the level. The layout flow's own
-extraction, from which the timing views were written, leaves out the via
-resistances that sign-off adds.
+extraction, from which the timing views are written, is made by another
+extractor and does not agree with them.
 
 The committed constraints (``constraints/pse_top.sdc`` and
 ``constraints/pse_part.sdc``) pick their mode from ``SIGNOFF_MODE`` and count
