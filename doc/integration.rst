@@ -289,12 +289,12 @@ extractor and does not agree with them.
 
 The committed constraints (``constraints/pse_top.sdc`` and
 ``constraints/pse_part.sdc``) pick their mode from ``SIGNOFF_MODE`` and count
-the port budgets with a helper of the sign-off command. The set's constraints
-are written by the timer after it has read them on the routed level, so your
-tool reads them without the helper. Each port budget counts from the clock pin
-of the register that ``-reference_pin`` names, which is the register nearest
-the mean clock arrival. The loads and drivers of the level's own ports are left
-out, since your design sets them.
+the port budgets with the sign-off command's ``at_mean_arrival`` procedure. The
+set's constraints are written by the timer after it has read them on the routed
+level, so your tool reads them without it. Each port budget counts from the
+clock pin of the register that ``-reference_pin`` names, which is the register
+nearest the mean clock arrival. The loads and drivers of the level's own ports
+are left out, since your design sets them.
 
 The manifest has one row for each file, with these columns:
 

@@ -60,9 +60,9 @@ cells at SS, TT and FF and the three SRAMs).
 
 As a test of the constraints as a chip would read them, each level's netlist,
 SS Liberty, SS parasitics and each mode's constraints from the set were read
-into OpenSTA 3.1.0 (``sta``) without the sign-off helper. Every file read with
-no warning beyond those of the kit's own Liberty files. The no-256x64 check
-read the set's 31 files and found the withdrawn SRAM in none.
+into OpenSTA 3.1.0 (``sta``) without the sign-off command's procedures. Every
+file read with no warning beyond those of the kit's own Liberty files. The
+no-256x64 check read the set's 31 files and found the withdrawn SRAM in none.
 
 View check
 ----------
