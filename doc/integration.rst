@@ -320,12 +320,12 @@ The manifest has one row for each file, with these columns:
 
 The verdict is read from the level's sign-off report
 (``build/signoff/LEVEL/report.json``). It is given as it stands only when that
-report lists the level's GDS, and every other file of the set that the run
-read (such as the partition's views at the top), with the set's SHA-256. A
-verdict for another version of any of them is written as ``stale``, one from a
-run that does not list the GDS (a run of some checks only) as
-``unconfirmed``, and a report without a verdict as ``missing``. The runs table (``runs/signoff.csv``) holds figures but no
-verdicts, so it is not read.
+report lists the level's GDS, and every other file of the set that the run read
+(such as the partition's views at the top), with the set's SHA-256. A verdict
+for another version of any of them is written as ``stale``, one from a run that
+does not list the GDS (a run of some checks only) as ``unconfirmed``, and a
+report without a verdict as ``missing``. The runs table (``runs/signoff.csv``)
+holds figures but no verdicts, so it is not read.
 
 The rows of level ``kit`` name the ASAP7 views that the netlists need, which
 the set does not copy: the technology LEF, the LVT and SLVT cell LEF and GDS,
@@ -371,13 +371,14 @@ block's arcs as to any cell's. The combinational arcs from the resets to
 ``in_ready`` and ``out_valid`` are not compared.
 
 A figure passes when the view and the layout agree within 2 ps plus 1% of the
-layout's figure, and an arc that only one of them has fails. The view and the check read the same database and
-constraints, so they can differ only by the parasitics (the views are written
-from the flow's extraction), by the view's tables between their load points
-and by the printed precision, which is 0.01 ps. An error in the view moves your
-slack at the port by the same amount. The smallest margin at these ports is
-the 8 ps of hold uncertainty, and 2 ps is a quarter of it. For long paths, 1%
-is the agreement that sign-off asks of a rebuilt Liberty view.
+layout's figure, and an arc that only one of them has fails. The view and the
+check read the same database and constraints, so they can differ only by the
+parasitics (the views are written from the flow's extraction), by the view's
+tables between their load points and by the printed precision, which is 0.01
+ps. An error in the view moves your slack at the port by the same amount. The
+smallest margin at these ports is the 8 ps of hold uncertainty, and 2 ps is a
+quarter of it. For long paths, 1% is the agreement that sign-off asks of a
+rebuilt Liberty view.
 
 Sign-off state
 --------------
