@@ -61,12 +61,14 @@ early-top-synth: synth-top
 		-D top_dir=$(TOP_DIR) -D part_views=$(TOP_PART_VIEWS)
 
 # Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, SDC
-# The set takes the levels' sign-off parasitics and verdicts, so under make signoff it is
-# collected by the own check no-256x64, after sign-off has run.
+# The set takes the levels' sign-off parasitics and verdicts, and the top's timing views are
+# written again from its sign-off parasitics, so under make signoff the set is collected by
+# the own check no-256x64, after sign-off has run.
 .PHONY: handoff signoff
 
 handoff: gds-part views-part route-top views-top
 ifeq ($(filter signoff,$(MAKECMDGOALS)),)
+	$(MAKE) --no-print-directory views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics
 	$(MAKE) --no-print-directory handoff-set
 endif
 
@@ -76,5 +78,6 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) || status=1; \
+	$(MAKE) views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -50,6 +50,14 @@ def outline(def_text, path):
     return points
 
 
+def drawn_layers(def_text):
+    """Routing layers that the DEF's nets draw on."""
+    layers = set()
+    for section in re.findall(r"^(?:SPECIAL)?NETS \d+ ;(.*?)^END (?:SPECIAL)?NETS", def_text, re.M | re.S):
+        layers.update(re.findall(r"\b(?:ROUTED|NEW|FIXED|COVER|SHIELD|RECT|POLYGON)\s+(\w+)", section))
+    return layers
+
+
 def main():
     parser = argparse.ArgumentParser(description="Cut a block abstract's obstructions to the die outline and "
                                                  "clear a way from each signal pin to the outline's edge")
@@ -58,8 +66,12 @@ def main():
     parser.add_argument("--macro", default="pse_top")
     args = parser.parse_args()
 
-    # Read the die outline and its notch
-    points = outline(read(args.def_path), args.def_path)
+    # Read the die outline, its notch and the layers that the layout draws on
+    def_text = read(args.def_path)
+    points = outline(def_text, args.def_path)
+    drawn = drawn_layers(def_text)
+    if not drawn:
+        fail(f"no routed layer in {args.def_path}")
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
     frame = (xs[0], ys[0], xs[-1], ys[-1])
@@ -108,12 +120,31 @@ def main():
                 if best[0] > 1e-9:
                     channels.setdefault(layer, []).append(best[1])
 
+    # Clip each pin shape to the die
+    # The grid's straps end a few nm outside the die, where a chip's own rails may run.
+    clipped_pins = 0
+
+    def clip_pin(match):
+        nonlocal clipped_pins
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        inside = (max(x0, frame[0]), max(y0, frame[1]), min(x1, frame[2]), min(y1, frame[3]))
+        if inside == (x0, y0, x1, y1):
+            return match.group(0)
+        clipped_pins += 1
+        return f"{match.group(1)}RECT {inside[0]:.4f} {inside[1]:.4f} {inside[2]:.4f} {inside[3]:.4f} ;"
+
+    obs_start = re.search(r"^\s*OBS\s*$", text, re.M)
+    pins_end = obs_start.start() if obs_start else len(text)
+    text = re.sub(r"^(\s*)RECT\s+([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)\s*;", clip_pin, text[:pins_end],
+                  flags=re.M) + text[pins_end:]
+
     # Rewrite the obstructions
     obs = re.search(r"^(\s*)OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
     if not obs:
         fail(f"{args.lef} has no OBS section")
     lines = []
     layer = None
+    dropped = set()
     before = after = 0
     for line in obs.group(2).splitlines():
         words = line.replace(";", " ").split()
@@ -121,7 +152,12 @@ def main():
             continue
         if words[0] == "LAYER":
             layer = words[1]
-            lines.append(f"    LAYER {layer} ;")
+            if layer in drawn or not layer.startswith(("M", "Pad")):
+                lines.append(f"    LAYER {layer} ;")
+            else:
+                dropped.add(layer)
+        elif words[0] == "RECT" and layer in dropped:
+            continue
         elif words[0] == "RECT" and len(words) == 5:
             rect = tuple(float(value) for value in words[1:5])
             clipped = (max(rect[0], frame[0]), max(rect[1], frame[1]), min(rect[2], frame[2]), min(rect[3], frame[3]))
@@ -138,7 +174,9 @@ def main():
         handle.write(text[:obs.start()] + section + text[obs.end():])
     count = sum(len(rects) for rects in channels.values())
     say(f"{before} obstruction rectangles became {after}, cut to the die and its notch, "
-        f"with {count} pin channels to the edge")
+        f"with {count} pin channels to the edge; {clipped_pins} pin shapes clipped to the die; "
+        (f"no obstruction on {', '.join(sorted(dropped))}, which the layout does not draw on" if dropped
+         else "obstructions on every layer they were on"))
 
 
 if __name__ == "__main__":

@@ -146,7 +146,11 @@ eco-top:
 TOP_TYPICAL_VIEW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*) \
 	$(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*)) \
 	$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_typical.lib
-top_view = VIEW_ODB=$(TOP_FINAL)/pse_top.odb VIEW_SPEF=$(TOP_FINAL)/pse_top.spef VIEW_DIR=$(TOP_FINAL) \
+# Sign-off's parasitics, where given as TOP_VIEW_PARASITICS=OUT/parasitics, stand in for the
+# flow's, whose nets carry about 14% more capacitance; make signoff writes the views again so.
+TOP_VIEW_PARASITICS ?=
+top_view_spef = $(if $(TOP_VIEW_PARASITICS),$(TOP_VIEW_PARASITICS)/$(1).spef,$(TOP_FINAL)/pse_top.spef)
+top_view = VIEW_ODB=$(TOP_FINAL)/pse_top.odb VIEW_SPEF=$(call top_view_spef,$(3)) VIEW_DIR=$(TOP_FINAL) \
 	VIEW_SDC=constraints/pse_top.sdc VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
 	$(call pnr_script,flow/pse_top/liberty.tcl,$(TOP_FINAL)/liberty_$(1).log)
 
@@ -154,9 +158,10 @@ views-top:
 	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_LEF=$(TOP_FINAL)/pse_top.lef \
 		$(call pnr_script,flow/pse_top/abstract.tcl,$(TOP_FINAL)/abstract.log)
 	python3 flow/pse_top/abstract_outline.py --def $(TOP_FINAL)/pse_top.def --lef $(TOP_FINAL)/pse_top.lef
-	$(call top_view,slow,$(TOP_SLOW_LIBS))
-	$(call top_view,fast,$(TOP_FAST_LIBS))
-	$(call top_view,typical,$(TOP_TYPICAL_VIEW_LIBS))
+	$(if $(TOP_VIEW_PARASITICS),test -f $(TOP_VIEW_PARASITICS)/SS.spef -a -f $(TOP_VIEW_PARASITICS)/FF.spef -a -f $(TOP_VIEW_PARASITICS)/TT.spef)
+	$(call top_view,slow,$(TOP_SLOW_LIBS),SS)
+	$(call top_view,fast,$(TOP_FAST_LIBS),FF)
+	$(call top_view,typical,$(TOP_TYPICAL_VIEW_LIBS),TT)
 	ls $(addprefix $(TOP_FINAL)/pse_top.,v spef sdc lef gds) $(TOP_FINAL)/pse_top_slow.lib \
 		$(TOP_FINAL)/pse_top_fast.lib $(TOP_FINAL)/pse_top_typical.lib
 
