@@ -17,6 +17,11 @@ module pse_top_tb;
   // beats of the cut set may still leave at three out_clk edges after rst_n falls.
   localparam int CUT_EDGES = 3;
   localparam real EDGE_WINDOW_NS = 0.300;
+  // A load into idle partitions holds the set's first beat in the input buffer for the hub's
+  // eight quiet cycles, the 256 copies and three cycles that flush the preset memory's reads.
+  // With the input kept full, the second beat fills the buffer and the third is taken this many
+  // cycles after the first.
+  localparam int LOAD_HOLD_CYCLES = 270;
 
   localparam int LAW_REALISTIC = 0;
   localparam int LAW_DENSE = 1;
@@ -113,23 +118,26 @@ module pse_top_tb;
 
   // Drive the output clock
   // The first edge is offset by an odd fraction of a nanosecond so that the two clocks
-  // drift through every phase against each other.
+  // drift through every phase against each other. A test may change out_period_ns, which
+  // takes effect at the next rising edge.
   initial begin
     real high_ns;
+    real cycle_ns;
     real core_ns;
     core_ns = 1.0;
     void'($value$plusargs("period_ns=%f", core_ns));
     out_period_ns = 1.333 * core_ns;
-    high_ns = $floor(out_period_ns * 500.0) / 1000.0;
-    out_period_ps = longint'($rtoi(high_ns * 1000.0 + 0.5)) + longint'($rtoi((out_period_ns - high_ns) * 1000.0 + 0.5));
     #0.377;
     forever begin
+      cycle_ns = out_period_ns;
+      high_ns = $floor(cycle_ns * 500.0) / 1000.0;
+      out_period_ps = longint'($rtoi(high_ns * 1000.0 + 0.5)) + longint'($rtoi((cycle_ns - high_ns) * 1000.0 + 0.5));
       out_edge_time = $realtime;
       out_rise_ps = now_ps();
       out_clk = 1'b1;
       #(high_ns);
       out_clk = 1'b0;
-      #(out_period_ns - high_ns);
+      #(cycle_ns - high_ns);
     end
   end
 
@@ -192,6 +200,11 @@ module pse_top_tb;
   int           out_window_edges = 0;
   bit           loss_allowed = 1'b0;
   bit           reset_fell = 1'b0;
+
+  bit           load_watch = 1'b0;
+  longint       load_first_beat = -1;
+  longint       load_first_cycle = -1;
+  longint       load_hold = -1;
 
   logic [127:0] workload_capture [2 * SET_BEATS];
 
@@ -404,7 +417,14 @@ module pse_top_tb;
         resync = 1'b1;
         return;
       end
-      if (select_pending || angles_pending) load_preset();
+      if (select_pending || angles_pending) begin
+        load_preset();
+        if (load_watch) begin
+          load_first_beat = accepted_beats;
+          load_first_cycle = cycle;
+          load_watch = 1'b0;
+        end
+      end
       if (!preset_loaded) begin
         raise_error("data beat with no preset loaded");
         return;
@@ -534,6 +554,7 @@ module pse_top_tb;
         in_taken = 1'b1;
         accepted_beats++;
         last_progress = cycle;
+        if (load_first_beat >= 0 && accepted_beats == load_first_beat + 2) load_hold = cycle - load_first_cycle;
         parse_beat(in_data);
       end
     end
@@ -1140,7 +1161,7 @@ module pse_top_tb;
     end
   endtask
 
-  function automatic void report_period(string what, int first, int second, longint limit);
+  function automatic void report_period(string what, int first, int second, longint limit, bit exact = 1'b0);
     longint period;
     if (second >= set_start_cycle.size()) begin
       fail($sformatf("%s: set %0d never started", what, second));
@@ -1149,6 +1170,7 @@ module pse_top_tb;
     period = set_start_cycle[second] - set_start_cycle[first];
     $display("bench: %s, sets %0d to %0d took %0d cycles", what, first, second, period);
     if (period > limit) fail($sformatf("%s: set period %0d cycles above %0d", what, period, limit));
+    if (exact && period < limit) fail($sformatf("%s: set period %0d cycles below %0d", what, period, limit));
   endfunction
 
   // Hold the output over a whole set of 16 angles and offer the next set at once, so that no
@@ -1375,6 +1397,20 @@ module pse_top_tb;
     configure(1, LAW_REALISTIC, 5, 1, 1);
     push_set(34, 1);
     wait_quiet();
+
+    // Output reset over one edge of an out_clk three times as fast as clk
+    // The read side's own synchronizer then releases before the core domain has retimed the
+    // reset for the write side, so only the handshake keeps the read side waiting.
+    push_set(35, 1);
+    wait_input_idle();
+    wait_received(received_beats + 300);
+    out_period_ns = 0.3 * period_ns;
+    repeat (8) @(posedge out_clk);
+    pulse_out_reset(1);
+    wait_received(received_beats + 300);
+    out_period_ns = 1.333 * period_ns;
+    push_set(36, 1);
+    wait_quiet();
   endtask
 
   task automatic run_backpressure();
@@ -1401,12 +1437,12 @@ module pse_top_tb;
   task automatic run_few_angles();
     int first;
 
-    // One angle
+    // One angle, where the merge paces every set from the third on
     configure(3, LAW_REALISTIC, 1, 1, 1);
     first = set_counter;
     for (int n = 0; n < 4; n++) push_set(100 + n, 1);
     wait_input_idle();
-    report_period("one angle", first + 2, first + 3, 8192);
+    report_period("one angle", first + 2, first + 3, 8192, 1'b1);
     $display("FIGURE set_cycles_one_angle %0d", set_start_cycle[first + 3] - set_start_cycle[first + 2]);
 
     // Three angles, reloading the same preset for the count alone
@@ -1532,12 +1568,18 @@ module pse_top_tb;
     push_beat(clear_beat());
     settle_error();
 
-    // Run a set on the surviving entries
+    // Run a set on the surviving entries, loaded into idle partitions with the input kept full
     write_apertures(1);
     push_beat(angles_beat(1));
     push_beat(select_beat(5));
+    push_idle(8);
+    load_watch = 1'b1;
     push_set(71, 1);
     wait_quiet();
+    $display("bench: a preset load into idle partitions held the input for %0d cycles", load_hold);
+    if (load_hold != LOAD_HOLD_CYCLES)
+      fail($sformatf("the third beat after a preset load came %0d cycles after the first, not %0d", load_hold,
+                     LOAD_HOLD_CYCLES));
   endtask
 
   task automatic run_dropped_beat();
