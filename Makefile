@@ -74,10 +74,11 @@ endif
 
 # Rebuild every level, run sign-off at each, then the own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_RUN_ARGS=--record makes the two runs the runs of record.
 signoff: handoff
 	status=0; \
-	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) || status=1; \
-	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
