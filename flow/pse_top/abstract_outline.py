@@ -88,11 +88,12 @@ def main():
         fail(f"the die in {args.def_path} has {len(points)} corners")
     edges = [(points[index], points[(index + 1) % len(points)]) for index in range(len(points))]
 
-    # Clear a way from each signal pin to the nearest edge of the outline
+    # Clear each signal pin and a way from it to the nearest edge of the outline
     text = read(args.lef)
     if not re.search(rf"MACRO\s+{re.escape(args.macro)}\b", text):
         fail(f"{args.lef} has no macro {args.macro}")
     channels = {}
+    reaches = 0
     for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         if re.search(r"\bUSE\s+(POWER|GROUND)\b", pin.group(2)):
             continue
@@ -117,8 +118,11 @@ def main():
                         best = gap
                 if best is None:
                     fail(f"pin {pin.group(1)} on {layer} faces no edge of the outline")
+                channels.setdefault(layer, []).append(
+                    (x0 - WIDE_SPACING, y0 - WIDE_SPACING, x1 + WIDE_SPACING, y1 + WIDE_SPACING))
                 if best[0] > 1e-9:
                     channels.setdefault(layer, []).append(best[1])
+                    reaches += 1
 
     # Clip each pin shape to the die
     # The grid's straps end a few nm outside the die, where a chip's own rails may run.
@@ -172,12 +176,11 @@ def main():
     section = f"{obs.group(1)}OBS\n" + "\n".join(lines) + "\n  END\n"
     with open(args.lef, "w") as handle:
         handle.write(text[:obs.start()] + section + text[obs.end():])
-    count = sum(len(rects) for rects in channels.values())
-    say(f"{before} obstruction rectangles became {after}, cut to the die and its notch, "
-        f"with {count} pin channels to the edge; {clipped_pins} pin shapes clipped to the die; "
-        (f"no obstruction on {', '.join(sorted(dropped))}, which the layout does not draw on" if dropped
-         else "obstructions on every layer they were on"))
-
+    layers = (f"no obstruction on {', '.join(sorted(dropped))}, which the layout does not draw on" if dropped
+              else "obstructions kept on every layer")
+    say(f"{before} obstruction rectangles became {after}, cut to the die and its notch, with a clearance "
+        f"around every signal pin and {reaches} channels to the edge; {clipped_pins} pin shapes clipped "
+        f"to the die; {layers}")
 
 if __name__ == "__main__":
     main()
