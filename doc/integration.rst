@@ -13,7 +13,7 @@ Outline and pins
 
 The block is an L-shaped ASAP7 hard macro whose die is a rectilinear polygon
 of six corners. Its top-right corner is notched for the beamformer, and the
-notch holds no shape of the block on any layer.
+notch holds no shape or obstruction of the block on any layer.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +71,20 @@ in the order listed.
      - 134
 
 The output pins end two M5 pitches (96 nm) below the notch edge, because the
-notch counts as a wide obstruction that needs 72 nm of M5 spacing. Your wires
-from the beamformer must reach down across that gap to the pin shapes. The
-notch's upright edge carries no pins, since it lies only 1.4 um from
-``u_part1``. Place the beamformer's input registers close to the notch's inner
-corner.
+notch counts as a wide obstruction that needs 72 nm of M5 spacing. They stay
+there, and the abstract (``pse_top.lef``) leaves your router the way to them.
+Its obstructions cover the L outline only, never the notch or the strip
+outside the die, and leave each signal pin clear by 72 nm on its layer, with
+a channel of that width from each notch pin up to the notch edge. Supply pins
+are clipped to the die, and nothing of the block lies on Pad above the M9
+straps. In the integration trial (``runs/integration_trial.rst``) a router
+reached all 359 signal pins of this abstract without a marker. The notch's
+upright edge carries no pins, since it lies only 1.4 um from ``u_part1``.
+Place the beamformer's input registers close to the notch's inner corner.
+
+Note that the abstract's ``SIZE`` is the bounding box. Your placer must take
+the notch from the block's DEF outline, or from a placement blockage that
+covers the bounding box less the notch.
 
 ``rst_n`` enters at the foot of the left edge, as near as that edge allows to
 ``in_ready``, because its assertion gates ``in_ready`` within the core cycle.
