@@ -82,9 +82,9 @@ reached all 359 signal pins of this abstract without a marker. The notch's
 upright edge carries no pins, since it lies only 1.4 um from ``u_part1``.
 Place the beamformer's input registers close to the notch's inner corner.
 
-Note that the abstract's ``SIZE`` is the bounding box. Your placer must take
-the notch from the block's DEF outline, or from a placement blockage that
-covers the bounding box less the notch.
+Note that the abstract's ``SIZE`` is the bounding box, which a placer takes
+as the block's own, notch included. Place the cells that go into the notch
+yourself and fix them there, as the trial does.
 
 ``rst_n`` enters at the foot of the left edge, as near as that edge allows to
 ``in_ready``, because its assertion gates ``in_ready`` within the core cycle.
