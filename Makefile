@@ -23,8 +23,11 @@ help:
 	@echo "make bench        sign-off function checks of both levels"
 	@echo "make sim-part     one partition bench run in the simulator (TEST=name)"
 	@echo "make sim-top      one top bench run in the simulator (TEST=name)"
-	@echo "make handoff      both levels to GDS with their hand-off views"
+	@echo "make handoff      both levels to GDS, then the hand-off set in build/handoff (needs sign-off runs)"
 	@echo "make signoff      everything from a clean checkout, then sign-off and the own checks"
+	@echo "make check-views  the top's hand-off views against the RTL and the routed top"
+	@echo "make bank-map     the depth-bank map from the final layouts (bank-map-proof adds its bench)"
+	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
 test: lock model-test bench ci-flow
@@ -67,6 +70,7 @@ early-top-synth: synth-top
 .PHONY: handoff signoff
 
 handoff: gds-part views-part route-top views-top
+	$(MAKE) --no-print-directory bank-map
 ifeq ($(filter signoff,$(MAKECMDGOALS)),)
 	$(MAKE) --no-print-directory views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics
 	$(MAKE) --no-print-directory handoff-set

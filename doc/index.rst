@@ -12,3 +12,4 @@ with four copies of one hardened partition.
    plan
    design_review
    integration
+   bank_map
