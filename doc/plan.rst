@@ -724,11 +724,10 @@ The tree is built by the flow's tree builder on the placed partition, with
 ``BUFx4f_ASAP7_75t_L`` cells added by ``flow/pse_part/post_cts.tcl``:
 
 * Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
-  net above its nearest leaf, so that it sees about the leaf's latency.
-* The registers that drive bank inputs, port registers excepted, get one
-  buffer in front of their clock pins on each leaf net. The banks are then
-  clocked one stage earlier than those registers, which covers most of the
-  macros' 50 ps input hold without hold buffers on about 1,200 inputs.
+  tree net two levels above its nearest leaf. The banks are then clocked about
+  one stage earlier than the registers that drive their inputs, which covers
+  most of the macros' 50 ps input hold without hold buffers on about 1,200
+  inputs, and every register stays on the balanced tree.
 
 The constraints are read again with the tree built, so that port budgets
 count from the mean clock arrival, and then setup and hold are repaired at SS
@@ -782,11 +781,26 @@ is built (``flow/pse_top/post_cts.tcl``).
    * - ``out_clk`` spread over its flops
      - 3.2 ps
 
-No limit applies to the spread over the whole block. The project's own
-check (``own_checks.rst``) holds it to 5% of the period (50 ps), which is the
-share that sign-off allows at port registers, and fails at both levels.
-Sign-off's clocks check passes at both levels, and flat timing across the
-hierarchy meets (+15.6 ps setup, +9.0 ps hold).
+Clock spread
+~~~~~~~~~~~~
+
+No locked limit applies to the spread of clock arrivals over the flops, so
+the bound comes from the budgets. Each level times its ports from its own mean
+arrival with no outside delay for hold, and only flat timing sees a path
+between the levels whole. A register that launches such a path can therefore
+be early against the capturing level's mean by no more than its own
+clock-to-output, less the hold time and the 8 ps hold uncertainty. For the
+fastest scan flop at FF (``SDFHx1_ASAP7_75t_SL``, 46 ps) that is
+46 - 7 - 8 = 31 ps. With both levels balanced on one mean, the flops can then
+spread over 62 ps at FF, or 98 ps at SS, where the tree's insertion is 1.59
+times as long. On setup a late launch spends its lateness from the 780 ps that
+the top has outside a partition port, where the top's worst path keeps over
+60 ps, so hold binds first.
+
+The own check ``clock-tree`` holds the spread over every flop of each level
+and of the whole block to 50 ps, 5% of the period, at SS, TT and FF. That is
+under both derived figures, and leaves the rest for the wire and the hold
+margins that the budgets do not count.
 
 ``out_clk`` feeds only the read side of the output FIFO and the output
 registers at the notch edge. The output FIFO pointers, the reset
