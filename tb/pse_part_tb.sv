@@ -223,7 +223,8 @@ module pse_part_tb;
   int credits_since_reset = 0;
   int beats_left_counted = STAGING_DEPTH + 1;
   bit credit_due = 1'b0;
-  string credit_due_state = "";
+  int due_owed = 0;
+  int due_outstanding = 0;
   int credits_due_met = 0;
 
   // Reporting
@@ -657,7 +658,10 @@ module pse_part_tb;
       end
       return;
     end
-    if (credit_due && in_credit !== 1'b1) error($sformatf("staging credit withheld with %s", credit_due_state));
+    if (credit_due && in_credit !== 1'b1) begin
+      error($sformatf("staging credit withheld with %0d owed, %0d out and %0d beats left in set %0d", due_owed,
+                      due_outstanding, beats_left_counted, input_set));
+    end
     if (credit_due && in_credit === 1'b1) credits_due_met++;
     if (in_credit === 1'b1) begin
       audit_credit();
@@ -685,8 +689,6 @@ module pse_part_tb;
   // partition owes a credit back whenever fewer credits are out than beats are left in the set.
   // A beat counted as closing the set leaves no limit.
   function automatic void expect_credit();
-    int outstanding;
-    int owed;
     bit close_entered;
     while (takes_counted < takes.size() && takes[takes_counted].at + COUNTED_DELAY <= cycle) begin
       beats_left_counted = takes[takes_counted].left < 0 ? STAGING_DEPTH + 1 : takes[takes_counted].left;
@@ -699,12 +701,10 @@ module pse_part_tb;
     end
     close_entered = 1'b0;
     foreach (takes[k]) if (takes[k].at == cycle - 1 && takes[k].left < 0) close_entered = 1'b1;
-    outstanding = credits + takes.size() - takes_counted;
-    owed = takes_freed - credits_since_reset;
-    credit_due = owed > 0 && !close_entered && drain_number == input_set && release_edge >= 0
-                 && cycle >= release_edge + SWEEP_LIMIT && outstanding < beats_left_counted;
-    credit_due_state = $sformatf("%0d owed, %0d out and %0d beats left in set %0d", owed, outstanding,
-                                 beats_left_counted, input_set);
+    due_outstanding = credits + takes.size() - takes_counted;
+    due_owed = takes_freed - credits_since_reset;
+    credit_due = due_owed > 0 && !close_entered && drain_number == input_set && release_edge >= 0
+                 && cycle >= release_edge + SWEEP_LIMIT && due_outstanding < beats_left_counted;
   endfunction
 
   // Cycle bookkeeping: idle
