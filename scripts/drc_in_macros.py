@@ -387,6 +387,9 @@ def main():
         say(f"{rule}: {explained} of {len(found)} markers explained, "
             f"on {len(shapes)} {'pin and rail pairs' if rule == args.gap_rule else 'rails'} of the abstracts "
             f"in {len(places)} of {len(instances)} SRAM instances")
+        for master in sorted({key[0] for key in shapes}):
+            names = set().union(*(names for key, names in shapes.items() if key[0] == master))
+            say(f"{rule}: {master}: {sum(key[0] == master for key in shapes)} shapes in {len(names)} instances")
         if explained:
             say(f"{rule}: {', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}; "
                 f"each shape carries markers in {seen[0]} to {seen[-1]} instances")
