@@ -1,0 +1,193 @@
+DRC markers on the SRAM abstracts
+=================================
+
+The top's DRC fails two rules that stock blocks do not break, M4.S.2 and
+M4.W.3, and every marker of both lies on a partition SRAM. The own check
+``make drc-macros`` stands in for them. It now shows, marker by marker, which
+shapes of the SRAM's LEF and which metal of the layout each marker measures.
+Before, it only showed that each marker lies inside an SRAM outline, which a
+routed wire too close to an SRAM pin would also have passed.
+
+Cause
+-----
+
+The SRAM cells are empty in the flow's GDS at both levels. In the partition's
+own run, sign-off draws each SRAM from its LEF pins and leaves out the markers
+that fall on them. At the top the partitions' SRAMs are not macros of the
+top's database, so sign-off draws nothing for them and counts every marker
+there. Its note names only the top's own SRAMs as black boxes:
+
+.. code-block:: text
+
+   note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_2048x39
+
+What the deck measures at the top is therefore the partition's own metal on
+each SRAM, with the SRAM's rails and pins missing under it:
+
+- Each landing of the partition grid's M4 to M5 vias on a supply rail is
+  96 nm tall, the height of the rail, and 136 to 216 nm wide. Both of its
+  96 nm ends break M4.W.3. With the rail drawn under it, the landing is part
+  of a 16.6 um rail (about 6 um on the law macros) and has no such end.
+- Where a grid strap crosses the start of a rail, its landing starts at the
+  rail's start. Its end then faces the end of the wire on a signal pin 24 nm
+  away, which is exactly the pin and rail gap of the LEF, and both edges break
+  M4.S.2. The partition's run leaves out the same gap between the drawn pin
+  and rail.
+
+Note that the markers lie on the law macros (fakeram_32x46) as well as on the
+banks (fakeram7_128x64).
+
+The check
+---------
+
+``scripts/drc_in_macros.py`` maps every M4 rectangle of both LEFs into each
+SRAM of the partition DEF, and then into the four partition instances of the
+top DEF, in all eight DEF orientations. Sign-off writes each marker of these
+rules as one vertical edge, because the deck outputs the edges of each pair
+one by one. The check maps every marker back into the frame of the SRAM that
+holds it and explains it only when all of the following hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - On the LEF
+     - In the top GDS (drawn M4 and its pin datatype)
+   * - M4.S.2
+     - one of the two facing ends of a signal pin and a supply rectangle less
+       than 40 nm apart on one track, over exactly their common height
+     - the pin side ends on metal that covers part of the pin and nothing else
+       inside the outline, the rail side ends on metal that lies on the rail
+       and fills its height, the gap holds no metal, and all other metal of
+       the SRAM within 40 nm is a pin's or a rail's
+   * - M4.W.3
+     - across a supply rectangle over its full height, inside its length
+     - the metal with an edge on the marker lies on that rail and fills its
+       height
+   * - both
+     -
+     - no shape of the top's own wiring (one not reached through a partition
+       instance) lies within 40 nm or in the measured metal
+
+Each marker is therefore at the same place relative to the SRAM's origin and
+orientation in every instance that carries it. The check prints every marker
+that it does not explain, with its place and the reason, and then fails. It
+also fails on a missing or unreadable input, a line that is not a rule and
+four numbers, or a rule with no marker at all.
+
+Run
+---
+
+The markers came from
+``signoff run signoff/pse_top.toml -j 4 --only drc --out build/drc_stand/drc``
+(sign-off 1.6d), which ran from 10:39 to 12:07 while HEAD was ``0433235``. It
+read the top of 10:37, routed on the partition of 10:32. Both were built from
+the RTL and flow of ``0433235`` with changes in the working tree that were not
+yet committed.
+The deck ran on 270 of the die's 1,350 windows, the default draw. The top was
+rebuilt at 11:00 during the run, after the windows had been cut (10:45 to
+10:47), so the hashes in the run's ``report.json`` are those of the later
+files. The check ran at
+``994f890`` on copies of the 10:37 layout taken before the run:
+
+.. code-block:: text
+
+   make drc-macros OWN_TOP_DRC=build/drc_stand/drc/drc/violations.txt \
+       OWN_DRC_TOP_DEF=build/drc_stand/layout/pse_top.def \
+       OWN_DRC_TOP_GDS=build/drc_stand/layout/pse_top.gds \
+       OWN_PART_DEF=build/drc_stand/layout/pse_part.def
+
+Sign-off still reports both rules, with the same counts as before:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 5 items passed, 5327 s
+           fail rule/M4.S.2: 102 of 'Min. horizontal spacing between M4 : 40nm' at (17.78, 163.40) in pse_top, ...
+           fail rule/M4.W.3: 6812 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (235.96, 137.86) in pse_top, ...
+           note: the deck ran on 270 of the die's 1350 windows; --seed draws others
+   SIGNOFF PARTIAL pse_top (not signed off): 0 passed; open: drc; ...
+
+The check explained every marker:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 102 of 102 markers explained, on 24 pin and rail pairs of the abstracts in 9 of 72 SRAM instances
+   drc-macros: M4.S.2: 51 on the pin side, 51 on the rail side; each shape carries markers in 1 to 3 instances
+   drc-macros: M4.S.2: cells that hold the measured metal, by markers: pse_part 102, VIA_VIA45_1_3_58_58 88, VIA_VIA45_1_2_58_58 14
+   drc-macros: M4.W.3: 6812 of 6812 markers explained, on 85 rails of the abstracts in 50 of 72 SRAM instances
+   drc-macros: M4.W.3: fakeram7_128x64: 56 shapes in 42 instances
+   drc-macros: M4.W.3: fakeram_32x46: 29 shapes in 8 instances
+   drc-macros: M4.W.3: 6731 across the rail, 81 at the rail's end; each shape carries markers in 1 to 25 instances
+   drc-macros: M4.W.3: cells that hold the measured metal, by markers: VIA_via4_5_216_96_2_1_250_58 6650, VIA_VIA45_1_3_58_58 142, VIA_VIA45_1_2_58_58 20
+   drc-macros: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Explained
+     - LEF shapes
+     - SRAM instances
+     - Metal measured
+   * - M4.S.2
+     - 102
+     - 102
+     - 24 pin and rail pairs of fakeram7_128x64
+     - 9 of 72
+     - pin wires and the grid's landings at a rail's start
+   * - M4.W.3
+     - 6,812
+     - 6,812
+     - 85 rails (all 56 of fakeram7_128x64 and all 29 of fakeram_32x46)
+     - 50 of 72 (42 banks, 8 law macros)
+     - the grid's via landings
+
+The same markers are also all explained on the layout rebuilt at 11:00, whose
+SRAM placement and grid over the SRAMs are unchanged.
+
+Bad cases
+---------
+
+``make drc-macros-case`` writes the small layout of
+``tests/cases/drc_macros_layout`` with its generator and runs three marker
+files against it. Each must fail with its own count and reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bad markers
+     - Outline test before
+     - This check
+   * - ``tests/cases/drc_macros``
+     - one M4.S.2 marker between the two partitions
+     - fail
+     - fail: ``M4.S.2 not explained: (35 10) (35 10.024) um, in no partition SRAM``
+   * - ``wire_in_gap.txt``
+     - a pin's end and a routed wire 20 nm from it, inside the outline
+     - pass
+     - fail: ``(17.756 2.352) (17.756 2.376) um, in u_part0/u_bank, on no pin
+       and rail gap of its abstract``, and the same for the pin's end
+   * - ``top_wire.txt``
+     - a pin and rail gap of the LEF where a top wire joins the landing
+     - pass
+     - fail: ``(57.752 27.768) (57.752 27.792) um, in u_part1/u_bank: the
+       top's own wiring lies within 0.04 um``, and ``the top's own wiring is
+       part of the metal it measures`` for the pin's end
+
+Every case also holds markers that the check must explain, and it did.
+
+Not checked
+-----------
+
+- The GDS carries no nets, so the check does not show that a landing is on
+  the net of the rail under it, nor that a pin wire is on the pin's net. That
+  is left to the partition's lvs, which traces the metal to the SRAMs' LEF
+  pins.
+- The deck ran on a fifth of the die, and markers in the other windows were
+  not read.
+- The real SRAM layout is not available, so it is not known whether the LEF's
+  own 24 nm pin and rail gap is a fault of the SRAM itself.
+- Only the partitions' SRAMs were mapped. A marker on the top's own SRAMs
+  would fail the check, since sign-off leaves those out.
