@@ -1386,9 +1386,28 @@ module pse_top_tb;
     push_set(32, 1);
     wait_quiet();
 
-    // Both resets together while a set drains
+    // Output resets over one edge of an out_clk three times as fast as clk, just after a clk edge
+    // The core domain retimes each reset for the write side at the second clk edge, while the read
+    // side's own synchronizer releases well before that, so only the handshake keeps it waiting.
+    // The second reset follows five beats after the first, so that the write pointer is not zero.
     push_set(33, 1);
     wait_input_idle();
+    wait_received(received_beats + 300);
+    out_period_ns = 0.3 * period_ns;
+    repeat (8) @(posedge out_clk);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      wait_received(received_beats + 5);
+      @(posedge clk);
+      #(0.05 * period_ns);
+      drive_reset(1'b1, 1'b0);
+      @(posedge out_clk);
+      #(0.1 * period_ns);
+      drive_reset(1'b1, 1'b1);
+    end
+    wait_received(received_beats + 300);
+    out_period_ns = 1.333 * period_ns;
+
+    // Both resets together while the set drains
     wait_received(received_beats + 300);
     fork
       pulse_core_reset(4);
@@ -1396,20 +1415,6 @@ module pse_top_tb;
     join
     configure(1, LAW_REALISTIC, 5, 1, 1);
     push_set(34, 1);
-    wait_quiet();
-
-    // Output reset over one edge of an out_clk three times as fast as clk
-    // The read side's own synchronizer then releases before the core domain has retimed the
-    // reset for the write side, so only the handshake keeps the read side waiting.
-    push_set(35, 1);
-    wait_input_idle();
-    wait_received(received_beats + 300);
-    out_period_ns = 0.3 * period_ns;
-    repeat (8) @(posedge out_clk);
-    pulse_out_reset(1);
-    wait_received(received_beats + 300);
-    out_period_ns = 1.333 * period_ns;
-    push_set(36, 1);
     wait_quiet();
   endtask
 
