@@ -273,6 +273,11 @@ partitions' law memories, one entry a cycle. It then takes the beat. A select
 of the preset that is already active reloads it, which is how new apertures or
 rewritten entries take effect.
 
+A load into idle partitions holds the set's first beat for the hub's eight
+quiet cycles, the 256 copies and three cycles that flush the preset memory's
+reads. With ``in_valid`` held high, the second beat fills the input buffer,
+and the third is taken exactly 270 cycles after the first.
+
 Data beats that arrive while no preset has been loaded since reset are
 dropped and set ``in_error``. A ``SET_ANGLES`` then stays pending until the
 first load.
