@@ -98,9 +98,16 @@ cts-top: place-top
 # them at the slow corner: $(call final_views,VARIANT)
 TOP_FINAL := $(TOP_DIR)/final
 
+# The flow merges the GDS again at each call, with a new date in its header. The final files
+# stay as they are while the routed DEF and the partition's GDS are unchanged, so that they
+# remain the files that sign-off read.
+final_inputs = sha256sum $(TOP_ORFS)/results/asap7/pse_top/$(1)/6_final.def $(TOP_PART_GDS) | cut -d' ' -f1
 final_views = mkdir -p $(TOP_FINAL) && \
-	for kind in odb def gds v spef sdc; do \
+	if [ -f $(TOP_FINAL)/inputs.sha256 ] && [ "$$($(final_inputs))" = "$$(cat $(TOP_FINAL)/inputs.sha256)" ]; then \
+		echo "final: routed DEF and partition GDS unchanged, $(TOP_FINAL) kept"; \
+	else for kind in odb def gds v spef sdc; do \
 		cp $(TOP_ORFS)/results/asap7/pse_top/$(1)/6_final.$$kind $(TOP_FINAL)/pse_top.$$kind; done && \
+		$(final_inputs) > $(TOP_FINAL)/inputs.sha256; fi && \
 	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_SPEF=$(TOP_FINAL)/pse_top.spef CLOCK_TREE_BUILT=1 \
 		TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(TOP_FINAL) \
 		TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
