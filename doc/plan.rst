@@ -739,17 +739,19 @@ and FF.
    * - Figure
      - Signed off
    * - mean arrival at the registers
-     - 228 ps at SS, 138 ps at FF
+     - 225 ps at SS, 136 ps at FF
    * - skew among the registers
-     - 43.7 ps
+     - 26.4 ps
    * - port registers from the mean arrival
      - at most 13 ps (limit 50 ps)
-   * - insertion delay in the timing views
-     - 198 to 252 ps at SS, 121 to 159 ps at FF
+   * - spread over every flop (own check, 50 ps)
+     - 28.5 ps at SS, 24.4 ps at TT, 25.8 ps at FF
+   * - insertion delay in the timing views, over the tables' slews
+     - 193 to 285 ps at SS, 117 to 191 ps at FF
 
-These figures are from ``pse_part_signoff.rst`` (``a428f56``), and the view
-delays from ``pse_top_final.rst`` (``8415b15``). The bank hold margin rests on
-the typical SRAM view and is an estimate.
+These figures are from the partition's sign-off of record at ``6a860fb``
+(``pse_part_signoff.rst``) and ``make clock-tree`` on its parasitics. The
+bank hold margin rests on the typical SRAM view and is an estimate.
 
 Top
 ~~~
@@ -763,23 +765,27 @@ between the middle and the hub. One at the hub (x 289.47 um) drives
 ``u_part1`` and ``u_part3``, and a third at the hub is the root of the top
 region's tree, behind three delay buffers. The tree builder keeps the trunk
 and the taps, balances the gated branches of the region, and reads the
-partition's insertion delay from its views. Because it gave back delay put only
-ahead of the region's root, one more buffer goes in at the root after the tree
-is built (``flow/pse_top/post_cts.tcl``).
+partition's insertion delay from its views. The delay buffers ahead of the
+region's root were set from measured arrivals against the rebuilt partition's
+views, and the region's mean arrival lies within 1 ps of the partitions' at SS
+and 2 ps at FF (``runs/clock_spread.rst``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure at SS, top signed off at ``185f10c``
+   * - Figure at SS, release 1.0 (``6a860fb``)
      - Value
    * - four partitions' flops
-     - 406.8 to 464.5 ps, each partition's mean within 2 ps of the others
+     - 420.8 to 452.2 ps, mean 436.5 ps
    * - the top's own flops
-     - 447.4 to 465.9 ps
+     - 430.0 to 445.9 ps, mean 437.2 ps
    * - spread over every flop of the block
-     - 59.1 ps (the partition alone 54.8 ps)
+     - 31.4 ps (the partition alone 28.5 ps)
    * - ``out_clk`` spread over its flops
-     - 3.2 ps
+     - 4.1 ps
+
+These figures come from ``make clock-tree`` on the sign-off parasitics of the
+release's runs of record.
 
 Clock spread
 ~~~~~~~~~~~~
@@ -823,27 +829,27 @@ The design uses full scan with clock gating.
      - Top-level ports
    * - ``pse_part`` copy p
      - 8
-     - 802
+     - 801 or 802
      - ``clk``
      - ``scan_in[8p+7:8p]``, ``scan_out[8p+7:8p]``
    * - ``pse_top``
      - 4
-     - 973
+     - 975 or 976
      - ``clk``
      - ``scan_in[35:32]``, ``scan_out[35:32]``
    * - ``pse_top``
      - 1
-     - 145
+     - 146
      - ``out_clk``
      - ``scan_in[36]``, ``scan_out[36]``
 
-The chains hold 29,701 scan flops in all (``own_checks.rst``, ``baabc23``).
+The chains hold 29,704 scan flops in all (``own_checks.rst``, release 1.0).
 Each chain has a separate top-level port pair, so no chain crosses a clock
 domain and no lockup latch is needed. Flops are swapped to scan flops after the
 floorplan and stitched by location after global placement, with each chain's
 first and last flop next to its scan ports. ASAP7 scan flops have only a QN
-output, so a chain of odd length (973, 145) inverts its data and one of even
-length (802) does not.
+output, so a chain of odd length (801, 975) inverts its data and one of even
+length (802, 976, 146) does not.
 
 In the partition each chain is ordered again by clock leaf once the tree is
 built (``flow/common/scan_reorder.tcl``). A hop between two leaves fails hold

@@ -183,3 +183,34 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2, M4.W.3, all on SRAM abstracts
      - 3,051
+   * - ``pse_part`` clock tree with SRAMs two levels up and no delayed registers (:doc:`clock_spread`)
+     - sign-off, slack only
+     - -2.0
+     - -3.7
+     - +2.6
+     - not read
+     - not run
+     - 9,923
+   * - ``pse_part`` release 1.0, port budget 220 ps, of record (:doc:`pse_part_signoff`)
+     - sign-off, pass
+     - +19.6
+     - 0
+     - +7.9
+     - not read
+     - 0
+     - 9,859
+   * - ``pse_top`` release 1.0, region balanced on the rebuilt partition, of record (:doc:`pse_top_signoff`)
+     - sign-off, drc open
+     - +52.5
+     - 0
+     - +8.6
+     - 0
+     - M4.S.2 102, M4.W.3 6,963, all on the partitions' SRAMs
+     - 3,023
+
+Records of checks and of the release, which made no layout of their own:
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`mutants`
+(the surviving mutants and the tests that now catch them), :doc:`drc_macros`
+(the top's DRC tool items and a second draw of windows at each level),
+:doc:`handoff` (the hand-off set and the top's view check),
+:doc:`integration_trial` and :doc:`bank_map`.

@@ -146,6 +146,62 @@ The check explained every marker:
 The same markers are also all explained on the layout rebuilt at 11:00, whose
 SRAM placement and grid over the SRAMs are unchanged.
 
+Release 1.0 and a second draw
+-----------------------------
+
+Sign-off's deck runs on a drawn fifth of the windows. On the layouts of release
+1.0 (``6a860fb``, routed DEF equal in the working build and the clean clone),
+drc ran once more at each level with ``--seed 2``, each with its own output
+folder, and ``make drc-macros`` read both draws of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Windows
+     - Verdict
+     - M4.S.2
+     - M4.W.3
+     - Stock markers
+   * - ``pse_part``, run of record
+     - 42 of 210
+     - pass
+     - none
+     - none
+     - 30,635
+   * - ``pse_part``, ``--seed 2`` (``build/drc_seed2_part``)
+     - 42 of 210
+     - pass
+     - none
+     - none
+     - 32,044
+   * - ``pse_top``, run of record
+     - 270 of 1,350
+     - open
+     - 102, all explained
+     - 6,963, all explained
+     - 461,851
+   * - ``pse_top``, ``--seed 2`` (``build/drc_seed2_top``)
+     - 270 of 1,350
+     - open
+     - 124, all explained
+     - 7,542, all explained
+     - 465,875
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 124 of 124 markers explained, on 24 pin and rail pairs of the abstracts in 8 of 72 SRAM instances
+   drc-macros: M4.W.3: 7542 of 7542 markers explained, on 85 rails of the abstracts in 44 of 72 SRAM instances
+   drc-macros: M4.W.3: 7436 across the rail, 106 at the rail's end; each shape carries markers in 1 to 21 instances
+   drc-macros: PASS
+
+In the run of record the check explained 102 of 102 M4.S.2 markers on 24 pin
+and rail pairs in 9 SRAMs and 6,963 of 6,963 M4.W.3 markers on 85 rails in 49
+SRAMs. Both draws give the same two rules and no other beyond a stock block's,
+and every marker of either draw sits on the SRAM abstracts' own pin and rail
+places, with no top wiring near. The two draws together cover at most two
+fifths of the windows, and the rest was not read.
+
 Bad cases
 ---------
 

@@ -269,6 +269,40 @@ need is 27 ps before its mean edge, which the budget's zero input delay
 allows. The wrapper had no hold repair. A chip must balance its tree against
 the block at both corners or repair hold at FF.
 
+Release 1.0 views
+-----------------
+
+The abstract is now cut by the top's own flow (``flow/pse_top/abstract_outline.py``
+at ``94ba145``): obstructions on the L outline only, 72 nm clear around every
+signal pin, a channel from each notch pin to the notch edge, strap pins
+clipped to the die and nothing on Pad. The timing views are written from the
+top's sign-off parasitics. ``make integration-trial`` ran at ``6a860fb`` on the
+views that ``make signoff`` built in the clean clone of release 1.0 (SHA-256
+prefixes ``1ab54f56bd0d`` for ``pse_top.lef``, ``ad8e938d592b`` and
+``dd626cd8cad4`` for the slow and fast views).
+
+.. code-block:: text
+
+   trial: pin_access found an access point on every pin
+   reach: 359 pins of u_block, 359 touched by a routed wire of their net, 0 not
+   markers: 359 pins, 359 reached by routed wires without a marker, 0 not
+   timing: SS clk inputs hold: worst slack 66.2 ps at u_block/in_data[120]
+   timing: FF clk inputs setup: worst slack 739.5 ps at u_block/in_valid
+   timing: FF clk inputs hold: worst slack -5.6 ps at u_block/in_data[63]
+   timing: FF out_clk outputs hold: worst slack 42.0 ps at r_out_data_55/D
+   trial: FAIL in build/trial_release/handed
+
+Every pin is reached without a marker, the output pins 96 nm below the notch
+edge among them, so the pins stay where they are. Every setup check and every
+hold check at SS meets. The trial fails on one FF hold miss of 5.6 ps at
+``in_data[63]``. As in the first trial, the wrapper's tree is balanced at SS
+only and its registers are clocked ahead of the block's at FF. The views now
+carry sign-off's parasitics, whose input hold at FF is a few ps longer than
+the flow's, so the miss grew from 1.8 ps of slack to -5.6 ps. A hold repair at
+FF in the wrapper's layout session, tried on placement parasitics, found
+nothing to repair (+37 ps there), so it was left out of the trial. A chip must
+balance its tree at FF as well, or repair hold at FF on its routed wires.
+
 Not checked
 -----------
 

@@ -1,6 +1,45 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.0
+-----------
+
+``make signoff JOBS=12 SIGNOFF_RUN_ARGS=--record`` ran in a fresh clone of
+``6a860fb`` with an empty build folder, from 12:35 to 14:03. It rebuilt the
+kit set-up, the partition from its RTL to GDS with its three timing views, the
+top to GDS with its abstract and views, and the depth-bank map, ran
+``signoff --record`` at each level, wrote the top's timing views again from
+its sign-off parasitics, and ran the project's own checks. The two sign-off
+runs are the runs of record. A CI run and the second DRC draw of the partition
+ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/pse_part.toml --record``
+     - ``SIGNOFF PASS pse_part: 27 passed``
+   * - ``signoff run signoff/pse_top.toml --record``
+     - ``SIGNOFF OPEN pse_top (not signed off): 27 passed; open: drc``
+   * - own checks
+     - every bad case failed as it must, and every check passed but
+       ``check-views``, so the target ended ``own-checks: FAIL check-views``
+       and exit 2
+
+The clone lay outside the folder that holds the locked limits, so the lock
+check of each level had nothing to compare (``N/A lock``). ``signoff lock``
+passes in the working checkout. The rebuilt layouts equal those of the
+working build: the partition's and the top's routed DEF have the same SHA-256
+(``76ec31790211`` and ``c6d4b4789370``).
+
+Every figure agrees with the README, which takes its figures from this run.
+The open items are the two DRC tool items and the top's view check, each in
+``signoff/pending`` with its cause.
+
+Earlier runs
+------------
+
 ``make signoff`` was run with ``JOBS=8`` in a fresh clone of ``61bc1c5``, with
 an empty build folder. It rebuilt the kit set-up, the partition from its RTL
 to GDS with its three timing views, and the top to GDS with its abstract and

@@ -12,6 +12,54 @@ with PASS or FAIL and its figure. The inputs are make variables in
 netlist, parasitics and report of each level. The simulator and router
 command lines are in ``tools/``.
 
+Run of release 1.0
+------------------
+
+The checks ran under ``make signoff`` in a fresh clone of ``6a860fb``, on that
+run's sign-off layouts, parasitics and reports of both levels. Every bad case
+failed as it must. Every check passed but ``check-views``, so the target ended
+``own-checks: FAIL check-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift``
+     - pass: 8 of 8 partition chains (801 to 802 flops) and 37 of 37 block
+       chains (146 to 976 flops) shift
+   * - ``reset-x``
+     - pass: 3 of 3 partition and 4 of 4 top control outputs known after reset
+   * - ``slvt-share``
+     - pass: block 6.9% SLVT of 104,158 cells (partition 8.2%, top 1.9%)
+   * - ``part-utilization``
+     - pass: 52.5% (9,859.3 of 18,793.2 um2, limit 53.0%)
+   * - ``clock-tree``
+     - pass: worst flop spread 31.4 ps (whole block at SS); partition 28.5,
+       24.4 and 25.8 ps at SS, TT and FF, whole block 31.4, 26.6 and 28.1 ps
+   * - ``no-256x64``
+     - pass: named in none of 1,961 build files and none of the 31 files of the
+       hand-off set
+   * - ``bench-figures``
+     - pass on the layout netlists: latency 14, 32,768 cycles a set
+   * - ``flat-timing``
+     - pass: flat setup +31.1 ps (func SS), hold +8.6 ps (FF); partition alone
+       +19.6 and +7.9 ps, top alone +52.5 and +8.6 ps
+   * - ``reset-retiming``
+     - pass on the top's synthesized, layout and final netlists
+   * - ``drc-macros``
+     - pass: 102 of 102 M4.S.2 markers on 24 pin and rail pairs of the
+       abstracts in 9 SRAMs, 6,963 of 6,963 M4.W.3 markers on 85 rails in 49
+       SRAMs, no top wiring near any
+   * - ``check-views``
+     - fail: every port and pin agrees, and every arc but the hold of a falling
+       ``in_valid`` (view 172.11 ps against the layout's 178.86 ps at FF,
+       236.37 against 242.21 ps at SS, tolerance about 4 ps)
+
+The ``check-views`` miss stands in ``signoff/pending``. The timing model takes
+one path for the port where the routed top's worst hold path is another, and
+the integration guide gives the layout's figure.
+
 Run after the second review
 ---------------------------
 

@@ -1,6 +1,77 @@
 Partition sign-off
 ==================
 
+The partition's run of record is the one that ``make signoff JOBS=12
+SIGNOFF_RUN_ARGS=--record`` made in a fresh clone of ``6a860fb`` with an
+empty build folder (:doc:`make_signoff`). It rebuilt the partition from its
+RTL with the rebuilt clock tree (SRAMs fed two levels above their leaves, no
+delayed registers) and the port budget of 220 ps, and ran every group in both
+modes at SS, TT and FF, with the benches of ``6a860fb``. The SRAM views are
+typical only, so every path that touches a macro, and the power and drop, are
+estimates.
+
+The run ended ``SIGNOFF PASS pse_part: 27 passed``. The lock check had nothing
+to compare in the clone, which lay outside the folder that holds the locked
+copies. ``signoff lock`` passes in the working checkout at the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``c26cfb5``
+     - ``6a860fb``
+   * - Setup slack, SS (ps)
+     - +1.0
+     - +19.6
+   * - Hold slack, FF (ps)
+     - +5.5
+     - +7.9
+   * - Register skew / port registers from the mean (ps)
+     - not read
+     - 26.4 / 13.0
+   * - Flop spread at SS, own check (ps)
+     - 54.8
+     - 28.5
+   * - Synthesized cells
+     - 17,387
+     - 17,368
+   * - Die area (goal 19,500 um2)
+     - 19,390 um2
+     - 19,390 um2
+   * - Utilization
+     - 53%
+     - 52.5%
+   * - Power, workload at TT (mW)
+     - 98.3
+     - 98.1
+   * - Static drop
+     - 0.18% / 0.21%
+     - 0.24% at most
+   * - Mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 29 of 30 / 20 of 20
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 182 s
+   PASS  rtl          7 of 7 items passed, 665 s
+           note: not a full proof: 245 of 20612 compare points rest on 20000 random cycles
+   PASS  drc          3 of 3 items passed, 832 s
+           note: the deck ran on 42 of the die's 210 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 855 s
+           note: survivor 24 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of
+           u_admission.newest_high
+   figures: bench_set_cycles=32768 bench_sample_latency=14 synth_cells=17368 die_area_um2=19390
+            cell_area_um2=3877.5 power_mw=98.119 setup_slack_ns=0.019614 hold_slack_ns=0.007934
+   SIGNOFF PASS pse_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one survivor, 24, is argued equivalent in :doc:`mutants`. A second DRC
+draw (``--seed 2``, :doc:`drc_macros`) ran on 42 other windows of the same
+layout and passed. The earlier runs follow.
+
+Run of record at ``c26cfb5``
+----------------------------
+
 The partition was signed off with ``signoff run signoff/pse_part.toml -j 4
 --record`` at commit ``c26cfb5``, on the files of ``build/pse_part/final``
 rebuilt by ``make views-part gds-part`` from the RTL of ``01df5ef`` (the
