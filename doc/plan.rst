@@ -801,7 +801,7 @@ fastest scan flop at FF (``SDFHx1_ASAP7_75t_SL``, 46 ps) that is
 spread over 62 ps at FF, or 98 ps at SS, where the tree's insertion is 1.59
 times as long. On setup a late launch spends its lateness from the 780 ps that
 the top has outside a partition port, where the top's worst path keeps over
-60 ps, so hold binds first.
+50 ps, so hold binds first.
 
 The own check ``clock-tree`` holds the spread over every flop of each level
 and of the whole block to 50 ps, 5% of the period, at SS, TT and FF. That is
@@ -963,7 +963,7 @@ inputs carry that wire and the hold buffers that FF asks for. With 200 ps the
 rebuilt partition missed setup by 0.6 ps on such inputs while hold at FF had
 17 ps to spare. The partition therefore keeps 220 ps. The top has the other
 780 ps for up to 150 um of repeated wire between the hub and a pin corner,
-and its worst setup path keeps more than 60 ps of that. Flat timing across
+and its worst setup path keeps more than 50 ps of that. Flat timing across
 both levels judges the real paths. These partition budgets are the project's
 and are not locked.
 

@@ -55,7 +55,7 @@ wide-fanout input register sits among its loads, up to 67 um from its pin,
 and its path carries that wire and the hold buffers that FF asks for while
 hold at FF kept 17 ps. A lower ECO hold margin (5 ps) and a second setup pass
 in the ECO were tried and did not close it. The partition's share of each
-port path went from 200 to 220 ps, which the top's 60 ps of setup slack
+port path went from 200 to 220 ps, which the top's 50 ps of setup slack
 covers (``doc/plan.rst``, Port budgets).
 
 Attempts

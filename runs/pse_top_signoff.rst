@@ -65,6 +65,11 @@ on the same two rules beyond a stock block's as before, both in
    SIGNOFF OPEN pse_top (not signed off): 27 passed; open: drc; not applicable: lock, frozen,
    antenna, rebuilt, faults, record
 
+The top was signed off a second time in the same clone at ``7f541d6``, after
+the step that copies its final files was fixed (:doc:`release_1_0`). That run
+ended ``SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc``, with its
+record check passing against the figures above.
+
 The three surviving mutants are argued equivalent in :doc:`mutants`. The M4.W.3
 count rose from 6,812 to 6,963 with the rebuilt partition's grid landings on
 the SRAM rails. The earlier runs follow.
