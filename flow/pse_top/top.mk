@@ -157,9 +157,15 @@ TOP_TYPICAL_VIEW_LIBS = $(sort $(wildcard $(KIT_PLATFORM_DIR)/lib/NLDM/asap7sc7p
 # flow's, whose nets carry about 14% more capacitance; make signoff writes the views again so.
 TOP_VIEW_PARASITICS ?=
 top_view_spef = $(if $(TOP_VIEW_PARASITICS),$(TOP_VIEW_PARASITICS)/$(1).spef,$(TOP_FINAL)/pse_top.spef)
+# Each view's setup and hold checks are then held to the routed top's own port timing at
+# the same corner, since the timing model can take another path than the worst at a port.
 top_view = VIEW_ODB=$(TOP_FINAL)/pse_top.odb VIEW_SPEF=$(call top_view_spef,$(3)) VIEW_DIR=$(TOP_FINAL) \
 	VIEW_SDC=constraints/pse_top.sdc VIEW_CORNER=$(1) VIEW_LIBS='$(2)' \
-	$(call pnr_script,flow/pse_top/liberty.tcl,$(TOP_FINAL)/liberty_$(1).log)
+	$(call pnr_script,flow/pse_top/liberty.tcl,$(TOP_FINAL)/liberty_$(1).log) && \
+	PORTS_LIBS='$(2)' PORTS_ODB=$(TOP_FINAL)/pse_top.odb PORTS_SPEF=$(call top_view_spef,$(3)) \
+	PORTS_SDC=constraints/pse_top.sdc PORTS_CORNER=$(3) PORTS_LOAD=10 \
+	$(call pnr_script,scripts/port_timing.tcl,$(TOP_FINAL)/ports_$(3).log) && \
+	python3 flow/pse_top/liberty_correct.py --liberty $(TOP_FINAL)/pse_top_$(1).lib --timing $(TOP_FINAL)/ports_$(3).log
 
 views-top:
 	STAGE_ODB=$(TOP_FINAL)/pse_top.odb STAGE_LEF=$(TOP_FINAL)/pse_top.lef \
