@@ -169,13 +169,12 @@ from the mean clock arrival at the block's registers.
 The budgets assume that each input is driven by ``BUFx2_ASAP7_75t_L`` or a
 stronger cell and that each output sees at most 10 fF.
 
-Note that the timing views understate one hold check. For a falling
-``in_valid`` the views ask 172.11 ps of hold at FF and 236.37 ps at SS, where
-the routed block needs 178.86 ps and 242.21 ps. Add 7 ps to that check when
-you time the port. Every other check of the views lies within 2 ps plus 1% of
-the routed block's own timing. In the integration trial a wrapper clocked
-ahead of the block at FF missed input hold by a few ps, so repair hold at FF
-on your routed wires (``runs/integration_trial.rst``).
+Every setup and hold check of the timing views is held to the routed block's
+own timing at the view's corner. The timing model asked too little hold for a
+falling ``in_valid`` (172.11 ps at FF where the block needs 178.86 ps), and
+the views carry the block's figure for that check. In the integration trial a
+wrapper clocked ahead of the block at FF missed input hold by a few ps, so
+repair hold at FF on your routed wires (``runs/integration_trial.rst``).
 
 Supply
 ------

@@ -276,10 +276,12 @@ The abstract is now cut by the top's own flow (``flow/pse_top/abstract_outline.p
 at ``94ba145``): obstructions on the L outline only, 72 nm clear around every
 signal pin, a channel from each notch pin to the notch edge, strap pins
 clipped to the die and nothing on Pad. The timing views are written from the
-top's sign-off parasitics. ``make integration-trial`` ran at ``6a860fb`` on the
-views that ``make signoff`` built in the clean clone of release 1.0 (SHA-256
-prefixes ``1ab54f56bd0d`` for ``pse_top.lef``, ``ad8e938d592b`` and
-``dd626cd8cad4`` for the slow and fast views).
+top's sign-off parasitics. ``make integration-trial`` ran on the
+views of release 1.0 as ``make handoff`` wrote them at ``5836db5`` in the clean
+clone (SHA-256 prefixes ``1ab54f56bd0d`` for ``pse_top.lef``,
+``7f28b7d7922b`` and ``259f3df5b9a2`` for the slow and fast views), with the
+same results as on the views that ``make signoff`` wrote before the view step
+raised one hold check.
 
 .. code-block:: text
 

@@ -34,8 +34,10 @@ working build: the partition's and the top's routed DEF have the same SHA-256
 (``76ec31790211`` and ``c6d4b4789370``).
 
 Every figure agrees with the README, which takes its figures from this run.
-The open items are the two DRC tool items and the top's view check, each in
-``signoff/pending`` with its cause.
+The open items were the two DRC tool items, in ``signoff/pending`` with their
+cause, and the top's view check, which passed in the same clone once the view
+step held the views' checks to the routed top (``5836db5``,
+:doc:`release_1_0`).
 
 Earlier runs
 ------------

@@ -56,9 +56,21 @@ failed as it must. Every check passed but ``check-views``, so the target ended
        ``in_valid`` (view 172.11 ps against the layout's 178.86 ps at FF,
        236.37 against 242.21 ps at SS, tolerance about 4 ps)
 
-The ``check-views`` miss stands in ``signoff/pending``. The timing model takes
-one path for the port where the routed top's worst hold path is another, and
-the integration guide gives the layout's figure.
+The timing model took one path for ``in_valid`` where the routed top's worst
+hold path, through a full adder of the input skid, is another. The view step
+now raises any setup or hold check of a view that asks less than the routed
+top's own timing at the same corner beyond the check's tolerance
+(``flow/pse_top/liberty_correct.py``, ``5836db5``). It raised that one check
+at each corner (by 5.84, 6.75 and 7.04 ps at SS, FF and TT) and no other. In
+the same clone, at ``5836db5``, ``make handoff`` wrote the views again and
+``make check-views`` passed:
+
+.. code-block:: text
+
+   check-views: PASS ports, pin reach and port timing at SS, FF within 2 ps + 1%
+
+Note that the raised check now equals the layout's figure by construction,
+so for that one arc the check shows only that the raise took effect.
 
 Run after the second review
 ---------------------------

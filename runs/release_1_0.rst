@@ -5,8 +5,9 @@ Release 1.0 is the block built from commit ``6a860fb``. A fresh clone of that
 commit, with an empty build folder, ran ``make signoff JOBS=12
 SIGNOFF_RUN_ARGS=--record`` and then ``make handoff`` (:doc:`make_signoff`).
 The commits after ``6a860fb`` change documents, run records,
-``runs/signoff.csv``, ``signoff/pending`` and the step that copies the top's
-final files, none of which changes a layout.
+``runs/signoff.csv``, ``signoff/pending``, the step that copies the top's
+final files and the step that writes the top's timing views, none of which
+changes a layout.
 
 Sign-off
 --------
@@ -27,8 +28,10 @@ Sign-off
      - +52.5 (SS) / +8.6 (FF)
      - M4.S.2 (102) and M4.W.3 (6,963), tool items on the partitions' SRAMs
 
-Every own check passed but ``check-views`` (:doc:`own_checks`), which finds the
+Every own check passed but ``check-views`` (:doc:`own_checks`), which found the
 top's timing views 6.75 ps short on the hold of a falling ``in_valid`` at FF.
+After the view step was fixed (``5836db5``), ``make handoff`` wrote the views
+again in the same clone and ``make check-views`` passed there.
 The lock check had nothing to compare in the clone, which lay outside the
 folder with the locked limits, and ``signoff lock`` passes in the working
 checkout. CI (``.ci/run``, ``make test``) passed in a clean clone of the same
@@ -68,8 +71,11 @@ figures), and ``make handoff`` ran a second time:
    handoff: wrote build/handoff/manifest.csv: 30 files, 394.8 MB, 41 kit views named
    no256: PASS fakeram_256x64 named in none of 31 files
 
-This is the set of release 1.0, and its manifest reads commit ``7f541d6`` with
-a clean tree.
+With the view step fixed (``5836db5``), ``make handoff`` ran a third time in
+the clone, kept the top's final files, wrote the three timing views again with
+the one raised hold check, and collected the set with the same verdicts
+(``pse_part`` PASS, ``pse_top`` OPEN). This is the set of release 1.0, and its
+manifest reads commit ``5836db5`` with a clean tree.
 
 .. list-table::
    :header-rows: 1
@@ -126,5 +132,4 @@ Not signed off
 The block is not signed off, because the top is open on the two DRC tool
 items. ``make drc-macros`` explains every marker by the SRAMs' LEF and the
 layout's own metal, and a second draw of windows (``--seed 2``) at each level
-is in :doc:`drc_macros`. The top's view check misses on one arc, which the
-integration guide states with the routed top's figure.
+is in :doc:`drc_macros`.
