@@ -1,6 +1,10 @@
 Hand-off set and the top's view check
 =====================================
 
+This record covers the first set, built before release 1.0. The set of the
+release, with both levels' verdicts and the view check passing, is in
+:doc:`release_1_0`.
+
 The set was collected with ``make handoff-set`` at ``21b42cd`` from the
 layouts that were rebuilt from the sources of ``20c2181`` (partition routed
 first, then the top on its views, with the abstract cut to the L outline).
