@@ -15,6 +15,7 @@ include tools/sim.mk
 -include signoff.mk
 -include bank_map.mk
 -include handoff.mk
+-include eco/order/order.mk
 
 .PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
