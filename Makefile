@@ -31,7 +31,7 @@ help:
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
-test: lock model-test bench ci-flow
+test: lock model-test model-test-order bench ci-flow
 
 # Flow checks of CI: the partition through global placement, the top's constraints
 ci-flow: check-no256 ci-part-flow check-floorplan-part ci-equiv-part early-part synth-top early-top-synth
@@ -45,7 +45,7 @@ model-test:
 # Run the sign-off function group that needs only the sources
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: bench-part bench-top
+bench: bench-part bench-top bench-order
 
 bench-part:
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/ci/pse_part_bench
@@ -70,10 +70,10 @@ early-top-synth: synth-top
 # the own check no-256x64, after sign-off has run.
 .PHONY: handoff signoff
 
-handoff: gds-part views-part route-top views-top
+handoff: gds-part views-part order-views
 	$(MAKE) --no-print-directory bank-map
 ifeq ($(filter signoff,$(MAKECMDGOALS)),)
-	$(MAKE) --no-print-directory views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics
+	$(MAKE) --no-print-directory order-views ORDER_VIEW_PARASITICS=build/signoff/pse_top_order/parasitics
 	$(MAKE) --no-print-directory handoff-set
 endif
 
@@ -84,6 +84,7 @@ signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	$(MAKE) views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics || status=1; \
+	$(SIGNOFF) run signoff/pse_top_order.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	$(MAKE) order-views ORDER_VIEW_PARASITICS=build/signoff/pse_top_order/parasitics || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

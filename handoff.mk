@@ -7,6 +7,10 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
+# Release 1.1 hands over the top after the order ECO, with its own sign-off run
+HANDOFF_TOP_FINAL ?= $(ORDER_FINAL)
+HANDOFF_TOP_RUN ?= pse_top_order
+
 .PHONY: handoff-set handoff-case check-views check-views-case
 
 handoff-set handoff-case check-views check-views-case: PNR_THREADS = $(HANDOFF_THREADS)
@@ -18,7 +22,7 @@ VIEWS_DIR := build/views_check
 VIEWS_SPEF_DIR ?= $(OWN_TOP_SPEF_DIR)
 VIEWS_LOAD := 10
 VIEWS_TECH_LEF = $(KIT_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-views_timing = PORTS_LIBS='$(2)' PORTS_ODB=$(TOP_FINAL)/pse_top.odb PORTS_SPEF=$(VIEWS_SPEF_DIR)/$(1).spef \
+views_timing = PORTS_LIBS='$(2)' PORTS_ODB=$(HANDOFF_TOP_FINAL)/pse_top.odb PORTS_SPEF=$(VIEWS_SPEF_DIR)/$(1).spef \
 	PORTS_SDC=constraints/pse_top.sdc PORTS_CORNER=$(1) PORTS_LOAD=$(VIEWS_LOAD) \
 	$(call pnr_script,scripts/port_timing.tcl,$(VIEWS_DIR)/top/ports_$(1).log)
 check_views = python3 scripts/check_views.py --tech-lef $(VIEWS_TECH_LEF) --load $(VIEWS_LOAD)
@@ -28,10 +32,10 @@ check-views:
 	@echo "check-views: timing the routed top's ports at SS and FF"
 	$(call views_timing,SS,$(TOP_SLOW_LIBS))
 	$(call views_timing,FF,$(TOP_FAST_LIBS))
-	$(check_views) --top pse_top --rtl rtl/pse_top.sv --package rtl/pse_pkg.sv --netlist $(TOP_FINAL)/pse_top.v \
-		--lef $(TOP_FINAL)/pse_top.lef --def $(TOP_FINAL)/pse_top.def \
-		--liberty SS=$(TOP_FINAL)/pse_top_slow.lib --liberty TT=$(TOP_FINAL)/pse_top_typical.lib \
-		--liberty FF=$(TOP_FINAL)/pse_top_fast.lib \
+	$(check_views) --top pse_top --rtl rtl/pse_top.sv --package rtl/pse_pkg.sv --netlist $(HANDOFF_TOP_FINAL)/pse_top.v \
+		--lef $(HANDOFF_TOP_FINAL)/pse_top.lef --def $(HANDOFF_TOP_FINAL)/pse_top.def \
+		--liberty SS=$(HANDOFF_TOP_FINAL)/pse_top_slow.lib --liberty TT=$(HANDOFF_TOP_FINAL)/pse_top_typical.lib \
+		--liberty FF=$(HANDOFF_TOP_FINAL)/pse_top_fast.lib \
 		--timing SS=$(VIEWS_DIR)/top/ports_SS.log --timing FF=$(VIEWS_DIR)/top/ports_FF.log
 
 # Bad views of a small L-shaped block, each of which must fail on its own fault
@@ -53,8 +57,9 @@ check-views-case:
 
 # Final databases, and the sign-off parasitics that the set hands over at each corner
 HANDOFF_PART_ODB = $(PART_ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_ODB = $(TOP_FINAL)/pse_top.odb
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+HANDOFF_TOP_ODB = $(HANDOFF_TOP_FINAL)/pse_top.odb
+handoff_run = $(if $(filter pse_top,$(1)),$(HANDOFF_TOP_RUN),$(1))
+handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/$(2).spef
 
 # Views of a level: $(call handoff_views,LEVEL,FINAL_FOLDER,VIEW_FOLDER)
 handoff_views = --view $(1) gds - $(2)/$(1).gds --view $(1) netlist - $(2)/$(1).v \
@@ -63,10 +68,10 @@ handoff_views = --view $(1) gds - $(2)/$(1).gds --view $(1) netlist - $(2)/$(1).
 	--view $(1) liberty FF $(3)/$(1)_fast.lib \
 	$(foreach corner,$(HANDOFF_CORNERS),--view $(1) spef $(corner) $(call handoff_spef,$(1),$(corner))) \
 	$(foreach mode,$(HANDOFF_MODES),--view $(1) sdc $(mode) $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc) \
-	--report $(1) $(HANDOFF_SIGNOFF)/$(1)/report.json --layout $(1) $(2)/$(1).def
+	--report $(1) $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/report.json --layout $(1) $(2)/$(1).def
 
 HANDOFF_ARGS = $(call handoff_views,pse_part,$(PART_FINAL),$(PART_VIEWS)) \
-	$(call handoff_views,pse_top,$(TOP_FINAL),$(TOP_FINAL)) \
+	$(call handoff_views,pse_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_FINAL)) \
 	--view - bank_map - $(HANDOFF_BANK_MAP) --view - guide - doc/integration.rst
 
 HANDOFF_INPUTS = $(HANDOFF_PART_ODB) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_MAP) \

@@ -3,11 +3,11 @@ design = "build/eco_order/design.json"
 
 [vars]
 part_views = "build/pse_part/views"
-top_dir = "build/eco_order"
+top_dir = "build/eco_order/top"
 release_dir = "build/pse_top"
 
 [files]
-synth = "$top_dir/synth/pse_top.v"
+synth = "build/eco_order/synth/pse_top.v"
 def = "$top_dir/final/pse_top.def"
 gds = "$top_dir/final/pse_top.gds"
 
@@ -29,12 +29,6 @@ max = 60
 [[goal]]
 figure = "nets_rerouted"
 max = 150
-
-# Order cases of release 1.1, beside the twelve runs of the top bench
-[[extra_bench]]
-top = "pse_top_tb"
-files = ["tb/models/pse_bank_log.sv", "tb/pse_top_reference.sv", "build/eco_order/src/tb/pse_top_tb.sv"]
-plusargs = ["+test=order_tail", "+test=random_break", "+test=restart"]
 
 [[macro]]
 name = "fakeram7_128x64"

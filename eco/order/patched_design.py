@@ -11,6 +11,8 @@ def main():
     parser.add_argument("--copy", required=True, help="folder that holds the patched files")
     parser.add_argument("--bench-only", action="store_true",
                         help="take only the bench and the model from the copy, for the release's RTL")
+    parser.add_argument("--then", action="append", default=[], metavar="RUN=TEST",
+                        help="let the bench run RUN go on with TEST, to keep the count of runs")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
@@ -41,6 +43,14 @@ def main():
     design["files"] = [moved(path, rtl=True) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
+    # Chain a new test behind an existing run
+    plusargs = design["bench"]["plusargs"]
+    for pair in args.then:
+        run, test = pair.split("=")
+        if f"+test={run}" not in plusargs:
+            raise SystemExit(f"patched_design: no run +test={run} in {args.design}")
+        plusargs[plusargs.index(f"+test={run}")] = f"+test={run} +then={test}"
+
     missing = touched - used
     if missing:
         raise SystemExit(f"patched_design: {', '.join(sorted(missing))} not in {args.design}")
