@@ -51,9 +51,10 @@ plusarg (``pse_part_tb +test=reset``, for example).
        set's last sample, the tail was not drained, the merge window
        stopped and credits ran out until a reset.
      - serious
-     - The parser sets ``in_error`` and sends ``in_end_set`` to all
-       partitions behind the beats already sent. The broken set drains in full
-       with partial sums and ends with ``out_last``.
+     - The parser sets ``in_error`` and sends ``in_end_set`` behind the beats
+       already sent, to every partition that has not closed the set (all
+       four in release 1.0, see row 21). The broken set drains in full with
+       partial sums and ends with ``out_last``.
      - ``pse_top_tb +test=dropped_beat`` and ``pse_part_tb +test=end_marker``
    * - 5
      - Under output backpressure a stall at the position stage held samples
@@ -206,10 +207,11 @@ gives what the test showed and what changed.
        had taken, could leave the other partitions one set behind, so that
        the merge joined words of two sets from then on.
      - already handled
-     - None in the design. Every partition closes one set at each marker,
-       an empty one where it has taken no beat, and drains it as zeros. The
-       specification now says so, and that no marker is sent when no beat
-       of the set was taken.
+     - None in the design. Every partition closes one set at each marker it
+       gets, an empty one where it has taken no beat, and drains it as zeros.
+       The specification now says so, and that no marker is sent when no
+       beat of the set was taken. A partition that has closed the set on its
+       own last beat gets no marker from release 1.1 on (row 21).
      - ``pse_part_tb +test=end_marker`` and ``pse_top_tb +test=dropped_beat``,
        passing before and after the other changes
    * - 18
@@ -249,3 +251,27 @@ gives what the test showed and what changed.
        ``+test=out_reset``, whose receiver drops a partial set and checks the
        next whole one, and the check of ``out_first`` on every beat of every
        run
+   * - 21
+     - An order error on the last beat of group 1, 2 or 3 of a set (index
+       511 at the last angle). The partitions of the earlier groups had
+       closed the set on their own last beat, and the marker to all four made
+       them close a second, empty set. The partitions then counted different
+       sets, the merge waited for a set that the others never closed, the
+       staging credits never all returned, and the next set's first beat was
+       held until a core reset.
+     - serious
+     - Release 1.1 (order ECO): the marker goes only to the partitions that
+       have not closed the set, and the parser waits for their readiness
+       alone. See runs/eco_order.rst for the runs on release 1.0.
+     - ``pse_top_tb +test=order_tail`` and ``+test=random_break`` of the
+       release 1.1 bench
+   * - 22
+     - A restart beat (index 0, angle 0, group 0) in mid-set, as the chip
+       sends when a transmit event is cut short, was dropped as an order
+       error with every beat after it up to the next set start, so the whole
+       next set was lost.
+     - serious
+     - Release 1.1 (order ECO): the restart beat closes the broken set and
+       stays at the head of the input, where it starts the next set once
+       every staging credit is back and any pending load is done.
+     - ``pse_top_tb +test=restart`` of the release 1.1 bench

@@ -253,6 +253,24 @@ flop along a chain. The partition chains therefore pass their data through
 upright, and the top's five chains invert it. The reset synchronizers and the
 output FIFO's pointer synchronizers are not on any chain.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's top after a functional ECO on its routed
+database, with the partition unchanged. No pin, port, outline, clock or
+constraint changes, and every timing view keeps its arcs. Two behaviours of
+the input change, as :doc:`interface` (Order errors) states:
+
+* An order error on the last beat of group 1, 2 or 3 of a set no longer
+  stalls the block. In release 1.0 the input then stopped taking beats until
+  a core reset.
+* A beat with index 0, angle 0 and group 0 that arrives in mid-set closes
+  the broken set and starts the next one. Release 1.0 dropped it with the
+  whole next set.
+
+Every broken set still ends with ``out_last`` and raises ``in_error``, so a
+receiver that handles broken sets under release 1.0 needs no change.
+
 Hand-off set
 ------------
 
@@ -399,9 +417,9 @@ rebuilt Liberty view.
 Sign-off state
 --------------
 
-The partition passed a full sign-off. The top's sign-off run passed its timing,
-LVS, placement and routing checks, and its remaining misses (gate-level runs
-from some start states and an unfinished DRC) stand in ``signoff/pending``. The
-state of each level is kept in the README (``README.rst``), and each run is
-recorded in ``runs/``. Figures on this page that rest on the SRAMs'
-typical-only views are estimates.
+The partition passed a full sign-off. The top of release 1.1 is open only on
+two DRC items that the sign-off command raises on the partitions' SRAM
+abstracts, which stand in ``signoff/pending`` with the reason. The state of
+each level is kept in the README (``README.rst``), and each run is recorded
+in ``runs/``. Figures on this page that rest on the SRAMs' typical-only views
+are estimates.

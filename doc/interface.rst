@@ -286,21 +286,43 @@ Order errors
 ------------
 
 The parser compares each data beat with its expected (index, angle, group).
-A beat that does not match sets ``in_error`` and is dropped. If a set was in
-progress (the parser has sent at least one of its beats), the parser then
-sends an end-of-set marker (``in_end_set``) to every partition behind the
-beats already sent, so that the broken set closes, drains in full with its
-partial sums and ends with ``out_last``. A marker ends exactly one set in
-every partition: a partition that received no beat of the broken set closes
-an empty one, which drains as zeros, so that all four partitions count the
-same sets and the merge joins words of one set. A beat out of order at a set
-boundary, before any beat of a set was sent, sends no marker. The parser then drops
-every data beat until one with index 0, angle 0 and group 0 arrives; the
-dropped beat itself never starts the new set. Every dropped data beat sets
-``in_error``. Configuration beats are handled as usual meanwhile. The first
-beat of the next set waits until every partition has returned all its staging
-credits, because the broken set may still be draining where the next set
-starts.
+A beat that does not match sets ``in_error``. If a set is in progress (the
+parser has sent at least one of its beats), the parser then sends an
+end-of-set marker (``in_end_set``) behind the beats already sent, so that the
+broken set closes, drains in full with its partial sums and ends with
+``out_last``. Every partition closes the broken set exactly once, so that all
+four partitions count the same sets and the merge joins words of one set:
+
+* The marker goes to every partition that has not closed the set. A partition
+  that received no beat of the broken set closes an empty one, which drains
+  as zeros.
+* Where the error falls on index 511 at the last angle, with group g of 1 to
+  3 due, partitions 0 to g-1 have already closed the set on their own last
+  beat. The marker goes to partitions g to 3 only, and the parser waits for
+  their readiness alone.
+
+A beat out of order at a set boundary, before any beat of a set was sent,
+sends no marker.
+
+The beat that broke the order is dropped, and so is every data beat after it
+until one with index 0, angle 0 and group 0 arrives. Every dropped data beat
+sets ``in_error``. Configuration beats are handled as usual meanwhile.
+
+A data beat with index 0, angle 0 and group 0 that arrives while a set is in
+progress is a restart, as the chip sends when it cuts a transmit event short.
+It closes the broken set as above and sets ``in_error``, but it is not
+dropped. It stays at the head of the input and starts the next set. The
+first beat of the set after a broken one, a restart beat included, waits
+until every partition has returned all its staging credits, because the
+broken set may still be draining. A pending ``SELECT_PRESET`` or
+``SET_ANGLES`` is loaded at that beat as at any set start.
+
+Release 1.0 differs in two ways. Its marker goes to all four partitions, so
+an order error on the last beat of group 1, 2 or 3 makes the partitions that
+have already closed the set close a second, empty one. The partitions then
+count different sets, the merge waits for a set that the others never close,
+and the input stalls until a core reset. Release 1.0 also drops a restart
+beat with the beats after it, so the whole next set is lost.
 
 Delay law and rotation
 ----------------------
@@ -580,6 +602,14 @@ Outcomes where requests meet
      - one beat a cycle, in arrival order, except that a ``WRITE_PRESET`` of n
        entries holds the input for n cycles; a configuration change applies at
        the next set start
+   * - parser
+     - an order error and partitions that have closed the set
+     - the marker goes only to the partitions that have not closed it, so
+       each closes the broken set once
+   * - parser
+     - a restart beat (index 0, angle 0, group 0) and a set in progress
+     - the set closes as broken and the beat starts the next set once every
+       staging credit is back
    * - ``in_error``
      - an error and ``CLEAR_ERROR`` in one cycle
      - the error wins
