@@ -115,8 +115,9 @@ model-test-order: $(ORDER_DESIGN)
 # Worst slack through the changed logic, before the ECO (the gates that it removes, on the
 # release's top) and after it (the gates that it adds), on sign-off's netlists and parasitics
 ORDER_SLACK_DIR := $(ORDER_DIR)/slack
-order_slack = TIMING_TOP=pse_top TIMING_CORNER=$(2) TIMING_MODE=func TIMING_NETLISTS=build/signoff/$(1)/layout/final.v \
-	TIMING_SPEF=build/signoff/$(1)/parasitics/$(2).spef TIMING_SDC=constraints/pse_top.sdc \
+ORDER_SLACK_SIGNOFF ?= build/signoff
+order_slack = TIMING_TOP=pse_top TIMING_CORNER=$(2) TIMING_MODE=func TIMING_NETLISTS=$(ORDER_SLACK_SIGNOFF)/$(1)/layout/final.v \
+	TIMING_SPEF=$(ORDER_SLACK_SIGNOFF)/$(1)/parasitics/$(2).spef TIMING_SDC=constraints/pse_top.sdc \
 	TIMING_LIB_DIR=$(KIT_PLATFORM_DIR)/lib/NLDM \
 	TIMING_MACRO_LIBS='$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_$(4).lib' \
 	CHANGED_CELLS=$(ORDER_FINAL)/eco_cells.txt CHANGED_KIND=$(3) \
