@@ -94,7 +94,7 @@
        LAW_STEEP: begin
          start = -120.0 + 7.0 * real'(channel) + 0.45 * real'(paired);
          slope = 2.5 + 0.09 * real'(channel) + 0.02 * real'(paired);
-@@ -1756,12 +1779,199 @@
+@@ -1756,15 +1779,258 @@
      wait_quiet();
    endtask
  
@@ -143,14 +143,14 @@
 +
 +  task automatic run_order_tail();
 +    // Group, angle count and kind of break (1 for a repeated beat) of each case
-+    int groups [6] = '{0, 1, 2, 3, 3, 2};
-+    int counts [6] = '{1, 1, 1, 1, 1, 16};
-+    bit kinds [6] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1};
++    int groups [8] = '{0, 1, 2, 3, 3, 2, 0, 1};
++    int counts [8] = '{1, 1, 1, 1, 1, 16, 1, 16};
++    bit kinds [8] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
 +    int angles;
 +    int group;
 +    bit repeated;
 +
-+    for (int n = 0; n < 6; n++) begin
++    for (int n = 0; n < 8; n++) begin
 +      group = groups[n];
 +      angles = counts[n];
 +      repeated = kinds[n];
@@ -179,8 +179,10 @@
 +    for (int n = 0; n < 4; n++) begin
 +      angles = 1 + $urandom_range(1);
 +      beats = 4 * DEPTHS * angles;
-+      // Break the first case on one of the last four beats
-+      if (n == 0) position = beats - 4 + $urandom_range(3);
++      // Break the first case where group 1, 2 or 3 of the last index is due
++      // A break where group 0 is due is left out, because release 1.0 handles it like one in
++      // mid-set, and one case must reach the marker rule whatever the draws.
++      if (n == 0) position = beats - 3 + $urandom_range(2);
 +      else position = 1 + $urandom_range(beats - 2);
 +      repeated = $urandom_range(1);
 +      wait_input_idle();
@@ -286,21 +288,101 @@
 +
    // Main
  
-   initial begin
-     build_quarter_wave();
-     pse_bank_log::enabled = 1'b0;
-     void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("case=%d", only_case));
-     reset_reference();
-     #0.1;
-     $display("bench: test %s, clk %.3f ns, out_clk %.3f ns", test_name, period_ns, out_period_ns);
-@@ -1789,6 +1999,9 @@
-       "far_starts": run_far_starts();
-       "mixed": run_mixed();
-       "realign": run_realign();
++  task automatic run_test(string name);
++    case (name)
++      "workload": run_workload();
++      "core_reset": run_core_reset();
++      "out_reset": run_out_reset();
++      "reset_handshake": run_reset_handshake();
++      "backpressure": run_backpressure();
++      "few_angles": run_few_angles();
++      "preset_switch": run_preset_switch();
++      "config_errors": run_config_errors();
++      "dropped_beat": run_dropped_beat();
++      "far_starts": run_far_starts();
++      "mixed": run_mixed();
++      "realign": run_realign();
 +      "order_tail": run_order_tail();
 +      "random_break": run_random_break();
 +      "restart": run_restart();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
++      default: fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
++  // Close one test's checks and clear what it leaves, so that the next test starts clean
++  task automatic close_test();
++    wait_quiet();
++    repeat (ERROR_SETTLE + 8) @(posedge clk);
++    if (closed_sets_due() > 0) fail($sformatf("%0d closed sets never fully sent", closed_sets_due()));
++    if (realign_due) fail("no whole set from out_first to out_last after the last reset");
++    if (in_set) fail($sformatf("set %0d still open at the end of test %s", slot_label[input_slot], test_name));
++
++    // Check the error flag, then clear it
++    while (error_age < ERROR_SETTLE) @(posedge clk);
++    @(posedge clk);
++    push_beat(clear_beat());
++    wait_input_idle();
++    while (error_age < ERROR_SETTLE) @(posedge clk);
++    @(posedge clk);
++    if (in_error !== 1'b0) fail("in_error still set after the clear between tests");
++
++    // Drop the first test's input and output settings
++    gap_percent = 0;
++    ready_plan.delete();
++    output_held = 1'b0;
++    load_watch = 1'b0;
++    repeat (64) @(posedge out_clk);
++    if (out_valid !== 1'b0 || output_queue.size() > 0)
++      fail($sformatf("output not drained at the end of test %s: out_valid %b, %0d sets due", test_name, out_valid,
++                     output_queue.size()));
++  endtask
++
+   initial begin
++    string then_name;
++    bit chained;
++
+     build_quarter_wave();
+     pse_bank_log::enabled = 1'b0;
+     void'($value$plusargs("test=%s", test_name));
++    chained = $value$plusargs("then=%s", then_name);
++    void'($value$plusargs("case=%d", only_case));
+     reset_reference();
+     #0.1;
+-    $display("bench: test %s, clk %.3f ns, out_clk %.3f ns", test_name, period_ns, out_period_ns);
++    $display("bench: test %s%s, clk %.3f ns, out_clk %.3f ns", test_name,
++             chained ? {" then ", then_name} : string'(""), period_ns, out_period_ns);
  
+     // Power-on reset of both domains
+     repeat (4) @(posedge clk);
+@@ -1776,21 +2042,16 @@
+     drive_core_reset(1'b1);
+     last_progress = cycle;
+ 
+-    case (test_name)
+-      "workload": run_workload();
+-      "core_reset": run_core_reset();
+-      "out_reset": run_out_reset();
+-      "reset_handshake": run_reset_handshake();
+-      "backpressure": run_backpressure();
+-      "few_angles": run_few_angles();
+-      "preset_switch": run_preset_switch();
+-      "config_errors": run_config_errors();
+-      "dropped_beat": run_dropped_beat();
+-      "far_starts": run_far_starts();
+-      "mixed": run_mixed();
+-      "realign": run_realign();
+-      default: fail($sformatf("unknown test %s", test_name));
+-    endcase
++    run_test(test_name);
++
++    // Run the chained test
++    if (chained) begin
++      close_test();
++      $display("bench: cycle %0d test %s done with %0d failures, test %s starts", cycle, test_name, failures,
++               then_name);
++      test_name = then_name;
++      run_test(test_name);
++    end
+ 
+     // Close the run
+     repeat (ERROR_SETTLE + 8) @(posedge clk);
