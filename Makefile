@@ -25,7 +25,8 @@ help:
 	@echo "make sim-part     one partition bench run in the simulator (TEST=name)"
 	@echo "make sim-top      one top bench run in the simulator (TEST=name)"
 	@echo "make handoff      both levels to GDS, then the hand-off set in build/handoff (needs sign-off runs)"
-	@echo "make signoff      everything from a clean checkout, then sign-off and the own checks"
+	@echo "make signoff      everything from a clean checkout, the order ECO too, then sign-off and the own checks"
+	@echo "make order-eco    release 1.1: the order ECO on the routed top of release 1.0"
 	@echo "make check-views  the top's hand-off views against the RTL and the routed top"
 	@echo "make bank-map     the depth-bank map from the final layouts (bank-map-proof adds its bench)"
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
@@ -77,9 +78,9 @@ ifeq ($(filter signoff,$(MAKECMDGOALS)),)
 	$(MAKE) --no-print-directory handoff-set
 endif
 
-# Rebuild every level, run sign-off at each, then the own checks
+# Rebuild every level and the order ECO, run sign-off at each, then the own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_RUN_ARGS=--record makes the two runs the runs of record.
+# SIGNOFF_RUN_ARGS=--record makes the three runs the runs of record.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
@@ -87,4 +88,5 @@ signoff: handoff
 	$(SIGNOFF) run signoff/pse_top_order.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) order-views ORDER_VIEW_PARASITICS=build/signoff/pse_top_order/parasitics || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) order-slack || status=1; \
 	exit $$status

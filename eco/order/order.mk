@@ -93,7 +93,7 @@ $(ORDER_FINAL)/pse_top.def: $(ORDER_RESULTS)/6_1_fill.odb
 	grep -E '^(wns|tns|hold)' $(ORDER_FINAL)/timing.rpt
 
 # The release's routed top, from which the ECO starts
-$(TOP_FINAL)/pse_top.odb $(TOP_FINAL)/pse_top.v:
+$(TOP_FINAL)/pse_top.odb $(TOP_FINAL)/pse_top.v &:
 	$(MAKE) --no-print-directory route-top
 
 # Hand-off views of the patched top, written as the release's top writes its own
