@@ -207,9 +207,33 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2 102, M4.W.3 6,963, all on the partitions' SRAMs
      - 3,023
+   * - ``pse_top`` order ECO on release 1.0's routed top, new gates at minimum size (:doc:`eco_order`)
+     - ECO, routed, flow's extraction
+     - -116.1
+     - not read
+     - +8.2
+     - 0
+     - 0 router markers
+     - 3,026
+   * - ``pse_top`` order ECO, new gates sized and eight SLVT swaps (:doc:`eco_order`)
+     - ECO, routed, flow's extraction
+     - +35.8
+     - 0
+     - +8.2
+     - 0
+     - 0 router markers
+     - 3,026
+   * - ``pse_top_order`` release 1.1, of record (:doc:`eco_order`, :doc:`release_1_1`)
+     - sign-off, drc open
+     - +52.6
+     - 0
+     - +8.6
+     - 0
+     - M4.S.2 102, M4.W.3 6,963, all on the partitions' SRAMs
+     - 3,026
 
-Records of checks and of the release, which made no layout of their own:
-:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`mutants`
+Records of checks and of the releases, which made no layout of their own:
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`mutants`
 (the surviving mutants and the tests that now catch them), :doc:`drc_macros`
 (the top's DRC tool items and a second draw of windows at each level),
 :doc:`handoff` (the hand-off set and the top's view check),

@@ -1,6 +1,31 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.1
+-----------
+
+``make signoff JOBS=12 SIGNOFF_RUN_ARGS=--record`` ran in a fresh clone of
+``ab64932`` beside the working checkout, with an empty build folder, from
+17:46 to 20:17, beside a CI run and a DRC run. It rebuilt the kit set-up, the
+partition and release 1.0's top from their unchanged sources, ran the order
+ECO on the rebuilt top, signed off the three levels with ``--record``, wrote
+the ECO'd top's views from its sign-off parasitics, ran the own checks and
+``make order-slack``, and ended with exit 0 (:doc:`release_1_1`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff run signoff/pse_part.toml --record``
+     - ``SIGNOFF PASS pse_part: 28 passed``
+   * - ``signoff run signoff/pse_top.toml --record``
+     - ``SIGNOFF OPEN pse_top (not signed off): 28 passed; open: drc``
+   * - ``signoff run signoff/pse_top_order.toml --record``
+     - ``SIGNOFF OPEN pse_top_order (not signed off): 29 passed; open: drc``
+   * - own checks
+     - ``own-checks: PASS 22 targets``
+
 Release 1.0
 -----------
 

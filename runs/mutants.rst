@@ -326,3 +326,27 @@ top), and passed. The equivalence arguments above are written, not proved. The
 first top run, at ``42bf26d`` with the bench of ``bb650e5``, already caught
 mutants 3, 17 and 29, with the fast clock in a set of its own that made
 ``reset_handshake`` 17 us longer.
+
+Release 1.1
+-----------
+
+The order ECO's configuration (``signoff/pse_top_order.toml``) draws its
+mutants from the patched RTL and runs them on the patched bench, whose twelve
+runs include the new order tests. In the CI run of ``make bench-order`` at
+``ae04d2a`` the mutants check passed with four survivors: 27, 104 and 106 as
+in release 1.0 (argued above), and 12, which release 1.0's check had proved
+equivalent.
+
+Mutant 12 holds ``send_valid == 4'd0`` at 1 in the hub's ``credits_home``, so
+``credits_home`` can rise in the cycle after a send, while the sent beat is
+still in the hub register. In release 1.0 that early value could never be
+used: every marker went to all four partitions, so ``send_ready`` was low for
+all of them in the next cycle and the held first beat could not leave. In
+release 1.1 a marker on the last beats of a set leaves out the partitions of
+groups 0 to g-1, so a restart beat held behind it may leave one cycle after
+the marker, to partition 0, if every staging credit was back when the marker
+left. Partition 0 has then already closed the broken set on its own last beat,
+so the beat starts its next set exactly as it would a few cycles later, and
+the merge still joins the sets in order. The argument is written, not proved,
+and no bench case holds the input idle until every credit is back just before
+a restart on the last beats, which the mutant needs to act at all.

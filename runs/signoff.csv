@@ -28,3 +28,18 @@ pse_top,setup_slack_ns,0.052544
 pse_top,synth_cells,14313
 pse_top,timed_endpoints,18680
 pse_top,wire_length_um,254037
+pse_top_order,bench_set_cycles,32768
+pse_top_order,bench_set_cycles_one_angle,8192
+pse_top_order,cell_area_um2,3025.76
+pse_top_order,core_area_um2,130396
+pse_top_order,die_area_um2,130396
+pse_top_order,excepted_endpoints,4770
+pse_top_order,exceptions,15
+pse_top_order,hold_slack_ns,0.00858
+pse_top_order,max_delays_ns,12.333
+pse_top_order,period_ns,1
+pse_top_order,power_mw,416.896
+pse_top_order,setup_slack_ns,0.052552
+pse_top_order,synth_cells,14335
+pse_top_order,timed_endpoints,18680
+pse_top_order,wire_length_um,255441
