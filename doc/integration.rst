@@ -275,7 +275,8 @@ Hand-off set
 ------------
 
 ``make handoff`` builds both levels from the committed sources (synthesis,
-layout, the partition's timing ECO, the GDS merge and the timing views) and
+layout, the partition's timing ECO, the top's order ECO of release 1.1, the
+GDS merge and the timing views) and
 then collects what you need into one folder, ``build/handoff/``. Set
 ``HANDOFF_DIR`` to collect it elsewhere. The parasitics and the sign-off
 verdicts in the set are taken from the sign-off run of each level, so the set

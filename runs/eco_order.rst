@@ -152,15 +152,12 @@ The ECO
 layout against), copies the release's scan chains onto it
 (``eco/order/scan_copy.py``: 4,048 scan flops and the five chain ends at the
 top's ports), and runs ``eco/order/eco.tcl`` on the release's routed top. The
-router's netlist step keeps every cell and wire that still serves:
-
-.. code-block:: text
-
-   Of 17540 inputs of registers, blocks and output ports 2 get another signal.
-   27 gates of the new netlist come, 0 signals are mended by a few gates,
-   11 inputs of gates move. The solver proved 779 nets equal and gave up on 0.
-   Of 127182 cells 8 go and 31 come; 4 pins of cells that stay change nets;
-   93 nets have other pins.
+router's netlist step keeps every cell and wire that still serves.
+Of the top's 17,540 register, macro and output-port inputs, 2 took another
+signal. 27 gates of the new netlist came in, the equivalence of 779 nets was
+proved with none left undecided, and of 127,182 cells 8 went and 31 came; 93
+nets changed their pins. The step's own log lines are kept in
+``tools/logs/order_eco.txt``.
 
 Without the scan chains on the new netlist the same step swapped all 4,048
 scan flops back to plain ones and dropped 917 cells, so the copy of the
