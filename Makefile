@@ -15,7 +15,6 @@ include tools/sim.mk
 -include signoff.mk
 -include bank_map.mk
 -include handoff.mk
--include eco/order/order.mk
 
 .PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
@@ -25,14 +24,13 @@ help:
 	@echo "make sim-part     one partition bench run in the simulator (TEST=name)"
 	@echo "make sim-top      one top bench run in the simulator (TEST=name)"
 	@echo "make handoff      both levels to GDS, then the hand-off set in build/handoff (needs sign-off runs)"
-	@echo "make signoff      everything from a clean checkout, the order ECO too, then sign-off and the own checks"
-	@echo "make order-eco    release 1.1: the order ECO on the routed top of release 1.0"
+	@echo "make signoff      everything from a clean checkout, then sign-off and the own checks"
 	@echo "make check-views  the top's hand-off views against the RTL and the routed top"
 	@echo "make bank-map     the depth-bank map from the final layouts (bank-map-proof adds its bench)"
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
-test: lock model-test model-test-order bench ci-flow
+test: lock model-test bench ci-flow
 
 # Flow checks of CI: the partition through global placement, the top's constraints
 ci-flow: check-no256 ci-part-flow check-floorplan-part ci-equiv-part early-part synth-top early-top-synth
@@ -46,7 +44,7 @@ model-test:
 # Run the sign-off function group that needs only the sources
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: bench-part bench-top bench-order
+bench: bench-part bench-top
 
 bench-part:
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) --only $(BENCH_CHECKS) --out build/ci/pse_part_bench
@@ -71,22 +69,20 @@ early-top-synth: synth-top
 # the own check no-256x64, after sign-off has run.
 .PHONY: handoff signoff
 
-handoff: gds-part views-part order-views
+handoff: gds-part views-part route-top views-top
 	$(MAKE) --no-print-directory bank-map
 ifeq ($(filter signoff,$(MAKECMDGOALS)),)
-	$(MAKE) --no-print-directory order-views ORDER_VIEW_PARASITICS=build/signoff/pse_top_order/parasitics
+	$(MAKE) --no-print-directory views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics
 	$(MAKE) --no-print-directory handoff-set
 endif
 
-# Rebuild every level and the order ECO, run sign-off at each, then the own checks
+# Rebuild every level, run sign-off at each, then the own checks
 # Each step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_RUN_ARGS=--record makes the three runs the runs of record.
+# SIGNOFF_RUN_ARGS=--record makes the two runs the runs of record.
 signoff: handoff
 	status=0; \
 	$(SIGNOFF) run signoff/pse_part.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(SIGNOFF) run signoff/pse_top.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/pse_top_order.toml -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
-	$(MAKE) order-views ORDER_VIEW_PARASITICS=build/signoff/pse_top_order/parasitics || status=1; \
+	$(MAKE) views-top TOP_VIEW_PARASITICS=build/signoff/pse_top/parasitics || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) order-slack || status=1; \
 	exit $$status

@@ -7,9 +7,9 @@ BANK_MAP_CSV := $(BANK_MAP_DIR)/pse_bank_map.csv
 BANK_MAP_DOC := doc/bank_map.rst
 
 # Final layouts, read and never rebuilt here
-BANK_MAP_TOP_NETLIST ?= build/eco_order/top/final/pse_top.v
-BANK_MAP_TOP_DEF ?= build/eco_order/top/final/pse_top.def
-BANK_MAP_TOP_GDS ?= build/eco_order/top/final/pse_top.gds
+BANK_MAP_TOP_NETLIST ?= build/pse_top/final/pse_top.v
+BANK_MAP_TOP_DEF ?= build/pse_top/final/pse_top.def
+BANK_MAP_TOP_GDS ?= build/pse_top/final/pse_top.gds
 BANK_MAP_PART_NETLIST ?= build/pse_part/final/pse_part.v
 BANK_MAP_PART_DEF ?= build/pse_part/final/pse_part.def
 BANK_MAP_PART_LEF ?= build/pse_part/views/pse_part.lef

@@ -63,9 +63,9 @@
       "+test=reset_handshake",
       "+test=backpressure",
       "+test=few_angles",
-      "+test=preset_switch",
-      "+test=config_errors",
-      "+test=dropped_beat",
+      "+test=preset_switch +then=restart",
+      "+test=config_errors +then=random_break",
+      "+test=dropped_beat +then=order_tail",
       "+test=far_starts",
       "+test=mixed",
       "+test=realign"

@@ -7,9 +7,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 4
 
-# Release 1.1 hands over the top after the order ECO, with its own sign-off run
-HANDOFF_TOP_FINAL ?= $(ORDER_FINAL)
-HANDOFF_TOP_RUN ?= pse_top_order
+# Routed top and its sign-off run
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
+HANDOFF_TOP_RUN ?= pse_top
 
 .PHONY: handoff-set handoff-case check-views check-views-case
 

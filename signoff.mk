@@ -5,15 +5,14 @@ include tools/own_checks.mk
 OWN_DIR := build/own_checks
 
 # Final views of both levels
-# The top is release 1.1's, the routed top of release 1.0 after the order ECO.
-OWN_TOP_DESIGN ?= build/eco_order/design.json
+OWN_TOP_DESIGN ?= design.json
 OWN_PART_NETLIST ?= build/signoff/pse_part/layout/final.v
-OWN_TOP_NETLIST ?= build/signoff/pse_top_order/layout/final.v
+OWN_TOP_NETLIST ?= build/signoff/pse_top/layout/final.v
 OWN_PART_DEF ?= build/pse_part/final/pse_part.def
 OWN_PART_SPEF_DIR ?= build/signoff/pse_part/parasitics
-OWN_TOP_SPEF_DIR ?= build/signoff/pse_top_order/parasitics
+OWN_TOP_SPEF_DIR ?= build/signoff/pse_top/parasitics
 OWN_PART_REPORT ?= build/signoff/pse_part/report.json
-OWN_TOP_REPORT ?= build/signoff/pse_top_order/report.json
+OWN_TOP_REPORT ?= build/signoff/pse_top/report.json
 
 # Kit cell models under the netlists' Vt names
 OWN_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -108,8 +107,7 @@ part-utilization-case:
 # Withdrawn 256x64 view
 # The hand-off set is collected here first, because under make signoff this is the first
 # step after sign-off has written the parasitics and verdicts that the set takes.
-OWN_BUILD_FOLDERS ?= build/kit build/pse_part build/pse_top build/eco_order build/signoff/pse_part build/signoff/pse_top \
-	build/signoff/pse_top_order
+OWN_BUILD_FOLDERS ?= build/kit build/pse_part build/pse_top build/signoff/pse_part build/signoff/pse_top
 OWN_HANDOFF ?= $(HANDOFF_DIR)
 
 no-256x64:
@@ -173,8 +171,8 @@ flat-timing-case:
 	@$(call own_case,flat-timing-case,$(call own_flat,flat_case,$(abspath tests/cases/fast_clock/edit.tcl)))
 
 # Foreign resets retimed in the receiving domain
-OWN_TOP_SYNTH_NETLIST ?= build/eco_order/synth/pse_top.v
-OWN_TOP_FINAL_NETLIST ?= build/eco_order/top/final/pse_top.v
+OWN_TOP_SYNTH_NETLIST ?= build/pse_top/synth/pse_top.v
+OWN_TOP_FINAL_NETLIST ?= build/pse_top/final/pse_top.v
 OWN_PART_LIB ?= build/pse_part/views/pse_part_slow.lib
 OWN_KIT_LIBS = $(sort $(wildcard $(OWN_LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2* $(OWN_LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*))
 OWN_RETIMING = python3 scripts/reset_retiming.py --reset rst_n=clk --reset out_rst_n=out_clk \
@@ -197,9 +195,9 @@ reset-retiming-case:
 # their LEF pins and leaves out the markers on them, but at the top it does neither, so the
 # partition's grid landings and pin wires on each SRAM are measured alone. This shows that
 # each marker lies on those shapes, on a rail or at a pin and rail gap of the SRAM's LEF.
-OWN_TOP_DRC ?= build/signoff/pse_top_order/drc/violations.txt
-OWN_DRC_TOP_DEF ?= build/eco_order/top/final/pse_top.def
-OWN_DRC_TOP_GDS ?= build/eco_order/top/final/pse_top.gds
+OWN_TOP_DRC ?= build/signoff/pse_top/drc/violations.txt
+OWN_DRC_TOP_DEF ?= build/pse_top/final/pse_top.def
+OWN_DRC_TOP_GDS ?= build/pse_top/final/pse_top.gds
 OWN_DRC = python3 scripts/drc_in_macros.py --lef $(KIT_LEF_fakeram7_128x64) $(KIT_LEF_fakeram_32x46) \
 	--gap-rule M4.S.2 --gap-under 0.040 --rail-rule M4.W.3
 

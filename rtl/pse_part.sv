@@ -28,7 +28,11 @@ module pse_part
   output logic [DEPTH_W-1:0]     drain_depth,
   input  logic                   drain_credit,
   input  logic [DEPTH_W-1:0]     drain_base,
-  input  logic                   drain_set
+  input  logic                   drain_set,
+
+  // Spare ports for a metal-only fix: the inputs are unread, the outputs driven low
+  input  logic [3:0]             spare_in,
+  output logic [3:0]             spare_out
 );
 
   typedef struct packed {
@@ -49,6 +53,12 @@ module pse_part
 
   logic unused_test;
   assign unused_test = ^{test_mode, scan_in};
+
+  // Tie off the spare ports until a metal-only fix connects them
+  assign spare_out = '0;
+
+  logic unused_spare;
+  assign unused_spare = ^spare_in;
 
   // Register the reset, then distribute it
   logic rst_n_q;

@@ -301,7 +301,9 @@ module pse_top
     .drain_depth   (part_drain_depth[0]),
     .drain_credit  (part_drain_credit[0]),
     .drain_base    (part_drain_base[0]),
-    .drain_set     (part_drain_set[0])
+    .drain_set     (part_drain_set[0]),
+    .spare_in      (4'b0000),
+    .spare_out     ()
   );
 
   pse_part u_part1 (
@@ -328,7 +330,9 @@ module pse_top
     .drain_depth   (part_drain_depth[1]),
     .drain_credit  (part_drain_credit[1]),
     .drain_base    (part_drain_base[1]),
-    .drain_set     (part_drain_set[1])
+    .drain_set     (part_drain_set[1]),
+    .spare_in      (4'b0000),
+    .spare_out     ()
   );
 
   pse_part u_part2 (
@@ -355,7 +359,9 @@ module pse_top
     .drain_depth   (part_drain_depth[2]),
     .drain_credit  (part_drain_credit[2]),
     .drain_base    (part_drain_base[2]),
-    .drain_set     (part_drain_set[2])
+    .drain_set     (part_drain_set[2]),
+    .spare_in      (4'b0000),
+    .spare_out     ()
   );
 
   pse_part u_part3 (
@@ -382,7 +388,9 @@ module pse_top
     .drain_depth   (part_drain_depth[3]),
     .drain_credit  (part_drain_credit[3]),
     .drain_base    (part_drain_base[3]),
-    .drain_set     (part_drain_set[3])
+    .drain_set     (part_drain_set[3]),
+    .spare_in      (4'b0000),
+    .spare_out     ()
   );
 
   // Top chains are stitched in the layout
