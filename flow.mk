@@ -81,9 +81,13 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_synth.odb $(PART_SETTINGS)
 	rm -f $(PART_RESULTS)/2_* $(PART_RESULTS)/3_*
 	$(PART_FLOW_NEXT) floorplan
 
+# A change to the capture or spare placement restarts the layout from global placement
+PART_PLACE_SETTINGS := flow/pse_part/input_registers.tcl $(addprefix flow/common/,sites.tcl spares.tcl)
+
 place-part: $(PART_DIR)/place/pse_part.def
 
-$(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
+$(PART_DIR)/place/pse_part.def: $(PART_RESULTS)/2_floorplan.odb $(PART_PLACE_SETTINGS)
+	rm -f $(PART_RESULTS)/3_3_* $(PART_RESULTS)/3_4_* $(PART_RESULTS)/3_5_* $(PART_RESULTS)/3_place.*
 	$(PART_FLOW_NEXT) place
 	mkdir -p $(PART_DIR)/place
 	EXPORT_ODB=$(PART_RESULTS)/3_place.odb EXPORT_DIR=$(PART_DIR)/place \
@@ -206,7 +210,8 @@ part_check = CHECK_LIBS='$(PART_LIBS)' CHECK_SDC=constraints/pse_part.sdc CHECK_
 
 ci-part-flow: $(PART_GP)/pse_part.def
 
-$(PART_GP)/pse_part.def: $(PART_RESULTS)/2_floorplan.odb
+$(PART_GP)/pse_part.def: $(PART_RESULTS)/2_floorplan.odb $(PART_PLACE_SETTINGS)
+	rm -f $(PART_RESULTS)/3_3_*
 	$(PART_FLOW_NEXT) $(abspath $(PART_RESULTS))/3_3_place_gp.odb
 	mkdir -p $(PART_GP)
 	$(call part_check,floorplan,$(PART_RESULTS)/2_floorplan.odb,$(PART_GP)/check_floorplan.log)

@@ -44,11 +44,11 @@ if {![info exists ::env(PART_VIEWS)]} {
 set_load 10 [all_outputs]
 
 # Port budgets
-# Every port is registered, so the partition keeps 220 ps of the cycle for a port buffer,
-# the wire to the register and its setup or clock-to-output, with the 30 ps uncertainty and
-# the 5% derate. Registers with a wide fanout sit among their loads, away from the pin. The
-# top gets the other 780 ps in func, and 2000 ps of the 10 ns shift cycle as at its own ports.
-set outside_max [expr {$mode eq "shift" ? 2000 : 780}]
+# Every port is registered at its pin, so the partition keeps 200 ps of the cycle for a port
+# buffer, the wire to the register and its setup or clock-to-output, with the 30 ps
+# uncertainty and the 5% derate. The top gets the other 800 ps in func, and 2000 ps of the
+# 10 ns shift cycle as at its own ports.
+set outside_max [expr {$mode eq "shift" ? 2000 : 800}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -17,8 +17,8 @@ sdc = ["constraints/pse_part.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.780]
-output_ns = [0.0, 0.780]
+input_ns = [0.0, 0.800]
+output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -48,3 +48,13 @@ model = ["tb/models/fakeram_32x46.sv"]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset already synchronized from the top, so test_mode has nothing to bypass inside it and stands only as a port of the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare inputs for a metal-only fix, which the top ties low until a fix connects them"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare outputs for a metal-only fix, driven low by tie cells until a fix connects them"

@@ -53,7 +53,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.t
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/pse_part/pins.tcl
 
 # Placement
+# The input capture registers are fixed within 15 um of their pins ahead of global
+# placement. The spare islands are fixed in free sites after it, on a 25 um grid and in
+# the pin corner, with more wherever a cell still lies over 25 um from an island, or a
+# cell of the admission, FIFO and drain control over 15 um.
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pse_part/input_registers.tcl
+export CAPTURE_REACH = 15
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/spares.tcl
+export SPARE_PITCH = 25
+export SPARE_REACH = 25
+export SPARE_CONTROL_REACH = 15
+export SPARE_CONTROL = u_admission.* g_channel*.u_fifo.count* g_channel*.u_fifo.read_pointer* \
+	g_channel*.u_fifo.write_pointer* drain_valid* drain_credits* drain_channel* select_* idle*
+export SPARE_CORNER = 125 135
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree, routing and final views

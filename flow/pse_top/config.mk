@@ -79,6 +79,11 @@ export SCAN_DOMAINS = clk:32:4 out_clk:36:1
 export SCAN_EXCLUDE = u_*reset_sync.* u_output_fifo.g_cross*
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 # The pins are placed with the floorplan, so the flow skips its first global placement
-# and the chains are stitched after the timing-driven one.
-export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+# and the chains are stitched after the timing-driven one. The spare islands follow, and
+# their flops join the chains of their clock.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place.tcl
+export SPARE_PITCH = 25
+export SPARE_REACH = 25
+export SPARE_CONTROL_REACH = 15
+export SPARE_CONTROL = u_parser.* u_hub.* u_merge.*
 endif

@@ -1,0 +1,333 @@
+# Spare-cell islands
+
+source [file join [file dirname [info script]] sites.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set pitch [expr {int($::env(SPARE_PITCH) * $dbu)}]
+set reach [expr {int($::env(SPARE_REACH) * $dbu)}]
+set control_reach [expr {int($::env(SPARE_CONTROL_REACH) * $dbu)}]
+
+# Cells of an island, a row each: instance suffix, master and the tie of its inputs.
+# NAND and AND inputs tie high and the rest low, so that a fix finds both constants wired.
+set lvt _ASAP7_75t_L
+set slvt _ASAP7_75t_SL
+set island_rows [list \
+    [list [list SDFHx1_0 SDFHx1$lvt L] [list SDFHx1_1 SDFHx1$lvt L] [list BUFx8 BUFx8$lvt L] \
+        [list XOR2x1 XOR2x1$lvt L] [list AOI22x1 AOI22x1$lvt L] [list TIEHIx1 TIEHIx1$lvt -]] \
+    [list [list INVx2_0 INVx2$lvt L] [list INVx2_1 INVx2$lvt L] [list NAND2x1_0 NAND2x1$lvt H] \
+        [list NAND2x1_1 NAND2x1$lvt H] [list NOR2x1_0 NOR2x1$lvt L] [list NOR2x1_1 NOR2x1$lvt L] \
+        [list AND2x2 AND2x2$lvt H] [list OR2x2 OR2x2$lvt L] [list OAI22x1 OAI22x1$lvt H] \
+        [list AO21x2 AO21x2$lvt L] [list NAND2x2 NAND2x2$slvt H] [list NOR2x2 NOR2x2$slvt L] \
+        [list INVx4 INVx4$slvt L] [list TIELOx1 TIELOx1$lvt -]]]
+
+# Width of the wider row
+set island_width 0
+foreach row $island_rows {
+    set width 0
+    foreach cell $row {
+        set master [$db findMaster [lindex $cell 1]]
+        if {$master eq "NULL"} { utl::error FLW 241 "no master [lindex $cell 1]" }
+        incr width [$master getWidth]
+    }
+    set island_width [expr {max($island_width, $width)}]
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its port
+proc spare_clock {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set next ""
+        foreach pin {CLK A} {
+            set input [[$driver getInst] findITerm $pin]
+            if {$input ne "NULL"} { set next $input; break }
+        }
+        if {$next eq ""} { return "" }
+        set iterm $next
+    }
+    return ""
+}
+
+# Logic cells, with their centres, and the control cells among them
+set control_patterns [expr {[info exists ::env(SPARE_CONTROL)] ? $::env(SPARE_CONTROL) : {}}]
+set logic {}
+set control {}
+set flops {}
+set matched {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend logic $centre
+    foreach pattern $control_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            lappend control $centre
+            dict set matched $pattern 1
+            break
+        }
+    }
+    if {[string match SDFH* [$master getName]]} { lappend flops [concat $centre [list $inst]] }
+}
+foreach pattern $control_patterns {
+    if {![dict exists $matched $pattern]} {
+        utl::error FLW 242 "control pattern $pattern matches no cell"
+    }
+}
+puts "spares: [llength $logic] logic cells, [llength $control] of them control"
+
+# Distance from a point to the nearest island centre
+proc spare_distance {x y} {
+    set best -1
+    foreach centre $::spare_centres {
+        lassign $centre cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best < 0 || $distance < $best} { set best $distance }
+    }
+    return $best
+}
+
+# Take the free sites for an island nearest a point, within a distance if one is given
+proc spare_claim {x y width {within -1}} {
+    set spot [sites_find $width $x $y 2]
+    if {![llength $spot]} { return 0 }
+    lassign $spot at low high
+    lassign [lindex $::sites_rows $low] x0 y0 x1 y1
+    if {$within >= 0 && abs($at + $width / 2 - $x) + abs($y1 - $y) > $within} { return 0 }
+    lappend ::sites_used($low) [list $at [expr {$at + $width}]]
+    lappend ::sites_used($high) [list $at [expr {$at + $width}]]
+    lappend ::spare_spots $spot
+    lappend ::spare_centres [list [expr {$at + $width / 2}] $y1]
+    return 1
+}
+
+# Find the farthest of a list of points from every island
+proc spare_farthest {points} {
+    set worst -1
+    set where {}
+    foreach point $points {
+        lassign $point x y
+        set distance [spare_distance $x $y]
+        if {$distance > $worst} {
+            set worst $distance
+            set where [list $x $y]
+        }
+    }
+    return [concat [list $worst] $where]
+}
+
+# Choose the island sites: the pin corner first, then a grid over the standard-cell area
+# wherever it has logic, then more islands over the control logic and wherever a logic
+# cell is still out of reach, farthest first
+sites_load
+set ::spare_spots {}
+set ::spare_centres {}
+if {[info exists ::env(SPARE_CORNER)] && [llength $::env(SPARE_CORNER)] == 2} {
+    lassign $::env(SPARE_CORNER) corner_x corner_y
+    spare_claim [expr {int($corner_x * $dbu)}] [expr {int($corner_y * $dbu)}] $island_width
+}
+set core [$block getCoreArea]
+for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+        if {[spare_distance $x $y] >= 0 && [spare_distance $x $y] < $pitch / 2} continue
+        set near 0
+        foreach point $logic {
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $pitch / 2} { set near 1; break }
+        }
+        if {$near} { spare_claim $x $y $island_width [expr {$pitch / 4}] }
+    }
+}
+set counts [list [llength $::spare_spots]]
+foreach {points limit} [list $control $control_reach $logic $reach] {
+    while {1} {
+        lassign [spare_farthest $points] worst x y
+        if {$worst <= $limit} break
+        if {![spare_claim $x $y $island_width]} {
+            utl::error FLW 243 "no free sites for an island near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
+        }
+    }
+    lappend counts [expr {[llength $::spare_spots] - [tcl::mathop::+ {*}$counts]}]
+}
+puts "spares: [lindex $counts 0] islands on the grid and the pin corner, [lindex $counts 1] more over control logic,\
+    [lindex $counts 2] more to reach every cell"
+
+
+# Build each island: two rows of cells, fixed, spare gates dont_touch, every input on a tie
+proc spare_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    return $net
+}
+
+set scan_enable [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+set index 0
+set spare_flops {}
+set cells 0
+set area 0
+foreach spot $::spare_spots {
+    lassign $spot at low high
+    set island [format %02d $index]
+    set tie_high [spare_net $block "spare_${island}_one"]
+    set tie_low [spare_net $block "spare_${island}_zero"]
+    foreach row_cells $island_rows row_index [list $low $high] {
+        lassign [lindex $::sites_rows $row_index] x0 y0 x1 y1 orient
+        set x $at
+        foreach cell $row_cells {
+            lassign $cell suffix master_name tie
+            set master [$db findMaster $master_name]
+            set inst [odb::dbInst_create $block $master "spare_${island}_$suffix"]
+            $inst setOrient $orient
+            $inst setLocation $x $y0
+            $inst setPlacementStatus FIRM
+            incr x [$master getWidth]
+            incr cells
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            switch -glob $suffix {
+                TIEHI* { [$inst findITerm H] connect $tie_high }
+                TIELO* { [$inst findITerm L] connect $tie_low }
+                SDFH* {
+                    [$inst findITerm D] connect $tie_low
+                    [$inst findITerm SE] connect $scan_enable
+                    lappend spare_flops $inst
+                }
+                default {
+                    foreach mterm [$master getMTerms] {
+                        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+                        [$inst findITerm [$mterm getName]] connect [expr {$tie eq "H" ? $tie_high : $tie_low}]
+                    }
+                }
+            }
+            if {![string match SDFH* $suffix]} { $inst setDoNotTouch 1 }
+        }
+    }
+    $tie_high setDoNotTouch 1
+    $tie_low setDoNotTouch 1
+    incr index
+}
+puts [format "spares: %d islands, %d cells, %.1f um2" $index $cells $area]
+
+# Return the SI pins that a net reaches directly or through buffers and inverters
+proc spare_scan_loads {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+        } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} $master]} {
+            set output [$inst findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend found {*}[spare_scan_loads [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Walk a chain from its scan input to its last flop
+proc spare_chain {block index} {
+    set net [[$block findBTerm "$::env(SCAN_IN)\[$index\]"] getNet]
+    set chain {}
+    while {1} {
+        set loads [spare_scan_loads $net]
+        if {![llength $loads]} break
+        if {[llength $loads] > 1} { utl::error FLW 246 "chain $index forks after [llength $chain] flops" }
+        set inst [[lindex $loads 0] getInst]
+        lappend chain $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    return $chain
+}
+
+# Chains by clock port
+if {[info exists ::env(SCAN_DOMAINS)]} {
+    set domains $::env(SCAN_DOMAINS)
+} else {
+    set domains [list clk:0:$::env(SCAN_CHAINS)]
+}
+set chains {}
+foreach domain $domains {
+    lassign [split $domain :] clock first count
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+        dict set chains $chain clock $clock
+        dict set chains $chain flops [spare_chain $block $chain]
+    }
+}
+
+# Clock each spare flop from the clock of the nearest scan flop, on the port's own net ahead
+# of any gate, and put it into the shortest chain of that clock, ahead of the chain's flop
+# nearest to it
+foreach inst $spare_flops {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance -1
+    foreach entry $flops {
+        lassign $entry fx fy flop
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$nearest_distance < 0 || $distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $distance
+        }
+    }
+    set clock [spare_clock [$nearest findITerm CLK]]
+    set clock_port [$block findBTerm $clock]
+    if {$clock eq "" || $clock_port eq "NULL"} {
+        utl::error FLW 244 "no clock port found for [$inst getName] from [$nearest getName]"
+    }
+    [$inst findITerm CLK] connect [$clock_port getNet]
+
+    set shortest ""
+    dict for {chain entry} $chains {
+        if {[dict get $entry clock] ne $clock} continue
+        if {$shortest eq "" || [llength [dict get $entry flops]] < [llength [dict get $chains $shortest flops]]} {
+            set shortest $chain
+        }
+    }
+    if {$shortest eq ""} { utl::error FLW 245 "no chain on $clock for [$inst getName]" }
+    set members [dict get $chains $shortest flops]
+    set target ""
+    set target_distance -1
+    foreach member $members {
+        lassign [$member getLocation] mx my
+        set distance [expr {abs($mx - $x) + abs($my - $y)}]
+        if {$target_distance < 0 || $distance < $target_distance} {
+            set target $member
+            set target_distance $distance
+        }
+    }
+    set si [$target findITerm SI]
+    set source [$si getNet]
+    $si disconnect
+    [$inst findITerm SI] connect $source
+    set link [spare_net $block "scan_[$inst getName]_qn"]
+    [$inst findITerm QN] connect $link
+    $si connect $link
+    set position [lsearch -exact $members $target]
+    dict set chains $shortest flops [linsert $members $position $inst]
+}
+dict for {chain entry} $chains {
+    puts "spares: chain $chain on [dict get $entry clock] holds [llength [dict get $entry flops]] flops"
+}
+
+# Report the reach of the islands over the placed cells
+set ::spare_centres [lmap spot $::spare_spots {
+    lassign $spot at low high
+    list [expr {$at + $island_width / 2}] [lindex [lindex $::sites_rows $low] 3]
+}]
+lassign [spare_farthest $logic] worst
+lassign [spare_farthest $control] worst_control
+puts [format "spares: every logic cell within %.1f um of an island, control cells within %.1f um" \
+    [expr {double($worst) / $dbu}] [expr {double($worst_control) / $dbu}]]
