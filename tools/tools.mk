@@ -20,6 +20,3 @@ prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
 # Constraints that matched nothing, in a layout log: $(call pnr_unmatched,LOG)
 pnr_unmatched = grep -E '\[WARNING STA-0(36[0-9]|47[0-9])\]' $(1)
-
-# Step that has a routed design take on a patched netlist, for functional ECOs
-pnr_netlist_step := tools/hooks/order_netlist.tcl
