@@ -4,11 +4,13 @@ set platform $::env(PLATFORM_DIR)
 set out $::env(TRIAL_OUT)
 file mkdir $out
 
-# Read the kit, the block's abstract and the wrapper
+# Read the kit at both corners, the block's abstract and the wrapper
+define_corners slow fast
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 read_lef [file join $platform lef asap7sc7p5t_28_L_1x_220121a.lef]
 read_lef $::env(BLOCK_LEF)
-foreach lib $::env(TRIAL_LIBS) { read_liberty $lib }
+foreach lib $::env(TRIAL_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(TRIAL_FAST_LIBS) { read_liberty -corner fast $lib }
 read_verilog $::env(TRIAL_NETLIST)
 link_design pse_trial
 read_sdc $::env(TRIAL_SDC)
@@ -142,8 +144,15 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
+
+# Report the worst slacks at each corner
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        puts [format "trial: %s, %s setup %.1f ps, hold %.1f ps" $stage $corner \
+                  [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+}
+report_slack "on placement estimates after the clock tree"
 
 # Ask for the pins' access points before routing
 # The command fails where a pin has no access point at all, which is itself a result here.
@@ -156,11 +165,74 @@ if {[catch {pin_access} message]} {
 # Route
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+set routed 1
 if {[catch {global_route -allow_congestion -congestion_report_file $out/congestion.rpt -guide_file $out/route.guide} message]} {
     puts "trial: global_route failed: $message"
+    set routed 0
 }
 if {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 30 -droute_time_limit 1800 -verbose 1} message]} {
     puts "trial: detailed_route failed: $message"
+    set routed 0
+}
+
+# Extract the routed wires for both corners
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# Note each signal net's pins, with their cells' masters and places
+proc net_states {} {
+    set states [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        dict set states [$net getName] [lsort $pins]
+    }
+    return $states
+}
+
+# Repair hold at the fast corner on the routed wires, and route the changed nets again
+# Hold is repaired on extracted wires because the placement and global-route estimates make
+# the long clock branch to the input registers too slow, and read the fast corner's input hold
+# 30 to 43 ps better than extraction does. The buffer limit is raised from 20 to 50 % because
+# the wrapper has few cells besides one register for each of the block's inputs, and at 20 %
+# the inputs were left with under 1 ps of hold slack.
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_wires $out/pse_trial_unrepaired.spef
+    report_slack "on the routed wires"
+
+    set cells_before [llength [[ord::get_db_block] getInsts]]
+    set nets_before [net_states]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+    detailed_placement
+
+    # Remove the wires of the nets that the repair changed
+    set changed 0
+    dict for {name pins} [net_states] {
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr changed
+    }
+    global_route -end_incremental
+    puts "trial: hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells, $changed nets to route again"
+
+    # Route them again and extract
+    if {[catch {detailed_route -output_drc $out/drc.rpt -droute_end_iter 30 -droute_time_limit 1800 -verbose 1} message]} {
+        puts "trial: detailed_route after hold repair failed: $message"
+    }
+    extract_wires $out/pse_trial.spef
+    report_slack "after hold repair"
+} else {
+    puts "trial: no hold repair, the routing failed"
 }
 
 # Save the routed wrapper

@@ -37,7 +37,8 @@ trial-run:
 
 trial-layout:
 	PLATFORM_DIR=$(KIT_PLATFORM_DIR) BLOCK_LEF=$(TRIAL_LEF) TRIAL_OUT=$(TRIAL_OUT) \
-		TRIAL_LIBS='$(call trial_cell_libs,SS) $(TRIAL_SLOW)' TRIAL_NETLIST=$(TRIAL_OUT)/pse_trial.v \
+		TRIAL_SLOW_LIBS='$(call trial_cell_libs,SS) $(TRIAL_SLOW)' \
+		TRIAL_FAST_LIBS='$(call trial_cell_libs,FF) $(TRIAL_FAST)' TRIAL_NETLIST=$(TRIAL_OUT)/pse_trial.v \
 		TRIAL_SDC=flow/trial/trial.sdc \
 		$(call pnr_script,flow/trial/layout.tcl,$(TRIAL_OUT)/layout.log)
 	grep -E '^trial:' $(TRIAL_OUT)/layout.log
