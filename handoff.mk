@@ -74,6 +74,33 @@ HANDOFF_ARGS = $(call handoff_views,pse_part,$(PART_FINAL),$(PART_VIEWS)) \
 	$(call handoff_views,pse_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_FINAL)) \
 	--view - bank_map - $(HANDOFF_BANK_MAP) --view - guide - doc/integration.rst
 
+# Spare lists of both levels, written from the routed layouts that the set hands over
+HANDOFF_SPARES := build/own_checks/spares_list
+HANDOFF_ARGS += --view pse_part spares - $(HANDOFF_SPARES)/pse_part_spares.csv \
+	--view pse_top spares - $(HANDOFF_SPARES)/pse_top_spares.csv
+
+.PHONY: handoff-spares
+
+handoff-set: handoff-spares
+
+handoff-spares:
+	rm -rf $(HANDOFF_SPARES) && mkdir -p $(HANDOFF_SPARES)
+	python3 scripts/spare_list.py --def $(PART_FINAL)/pse_part.def --lef $(OWN_PART_LEFS) \
+		--out $(HANDOFF_SPARES)/pse_part_spares.csv
+	python3 scripts/spare_list.py --def $(HANDOFF_TOP_FINAL)/pse_top.def --lef $(OWN_TOP_LEFS) \
+		--out $(HANDOFF_SPARES)/pse_top_spares.csv
+
+# The set must refuse a spare list without cells
+SPARES_LIST_CASE := build/own_checks/spares_list_case
+
+.PHONY: spare-list-case
+
+spare-list-case:
+	rm -rf $(SPARES_LIST_CASE) && mkdir -p $(SPARES_LIST_CASE)
+	@$(call own_case,spare-list-case,( python3 scripts/handoff.py --out $(SPARES_LIST_CASE)/set --kit $(KIT_PLATFORM_DIR) \
+		--view pse_top spares - tests/cases/spares_list_empty/pse_top_spares.csv | tee $(SPARES_LIST_CASE)/set.log \
+		|| ! grep -qF 'lists no cells' $(SPARES_LIST_CASE)/set.log ))
+
 HANDOFF_INPUTS = $(HANDOFF_PART_ODB) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_MAP) \
 	$(foreach level,pse_part pse_top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))))
 

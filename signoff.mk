@@ -218,3 +218,43 @@ drc-macros-case:
 	@$(call OWN_DRC_CASE,top-region,tests/cases/drc_macros/violations.txt,1,in no partition SRAM)
 	@$(call OWN_DRC_CASE,wire-in-gap,tests/cases/drc_macros_layout/wire_in_gap.txt,2,on no pin and rail gap)
 	@$(call OWN_DRC_CASE,top-wire,tests/cases/drc_macros_layout/top_wire.txt,2,own wiring)
+
+# Spare islands
+# Control logic is found by instance name, which only registers and kept instances carry
+# after synthesis, so the gates between them are measured as logic cells only. The
+# patterns are the layout's own (SPARE_CONTROL in each level's settings).
+OWN_TOP_DEF ?= build/pse_top/final/pse_top.def
+OWN_PART_FINAL_NETLIST ?= build/pse_part/final/pse_part.v
+OWN_TOP_LEFS ?= $(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)
+OWN_PART_CONTROL := $(shell sed -n '/^export SPARE_CONTROL = /,/[^\\]$$/p' flow/pse_part/config.mk | sed 's/export SPARE_CONTROL = //; s/\\$$//')
+OWN_TOP_CONTROL := $(shell sed -n 's/^export SPARE_CONTROL = //p' flow/pse_top/config.mk)
+OWN_SPARES_CASES := $(OWN_DIR)/spares_case
+OWN_SPARES = python3 scripts/check_spares.py --max-distance 25.0 --max-control-distance 15.0
+own_spares_part = $(OWN_SPARES) --def $(1) --netlist $(2) --chains 0-7 \
+	$(foreach pattern,$(OWN_PART_CONTROL),--control '$(pattern)') --lef $(OWN_PART_LEFS)
+own_spares_top = $(OWN_SPARES) --def $(1) --netlist $(2) --chains 0-36 \
+	$(foreach pattern,$(OWN_TOP_CONTROL),--control '$(pattern)') --lef $(OWN_TOP_LEFS)
+
+OWN_CHECKS += spares
+OWN_CASES += spares-case spare-list-case
+.PHONY: spares spares-case
+
+spares:
+	@mkdir -p $(OWN_DIR)/spares
+	@status=0; \
+	$(call own_spares_part,$(OWN_PART_DEF),$(OWN_PART_FINAL_NETLIST)) | tee $(OWN_DIR)/spares/pse_part.log || status=1; \
+	$(call own_spares_top,$(OWN_TOP_DEF),$(OWN_TOP_FINAL_NETLIST)) | tee $(OWN_DIR)/spares/pse_top.log || status=1; \
+	exit $$status
+
+# A bad case must fail on its own fault: $(call OWN_SPARES_CASE,NAME,EDIT_ARGS,REASON)
+OWN_SPARES_CASE = $(call own_case,spares-case $(1),! { \
+	python3 tests/cases/spares_$(1)/edit.py $(OWN_PART_DEF) $(OWN_SPARES_CASES)/$(1).def \
+	$(OWN_PART_FINAL_NETLIST) $(OWN_SPARES_CASES)/$(1).v $(2) && \
+	{ $(call own_spares_part,$(OWN_SPARES_CASES)/$(1).def,$(OWN_SPARES_CASES)/$(1).v) > $(OWN_SPARES_CASES)/$(1).log; \
+	status=$$?; cat $(OWN_SPARES_CASES)/$(1).log; test $$status -ne 0 && grep -q '$(3)' $(OWN_SPARES_CASES)/$(1).log; }; })
+
+spares-case:
+	@rm -rf $(OWN_SPARES_CASES) && mkdir -p $(OWN_SPARES_CASES)
+	@$(call OWN_SPARES_CASE,island_removed,--lef $(OWN_PART_LEFS),FAIL farthest logic cell)
+	@$(call OWN_SPARES_CASE,rail_tie,,NAND2x1_0 A is on the rail VSS)

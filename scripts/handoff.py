@@ -50,11 +50,24 @@ def destination(level, kind, tag):
         if tag not in ("func", "shift"):
             fail(f"{level} sdc: unknown mode {tag}")
         return f"{level}/{level}_{tag}.sdc"
+    if kind == "spares":
+        return f"{level}/{level}_spares.csv"
     if kind == "bank_map":
         return "pse_bank_map.csv"
     if kind == "guide":
         return "integration.rst"
     fail(f"unknown view kind {kind}")
+
+
+def spare_rows(level, path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        rows = list(reader)
+    if "instance" not in (reader.fieldnames or []) or "clock" not in reader.fieldnames:
+        fail(f"{level} spare list {path} has no instance and clock columns")
+    if not rows:
+        fail(f"{level} spare list {path} lists no cells")
+    return len(rows)
 
 
 def git(root, *args):
@@ -177,6 +190,8 @@ def main():
     for level, kind, tag, source in args.view:
         if not os.path.isfile(source) or os.path.getsize(source) == 0:
             fail(f"missing {level} {kind} {tag}: {source}")
+        if kind == "spares":
+            say(f"{level}: {spare_rows(level, source)} spare cells listed")
         target = destination(level, kind, tag)
         if target in placed:
             fail(f"{target} is given twice")
