@@ -1,9 +1,9 @@
 # Scan chain order by clock leaf
 
-# Reorder each chain once the tree is built, so that neighbours in a chain share a leaf
-# of the clock tree. A QN to SI hop between two leaves otherwise fails hold by the skew
-# between them and needs a hold buffer, which cost thousands of buffers at the fast
-# corner. Each chain keeps its flops and its first and last flop next to the scan ports.
+# Stitch the chains again once the tree is built, so that neighbours in a chain share a
+# leaf of the clock tree. A QN to SI hop between two leaves otherwise fails hold by the
+# skew between them and needs a hold buffer, which cost thousands of buffers at the fast
+# corner. Each chain keeps its first and last flop next to the scan ports.
 set block [ord::get_db_block]
 
 proc scan_flop {iterm} {
@@ -11,14 +11,15 @@ proc scan_flop {iterm} {
         && [string match SDFH* [[[$iterm getInst] getMaster] getName]]}
 }
 
-# Return the SI pins that a net reaches directly or through buffers and inverters
+# Return the SI pins that a net reaches directly or through buffers and inverters. Repair
+# can hang the next SI deep in a capture register's fanout tree, behind inverter pairs.
 proc scan_loads {net {depth 0}} {
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         if {[scan_flop $iterm]} {
             lappend found $iterm
-        } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        } elseif {$depth < 16 && [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
             set output [[$iterm getInst] findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
@@ -33,7 +34,7 @@ proc drop_dangling {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
         set driver [lindex [$net getITerms] 0]
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} return
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} return
         set input [[$inst findITerm A] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
@@ -100,15 +101,27 @@ proc leaf_order {flops x y} {
     return $order
 }
 
-# Stitch each chain again in leaf order
-set hops 0
-for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+# Pool the flops between each chain's first and last over all chains, order them leaf by
+# leaf from the first chain's start, and cut the order into equal parts. Each leaf is then
+# crossed about once in all, rather than once in every chain whose band overlaps it.
+set count $::env(SCAN_CHAINS)
+set chains {}
+set pool {}
+for {set index 0} {$index < $count} {incr index} {
     set flops [scan_chain $block $index]
-    if {[llength $flops] < 3} continue
-    set first [lindex $flops 0]
-    set last [lindex $flops end]
-    lassign [$first getLocation] x y
-    set order [concat [list $first] [leaf_order [lrange $flops 1 end-1] $x $y] [list $last]]
+    if {[llength $flops] < 3} { utl::error FLW 222 "chain $index holds only [llength $flops] flops" }
+    lappend chains $flops
+    lappend pool {*}[lrange $flops 1 end-1]
+}
+lassign [[lindex $chains 0 0] getLocation] x y
+set pool [leaf_order $pool $x $y]
+
+# Stitch each chain again: its first flop, its part of the order, its last flop
+set hops 0
+set total [llength $pool]
+for {set index 0} {$index < $count} {incr index} {
+    set part [lrange $pool [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    set order [concat [list [lindex $chains $index 0]] $part [list [lindex $chains $index end]]]
     for {set i 1} {$i < [llength $order]} {incr i} {
         set si [[lindex $order $i] findITerm SI]
         set source [[[lindex $order [expr {$i - 1}]] findITerm QN] getNet]

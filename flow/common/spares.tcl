@@ -126,40 +126,64 @@ proc spare_farthest {points} {
     return [concat [list $worst] $where]
 }
 
-# Choose the island sites: the pin corner first, then a grid over the standard-cell area
-# wherever it has logic, then more islands over the control logic and wherever a logic
-# cell is still out of reach, farthest first
+# Choose the island sites for a grid offset: the pin corner first, then the grid over the
+# standard-cell area wherever it has logic, then more islands over the control logic and
+# wherever a logic cell is still out of reach, farthest first. Returns the count of each.
+proc spare_choose {offset_x offset_y} {
+    upvar #0 spare_setting setting
+    dict with setting {}
+    array unset ::sites_used
+    array set ::sites_used [array get ::spare_free]
+    set ::spare_spots {}
+    set ::spare_centres {}
+    if {[llength $corner] == 2} {
+        spare_claim {*}$corner $width
+    }
+    for {set y [expr {[$core yMin] + $offset_y}]} {$y < [$core yMax]} {incr y $pitch} {
+        for {set x [expr {[$core xMin] + $offset_x}]} {$x < [$core xMax]} {incr x $pitch} {
+            if {[spare_distance $x $y] >= 0 && [spare_distance $x $y] < $pitch / 2} continue
+            set near 0
+            foreach point $logic {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $pitch / 2} { set near 1; break }
+            }
+            if {$near} { spare_claim $x $y $width [expr {$pitch / 4}] }
+        }
+    }
+    set counts [list [llength $::spare_spots]]
+    foreach {points limit} [list $control $control_reach $logic $reach] {
+        while {1} {
+            lassign [spare_farthest $points] worst x y
+            if {$worst <= $limit} break
+            if {![spare_claim $x $y $width]} { return {} }
+        }
+        lappend counts [expr {[llength $::spare_spots] - [tcl::mathop::+ {*}$counts]}]
+    }
+    return $counts
+}
+
+# Place the grid at the offset, in quarters of its pitch, that needs the fewest islands
 sites_load
-set ::spare_spots {}
-set ::spare_centres {}
+array set ::spare_free [array get ::sites_used]
+set corner {}
 if {[info exists ::env(SPARE_CORNER)] && [llength $::env(SPARE_CORNER)] == 2} {
-    lassign $::env(SPARE_CORNER) corner_x corner_y
-    spare_claim [expr {int($corner_x * $dbu)}] [expr {int($corner_y * $dbu)}] $island_width
+    set corner [lmap value $::env(SPARE_CORNER) { expr {int($value * $dbu)} }]
 }
-set core [$block getCoreArea]
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-        if {[spare_distance $x $y] >= 0 && [spare_distance $x $y] < $pitch / 2} continue
-        set near 0
-        foreach point $logic {
-            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $pitch / 2} { set near 1; break }
-        }
-        if {$near} { spare_claim $x $y $island_width [expr {$pitch / 4}] }
+set ::spare_setting [dict create core [$block getCoreArea] pitch $pitch reach $reach control_reach $control_reach \
+    logic $logic control $control corner $corner width $island_width]
+set best {}
+foreach offset_y [list 0 [expr {$pitch / 4}] [expr {$pitch / 2}] [expr {3 * $pitch / 4}]] {
+    foreach offset_x [list 0 [expr {$pitch / 4}] [expr {$pitch / 2}] [expr {3 * $pitch / 4}]] {
+        set counts [spare_choose $offset_x $offset_y]
+        if {![llength $counts]} continue
+        set total [tcl::mathop::+ {*}$counts]
+        if {![llength $best] || $total < [lindex $best 0]} { set best [list $total $offset_x $offset_y] }
     }
 }
-set counts [list [llength $::spare_spots]]
-foreach {points limit} [list $control $control_reach $logic $reach] {
-    while {1} {
-        lassign [spare_farthest $points] worst x y
-        if {$worst <= $limit} break
-        if {![spare_claim $x $y $island_width]} {
-            utl::error FLW 243 "no free sites for an island near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]"
-        }
-    }
-    lappend counts [expr {[llength $::spare_spots] - [tcl::mathop::+ {*}$counts]}]
-}
-puts "spares: [lindex $counts 0] islands on the grid and the pin corner, [lindex $counts 1] more over control logic,\
-    [lindex $counts 2] more to reach every cell"
+if {![llength $best]} { utl::error FLW 243 "no grid offset leaves free sites for every island" }
+lassign $best total offset_x offset_y
+set counts [spare_choose $offset_x $offset_y]
+puts [format "spares: grid offset %.2f %.2f um: %d islands on the grid and the pin corner, %d more over control\
+    logic, %d more to reach every cell" [expr {double($offset_x) / $dbu}] [expr {double($offset_y) / $dbu}] {*}$counts]
 
 
 # Build each island: two rows of cells, fixed, spare gates dont_touch, every input on a tie
@@ -225,7 +249,7 @@ proc spare_scan_loads {net {depth 0}} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found $iterm
-        } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {$depth < 16 && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
             set output [$inst findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend found {*}[spare_scan_loads [$output getNet] [expr {$depth + 1}]]
@@ -266,8 +290,10 @@ foreach domain $domains {
 }
 
 # Clock each spare flop from the clock of the nearest scan flop, on the port's own net ahead
-# of any gate, and put it into the shortest chain of that clock, ahead of the chain's flop
-# nearest to it
+# of any gate, and put it into a chain of that clock ahead of the nearest flop of the chains
+# that are at most one flop longer than the shortest. Chains stay within two flops of each
+# other, and the spare's hop stays short, where the shortest chain alone could lie in
+# another band and cost a hold buffer or two at each end.
 foreach inst $spare_flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -289,25 +315,28 @@ foreach inst $spare_flops {
     }
     [$inst findITerm CLK] connect [$clock_port getNet]
 
-    set shortest ""
+    set shortest -1
     dict for {chain entry} $chains {
         if {[dict get $entry clock] ne $clock} continue
-        if {$shortest eq "" || [llength [dict get $entry flops]] < [llength [dict get $chains $shortest flops]]} {
-            set shortest $chain
-        }
+        set length [llength [dict get $entry flops]]
+        if {$shortest < 0 || $length < $shortest} { set shortest $length }
     }
-    if {$shortest eq ""} { utl::error FLW 245 "no chain on $clock for [$inst getName]" }
-    set members [dict get $chains $shortest flops]
+    if {$shortest < 0} { utl::error FLW 245 "no chain on $clock for [$inst getName]" }
     set target ""
     set target_distance -1
-    foreach member $members {
-        lassign [$member getLocation] mx my
-        set distance [expr {abs($mx - $x) + abs($my - $y)}]
-        if {$target_distance < 0 || $distance < $target_distance} {
-            set target $member
-            set target_distance $distance
+    dict for {chain entry} $chains {
+        if {[dict get $entry clock] ne $clock || [llength [dict get $entry flops]] > $shortest + 1} continue
+        foreach member [dict get $entry flops] {
+            lassign [$member getLocation] mx my
+            set distance [expr {abs($mx - $x) + abs($my - $y)}]
+            if {$target_distance < 0 || $distance < $target_distance} {
+                set target $member
+                set target_distance $distance
+                set target_chain $chain
+            }
         }
     }
+    set members [dict get $chains $target_chain flops]
     set si [$target findITerm SI]
     set source [$si getNet]
     $si disconnect
@@ -316,7 +345,7 @@ foreach inst $spare_flops {
     [$inst findITerm QN] connect $link
     $si connect $link
     set position [lsearch -exact $members $target]
-    dict set chains $shortest flops [linsert $members $position $inst]
+    dict set chains $target_chain flops [linsert $members $position $inst]
 }
 dict for {chain entry} $chains {
     puts "spares: chain $chain on [dict get $entry clock] holds [llength [dict get $entry flops]] flops"

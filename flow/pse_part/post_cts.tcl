@@ -88,6 +88,60 @@ foreach entry $::sram_clock_pins {
     puts [format "clock: %-48s on its own buffer from %s" $name [$source getName]]
     incr index
 }
+# Clock the input capture registers two stages ahead of their leaf, from a buffer of their
+# own on the tree net three levels above it. At the pins the tree reaches them about 24 ps
+# after the mean arrival that the port budgets count from, and hold against the ports'
+# zero minimum delay then took four delay cells an input. Three stages ahead missed setup
+# at SS where the leaf lies near the clock pin, and left on their leaf, registers that
+# write a memory missed setup through their hold cells.
+set groups {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "FIRM"
+        || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $leaves [$net getName]]} continue
+    dict lappend groups [list [$net getName] $::env(CAPTURE_CLOCK_STAGES)] $inst
+}
+set index 0
+dict for {key flops} $groups {
+    lassign $key leaf_name stages
+    set net [lindex [dict get $leaves $leaf_name] 0]
+    set source $net
+    set inverted 0
+    for {set level 0} {$level <= $stages} {incr level} {
+        set step [tree_parent $source]
+        if {$step eq ""} {
+            utl::error FLW 303 "no tree net $stages stages above the capture leaf $leaf_name"
+        }
+        lassign $step source flip
+        set inverted [expr {$inverted ^ $flip}]
+    }
+    if {$inverted} { utl::error FLW 304 "the tree inverts between [$source getName] and $leaf_name" }
+    set buffer [odb::dbInst_create $block $master clk_capture_buf_$index]
+    set output [odb::dbNet_create $block clk_capture_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+        [$flop findITerm CLK] connect $output
+        lassign [$flop getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock: [llength $flops] capture registers of $leaf_name on their own buffer, $stages stages ahead"
+
+    # Remove a leaf buffer that drives nothing now
+    if {![catch {$net getITerms} pins] && [llength $pins] == 1} {
+        odb::dbInst_destroy [[net_driver $net] getInst]
+        odb::dbNet_destroy $net
+    }
+    incr index
+}
+
 detailed_placement
 
 # Reorder the scan chains by clock leaf
@@ -114,6 +168,9 @@ report_checks -path_delay min -to $sram_inputs -group_path_count 5 -format end
 # Repair setup and hold, then legalize
 # The scan chains' QN to SI hops need a hold buffer wherever two neighbours sit on
 # different leaves, which is more than the repair's default share of new buffers.
+# The platform bars every xp cell, the delay cells too, which left hold to BUFx2 and BUFx4.
+# The delay cells give the same hold in less area.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
