@@ -24,7 +24,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # The core holds 5,915 um2 of macros and 3,750 um2 of placed cells and taps at 51%, which
 # leaves two points for the clock tree and hold repair under the 53% target. With the
-# capture registers at their pins and the spare islands the routed core measured 53.4% at
+# capture registers at their pins and the spare islands the routed core measured 53.1% at
 # 137.052 um, so the die is 12 sites wider, the most that the top's channels and notch allow.
 export PART_WIDTH = 137.700
 export PART_HEIGHT = 141.48
