@@ -65,17 +65,3 @@ set block [ord::get_db_block]
 odb::dbBlockage_create $block [ord::microns_to_dbu $notch_x] [ord::microns_to_dbu $notch_y] \
     [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $die_height]
 
-# Drop the row that ends just under the notch's lower edge, right of the notch's upright
-# edge. With u_part1's halo past that edge the grid can't join the row's M2 rail to the
-# straps, and stops with an unrepaired channel.
-set dropped 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box xMin] >= [ord::microns_to_dbu $notch_x] && [$box yMax] <= [ord::microns_to_dbu $notch_y]
-        && [$box yMax] > [ord::microns_to_dbu [expr {$notch_y - $row_height}]]} {
-        odb::dbRow_destroy $row
-        incr dropped
-    }
-}
-puts "macros: $dropped rows dropped under the notch"
-

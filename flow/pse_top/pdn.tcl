@@ -1,5 +1,28 @@
 # Top power grid
 
+source [file join [file dirname [info script]] outline.tcl]
+
+# Drop the row that ends just under the notch's lower edge, right of the notch's upright
+# edge, with its tap cells. With u_part1's halo past that edge the grid can't join the
+# row's M2 rail to the straps, and stops with an unrepaired channel.
+set block [ord::get_db_block]
+set dropped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [ord::microns_to_dbu $notch_x] || [$box yMax] > [ord::microns_to_dbu $notch_y]
+        || [$box yMax] <= [ord::microns_to_dbu [expr {$notch_y - $row_height}]]} continue
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax] && [$cell xMin] >= [$box xMin]
+            && [$cell xMax] <= [$box xMax]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    odb::dbRow_destroy $row
+    incr dropped
+}
+puts "pdn: $dropped rows dropped under the notch"
+
 # Connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
