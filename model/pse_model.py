@@ -365,6 +365,11 @@ def check(name, got, expected):
     return passed
 
 
+def times(word, count):
+    """A depth word with both sums multiplied by count, which must not wrap"""
+    return ((word >> 32) * count << 32) | (word & MASK32) * count
+
+
 def flagged(output, flag):
     """Beat numbers whose out_first (1) or out_last (2) is high"""
     return [n for n, beat in enumerate(output) if beat[flag]]
@@ -503,27 +508,49 @@ def self_test():
     results.append(check("sets after it whole",
                          model.closed_sets[2] == model.closed_sets[3] == model.closed_sets[0], True))
 
-    # Break a set on the last beat of group 1, 2 and 3
-    # Group 1 by a missing beat, group 2 by a repeated one, group 3 by the next set's first beat.
+    # Break a set on its last beats, where each group is due
+    # A break is a missing beat, a repeated one or the next set's first beat (a restart). A missing
+    # beat where group 3 is due makes the next set's first beat come there, so it is a restart.
     whole = PseModel()
     whole.run(setup + second)
-    tail = {1: second[:2045] + second[2046:],
-            2: second[:2046] + second[2045:2046] + second[2046:],
-            3: second[:2047]}
-    for group, beats in tail.items():
-        print(f"order error on the last beat of group {group}")
-        model = PseModel()
-        model.run(setup + beats + second)
-        results.append(check("markers", model.markers, [list(range(group, GROUPS))]))
-        results.append(check("sets closed in each partition", model.partition_sets, [2] * GROUPS))
-        results.append(check("out_last of the broken and the next set",
-                             flagged(model.output, 2), [4095, 8191]))
-        cut = model.closed_sets[0]
-        results.append(check("broken set at depth 511, partitions 0 to 3",
-                             tuple(cut[4 * p][511] for p in range(GROUPS)),
-                             tuple([one] * group + [0] * (GROUPS - group))))
-        results.append(check("next set whole", model.closed_sets[1] == whole.closed_sets[0], True))
-        results.append(check("in_error", model.error, True))
+    breaks = {"missing": lambda n, beats: beats[:n] + beats[n + 1:],
+              "repeated": lambda n, beats: beats[:n] + beats[n - 1:n] + beats[n:],
+              "restart": lambda n, beats: beats[:n]}
+    for group in range(GROUPS):
+        for kind, broken_at in breaks.items():
+            if kind == "missing" and group == GROUPS - 1:
+                continue
+            print(f"{kind} beat where group {group} of the last index is due")
+            model = PseModel()
+            model.run(setup + broken_at(4 * (INDICES - 1) + group, second) + second)
+            results.append(check("markers", model.markers, [list(range(group, GROUPS))]))
+            results.append(check("sets closed in each partition", model.partition_sets, [2] * GROUPS))
+            results.append(check("out_last of the broken and the next set",
+                                 flagged(model.output, 2), [4095, 8191]))
+            cut = model.closed_sets[0]
+            results.append(check("broken set at depth 511, partitions 0 to 3",
+                                 tuple(cut[4 * p][511] for p in range(GROUPS)),
+                                 tuple([one] * group + [0] * (GROUPS - group))))
+            results.append(check("next set whole", model.closed_sets[1] == whole.closed_sets[0], True))
+            results.append(check("in_error", model.error, True))
+
+    # Break a set of 16 angles where group 1 of its last beats is due
+    # Partition 0 has all 16 angles of index 511 and closes on its own. The others miss angle 15.
+    print("missing beat where group 1 of the last index is due, 16 angles")
+    setup16 = setup[:-2] + [set_angles_beat(ANGLES), select_preset_beat(0)]
+    set16 = [data_beat(g, a, s, sample) for s in range(INDICES) for a in range(ANGLES) for g in range(GROUPS)]
+    whole16 = PseModel()
+    whole16.run(setup16 + set16)
+    model = PseModel()
+    model.run(setup16 + breaks["missing"](4 * ANGLES * INDICES - 3, set16) + set16)
+    results.append(check("markers", model.markers, [[1, 2, 3]]))
+    results.append(check("sets closed in each partition", model.partition_sets, [2] * GROUPS))
+    cut = model.closed_sets[0]
+    results.append(check("broken set at depth 511, partitions 0 to 3",
+                         tuple(cut[4 * p][511] for p in range(GROUPS)),
+                         tuple([times(one, 16)] + [times(one, 15)] * 3)))
+    results.append(check("next set whole", model.closed_sets[1] == whole16.closed_sets[0], True))
+    results.append(check("in_error", model.error, True))
 
     # Start a set in mid-set
     print("set start in mid-set")

@@ -39,6 +39,8 @@ module pse_part_tb;
   logic         drain_credit = 1'b0;
   logic [8:0]   drain_base = '0;
   logic         drain_set = 1'b0;
+  logic [3:0]   spare_in = '0;
+  logic [3:0]   spare_out;
 
   pse_part dut (
     .clk           (clk),
@@ -64,7 +66,9 @@ module pse_part_tb;
     .drain_depth   (drain_depth),
     .drain_credit  (drain_credit),
     .drain_base    (drain_base),
-    .drain_set     (drain_set)
+    .drain_set     (drain_set),
+    .spare_in      (spare_in),
+    .spare_out     (spare_out)
   );
 
   // Clock
@@ -684,6 +688,11 @@ module pse_part_tb;
     end
   endfunction
 
+  // Cycle bookkeeping: spare outputs, tied low in and out of reset
+  function automatic void check_spare();
+    if (spare_out !== 4'b0000) error($sformatf("spare_out is %b, not 0000, with spare_in at %b", spare_out, spare_in));
+  endfunction
+
   // Cycle bookkeeping: staging credits that the next edge must return
   // Once every closed set has drained and the sweep is over, no channel can block, and the
   // partition owes a credit back whenever fewer credits are out than beats are left in the set.
@@ -913,6 +922,9 @@ module pse_part_tb;
     in_end_set = 1'($urandom);
     law_address = 6'($urandom);
     law_data = {14'($urandom), 32'($urandom)};
+
+    // Change the spare inputs every cycle, which must change nothing
+    spare_in = spare_in ^ 4'($urandom_range(15, 1));
   endfunction
 
   function automatic void report_state();
@@ -949,6 +961,7 @@ module pse_part_tb;
     if (judging) begin
       fold_admission();
       read_bank_log();
+      check_spare();
       check_outputs();
       expect_credit();
       check_audits();

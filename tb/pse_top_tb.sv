@@ -10,18 +10,31 @@ module pse_top_tb;
   localparam int ERROR_SETTLE = 16;
   localparam int STALL_LIMIT = 40000;
   localparam int MAX_FAILURES = 20;
-  localparam int HOLD_CYCLES = 8000;
+  localparam int HOLD_CYCLES = 2000;
+  localparam int RESTART_HOLD_CYCLES = 1500;
   localparam int CASE_LINES = 4096;
   localparam longint FULL_SET_CYCLES = 32768;
   // A core reset reaches the read side through its synchronizer and two further flops, so
   // beats of the cut set may still leave at three out_clk edges after rst_n falls.
   localparam int CUT_EDGES = 3;
   localparam real EDGE_WINDOW_NS = 0.300;
+  // A restart waits for the marker's staging credit, which needs at least three edges from the
+  // parser's send to a partition's in_credit: the port register, the staging FIFO write, and the
+  // last channel's pop, which at the earliest also loads the credit register. The beat two behind
+  // the restart comes three cycles after it when the restart leaves in the cycle after the marker,
+  // so with the credit awaited it comes at least two cycles later.
+  localparam int RESTART_HOLD_MIN = 5;
   // A load into idle partitions holds the set's first beat in the input buffer for the hub's
   // eight quiet cycles, the 256 copies and three cycles that flush the preset memory's reads.
   // With the input kept full, the second beat fills the buffer and the third is taken this many
   // cycles after the first.
   localparam int LOAD_HOLD_CYCLES = 270;
+  // An order break's error flag is checked and cleared behind this beat of the next set
+  localparam int CLEAR_AFTER = 8;
+  // The restarts after idle wait until the output has passed this depth of the open set, and
+  // then this many cycles more for the last credits to come back
+  localparam int CREDIT_DEPTH = 100;
+  localparam int CREDIT_IDLE = 64;
 
   localparam int LAW_REALISTIC = 0;
   localparam int LAW_DENSE = 1;
@@ -1198,6 +1211,8 @@ module pse_top_tb;
 
   // Hold the output over a whole set of 16 angles and offer the next set at once, so that no
   // credit granted before the set boundary may let the next set onto undrained words
+  // The next set closes at a missing beat after its first two indices, which reach every start
+  // that the boundary tests, so that the rest of a long set need not be run.
   task automatic hold_over_boundary(int preset, int kind, int set_number);
     longint taken;
     wait_quiet();
@@ -1205,7 +1220,7 @@ module pse_top_tb;
     output_held = 1'b1;
     configure(preset, kind, 0, 16, 0);
     push_set(set_number, 16);
-    push_set(set_number + 1, 16);
+    push_cut_set(set_number + 1, 16, 2 * 4 * 16);
     while (closed_sets_due() == 0) @(posedge clk);
     taken = accepted_beats;
     $display("bench: cycle %0d set in with the output held, the next set offered", cycle);
@@ -1445,12 +1460,12 @@ module pse_top_tb;
     gap_percent = 10;
     configure(0, LAW_REALISTIC, 2, 2, 1);
     ready_plan.push_back(ready_step_t'{100, 3500});
-    ready_plan.push_back(ready_step_t'{0, 4000});
-    ready_plan.push_back(ready_step_t'{100, 300});
-    ready_plan.push_back(ready_step_t'{0, 2500});
-    ready_plan.push_back(ready_step_t'{30, 3000});
     ready_plan.push_back(ready_step_t'{0, 1500});
-    ready_plan.push_back(ready_step_t'{70, 3000});
+    ready_plan.push_back(ready_step_t'{100, 300});
+    ready_plan.push_back(ready_step_t'{0, 1000});
+    ready_plan.push_back(ready_step_t'{30, 2000});
+    ready_plan.push_back(ready_step_t'{0, 600});
+    ready_plan.push_back(ready_step_t'{70, 2000});
     push_set(40, 2);
     push_set(41, 2);
     push_set(42, 2);
@@ -1474,18 +1489,21 @@ module pse_top_tb;
     $display("FIGURE set_cycles_one_angle %0d", set_start_cycle[first + 3] - set_start_cycle[first + 2]);
 
     // Three angles, reloading the same preset for the count alone
+    // The first set waits for the load, so the period is taken from the second set on.
     write_laws(3, LAW_REALISTIC, 1, 3);
     push_beat(angles_beat(3));
     first = set_counter;
-    for (int n = 0; n < 4; n++) push_set(110 + n, 3);
+    for (int n = 0; n < 3; n++) push_set(110 + n, 3);
     wait_input_idle();
-    report_period("three angles", first + 2, first + 3, 8192);
+    report_period("three angles", first + 1, first + 2, 8192);
 
     // Sixteen angles
+    // The set closes at a missing beat after its first two indices, which take the new count and
+    // laws. A whole set of 16 angles after sets of three runs in far_starts.
     write_laws(3, LAW_REALISTIC, 1, 16);
     push_beat(angles_beat(16));
     push_beat(select_beat(3));
-    push_set(120, 16);
+    push_cut_set(120, 16, 2 * 4 * 16);
     wait_quiet();
   endtask
 
@@ -1614,9 +1632,8 @@ module pse_top_tb;
     gap_percent = 5;
     configure(0, LAW_REALISTIC, 7, 2, 1);
 
-    // A beat missing in mid-set closes the set early, then a good set
+    // A beat missing in mid-set closes the set early
     push_set(80, 2, 150, 1, 2);
-    push_set(81, 2);
     settle_error();
     push_beat(clear_beat());
     settle_error();
@@ -1627,7 +1644,7 @@ module pse_top_tb;
     push_beat(clear_beat());
     settle_error();
 
-    // Two beats swapped near the end of a set, then a good set
+    // Two beats swapped near the end of the set after the broken one
     for (int s = 0; s < DEPTHS; s++) begin
       for (int a = 0; a < 2; a++) begin
         for (int g = 0; g < 4; g++) begin
@@ -1637,7 +1654,6 @@ module pse_top_tb;
         end
       end
     end
-    push_set(83, 2);
 
     // A stray beat at the set boundary, then an order error right after the next set's first beat
     // The broken set holds u_part0's first beat alone, and the other partitions close it empty.
@@ -1783,6 +1799,7 @@ module pse_top_tb;
 
   int only_case = -1;
   int case_number = 0;
+  bit clear_owed = 1'b0;
 
   // Count a case, and tell whether +case=N lets it run
   function automatic bit next_case(string description);
@@ -1797,55 +1814,98 @@ module pse_top_tb;
     return data_beat(set_number, n / (4 * angles), (n / 4) % angles, n % 4);
   endfunction
 
-  // Queue a set broken where beat n is due, by leaving that beat out or by sending the one
-  // before it twice
-  task automatic push_broken_set(int set_number, int angles, int n, bit repeated);
-    for (int m = 0; m < 4 * DEPTHS * angles; m++) begin
-      if (m == n && repeated) push_beat(nth_beat(set_number, angles, m - 1));
-      if (m != n || repeated) push_beat(nth_beat(set_number, angles, m));
-    end
-  endtask
-
-  // Queue some beats of a set, which the next set's first beat then breaks
-  task automatic push_part(int set_number, int angles, int from, int beats);
-    for (int m = from; m < from + beats; m++) push_beat(nth_beat(set_number, angles, m));
-  endtask
-
   function automatic string break_name(bit repeated);
     return repeated ? "repeated" : "missing";
   endfunction
 
-  // Check and clear the error flag at the end of a case
+  // Check the error flag of the last break, then clear it
   task automatic end_case();
     settle_error();
     push_beat(clear_beat());
     settle_error();
+    clear_owed = 1'b0;
+  endtask
+
+  // Queue beat n of a set, and check the last break's error flag once the set has started
+  // Check only with a beat queued behind the one that broke the order: the parser handles a break
+  // before it takes that beat, and until then the full input buffer keeps in_ready low.
+  task automatic push_nth(int set_number, int angles, int n, int check_at = CLEAR_AFTER);
+    push_beat(nth_beat(set_number, angles, n));
+    if (clear_owed && n == check_at) end_case();
+  endtask
+
+  // Queue some beats of a set
+  task automatic push_part(int set_number, int angles, int from, int beats);
+    for (int m = from; m < from + beats; m++) push_nth(set_number, angles, m);
+  endtask
+
+  // Queue a set broken where beat n is due, by leaving that beat out or by sending the one
+  // before it twice
+  task automatic push_broken_set(int set_number, int angles, int n, bit repeated);
+    int check_at;
+    check_at = n <= CLEAR_AFTER ? n - 1 : CLEAR_AFTER;
+    for (int m = 0; m < 4 * DEPTHS * angles; m++) begin
+      if (m == n && repeated) push_beat(nth_beat(set_number, angles, m - 1));
+      if (m != n || repeated) push_nth(set_number, angles, m, check_at);
+    end
+    clear_owed = 1'b1;
+  endtask
+
+  // Queue the first beats of a set, then a missing beat and one more beat, so that the set
+  // closes early with the beats it has
+  task automatic push_cut_set(int set_number, int angles, int beats);
+    push_part(set_number, angles, 0, beats);
+    push_beat(nth_beat(set_number, angles, beats + 1));
+    push_beat(nth_beat(set_number, angles, beats + 2));
+    clear_owed = 1'b1;
   endtask
 
   task automatic run_order_tail();
-    // Group, angle count and kind of break (1 for a repeated beat) of each case
-    int groups [8] = '{0, 1, 2, 3, 3, 2, 0, 1};
-    int counts [8] = '{1, 1, 1, 1, 1, 16, 1, 16};
-    bit kinds [8] = '{1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+    // Group due, kind of break (1 for a repeated beat) and angle count of each case
+    // The other six breaks of 16 angles cannot differ from one that is here:
+    // - A repeated beat where group 1 is due meets the parser as the missing beat there does,
+    //   because a dropped beat leaves its trace only in the marker's fields, which no partition reads.
+    // - A missing beat where group 2 is due is the same as the repeated one there, for that reason.
+    // - A missing beat where group 0 is due sends all four partitions the marker as with one angle,
+    //   and each of them ends with angle 14 of index 511 and the marker, as partitions 1 to 3 do in
+    //   the missing beat at group 1.
+    // - A repeated beat where group 0 is due is the same as the missing one there, for the first reason.
+    // - A missing beat where group 3 is due is a restart, held at the head as with one angle, while
+    //   partitions 0 to 2 close on their own last beat and partition 3 ends as in the repeated beat
+    //   at group 2.
+    // - A repeated beat where group 3 is due sends partition 3 the marker as with one angle, and the
+    //   partitions end as with the missing beat there.
+    // A case's law is LAW_TAIL with the variant (group for a missing beat, group + 3 for a repeated
+    // one) naming the partition whose channel 2 starts near the last depth. The cases come in pairs
+    // with the same law, so that the second set follows the broken first one with no preset load.
+    int groups [10] = '{1, 2, 0, 1, 1, 2, 2, 3, 3, 0};
+    int counts [10] = '{16, 16, 1, 1, 1, 1, 1, 1, 1, 1};
+    bit kinds [10] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
     int angles;
     int group;
+    int variant;
+    int configured;
     bit repeated;
 
-    for (int n = 0; n < 8; n++) begin
+    configured = -1;
+    for (int n = 0; n < 10; n++) begin
       group = groups[n];
       angles = counts[n];
       repeated = kinds[n];
+      variant = (repeated ? group + 3 : group) % 4;
       wait_input_idle();
       if (next_case($sformatf("%s beat at group %0d of the last index, %0d angles", break_name(repeated), group,
                               angles))) begin
-        configure(0, LAW_TAIL, repeated ? group + 3 : group, angles, 0);
-        push_broken_set(200 + 2 * n, angles, 4 * DEPTHS * angles - 4 + group, repeated);
-
-        // Follow with a good set of one angle
-        if (angles > 1) push_beat(angles_beat(1));
-        push_set(201 + 2 * n, 1);
-        end_case();
+        if (configured != 16 * variant + angles) configure(0, LAW_TAIL, variant, angles, 0);
+        configured = 16 * variant + angles;
+        push_broken_set(200 + n, angles, 4 * DEPTHS * angles - 4 + group, repeated);
       end
+    end
+
+    // Follow with a whole set of one angle
+    if (configured >= 0) begin
+      if (configured % 16 != 1) push_beat(angles_beat(1));
+      push_part(210, 1, 0, 4 * DEPTHS);
     end
     wait_quiet();
   endtask
@@ -1854,9 +1914,11 @@ module pse_top_tb;
     int angles;
     int position;
     int beats;
+    int configured;
     bit repeated;
 
     gap_percent = 5;
+    configured = 0;
     for (int n = 0; n < 4; n++) begin
       angles = 1 + $urandom_range(1);
       beats = 4 * DEPTHS * angles;
@@ -1870,100 +1932,166 @@ module pse_top_tb;
       if (next_case($sformatf("%s beat at index %0d, angle %0d, group %0d of %0d angles", break_name(repeated),
                               position / (4 * angles), (position / 4) % angles, position % 4, angles))) begin
         configure(n % 2, (n % 3 == 0) ? LAW_TAIL : LAW_DENSE, n, angles, 0);
-        push_broken_set(220 + 2 * n, angles, position, repeated);
-        push_set(221 + 2 * n, angles);
-        end_case();
+        configured = angles;
+        push_broken_set(220 + n, angles, position, repeated);
       end
     end
+
+    // Follow the last case with a whole set under its law
+    if (configured > 0) push_part(224, configured, 0, 4 * DEPTHS * configured);
     wait_quiet();
   endtask
 
-  task automatic run_restart();
-    int first;
+  longint restart_hold = -1;
 
-    // Two presets for the switch
+  // Measure how long the parser holds the restart beat, from its arrival in the input buffer to
+  // the arrival of the beat two behind it
+  task automatic time_restart(longint base, int group);
+    longint arrival;
+    wait_accepted(base + 1);
+    arrival = cycle;
+    wait_accepted(base + 3);
+    restart_hold = cycle - arrival;
+    $display("bench: cycle %0d restart where group %0d is due held the input for %0d cycles", cycle, group,
+             restart_hold);
+    if (restart_hold < RESTART_HOLD_MIN)
+      fail($sformatf("the restart where group %0d is due held the input for %0d cycles, under %0d: it left before the marker's credit could come back",
+                     group, restart_hold, RESTART_HOLD_MIN));
+  endtask
+
+  // Leave the last set open for the next set's first beat to restart, which the next case or
+  // the closing set of the given angle count sends
+  int closing_angles = 0;
+  int next_angles = 1;
+
+  function automatic void leave_open(int angles);
+    clear_owed = 1'b1;
+    closing_angles = angles;
+  endfunction
+
+  // Set the angle count for the next set start, unless it is already due
+  task automatic use_angles(int angles);
+    if (next_angles != angles) push_beat(angles_beat(angles));
+    next_angles = angles;
+  endtask
+
+  task automatic run_restart();
+    int label;
+    longint base;
+
+    // Preset 0 for the breaks, preset 1 for the switch and the restarts after idle
     write_laws(1, LAW_DENSE, 5, 1);
-    configure(0, LAW_TAIL, 1, 2, 0);
+    write_laws(0, LAW_TAIL, 1, 2);
+    write_apertures(0);
+    push_beat(angles_beat(1));
+    push_beat(select_beat(0));
+    closing_angles = 0;
+    next_angles = 1;
+
+    // Each case leaves its set open, and the first beat of the next case's set restarts it. So the
+    // set that follows one case's restart is the next case's broken set.
 
     // Set start after the first beat
     wait_input_idle();
     if (next_case("set start after the first beat")) begin
-      push_beat(angles_beat(1));
       push_part(240, 1, 0, 1);
-      push_set(241, 1);
-      end_case();
-    end
-
-    // Set start in mid-set
-    wait_input_idle();
-    if (next_case("set start in mid-set")) begin
-      push_beat(angles_beat(2));
-      push_part(242, 2, 0, 1500 + $urandom_range(1000));
-      push_set(243, 2);
-      end_case();
+      leave_open(1);
     end
 
     // Set start where group 0 of the last index is due, with gaps on in_valid
     wait_input_idle();
     if (next_case("set start where group 0 of the last index is due, with gaps on in_valid")) begin
       gap_percent = 30;
-      push_beat(angles_beat(1));
-      push_part(244, 1, 0, 4 * DEPTHS - 4);
-      push_set(245, 1);
+      push_part(241, 1, 0, 4 * DEPTHS - 4);
       wait_input_idle();
       gap_percent = 0;
-      end_case();
-    end
-
-    // Set start where group 1 is due, with a preset switch pending and the output held
-    wait_input_idle();
-    if (next_case("set start where group 1 of the last index is due, with SELECT_PRESET pending and out_ready low while the broken set drains")) begin
-      push_beat(angles_beat(1));
-      push_beat(select_beat(0));
-      push_part(246, 1, 0, 700);
-      push_beat(select_beat(1));
-      push_part(246, 1, 700, 4 * DEPTHS - 3 - 700);
-      push_set(247, 1);
-      push_beat(select_beat(0));
-      first = set_counter;
-      while (set_counter < first + 2) @(posedge clk);
-      output_held = 1'b1;
-      $display("bench: cycle %0d output held after the set start", cycle);
-      repeat (3000) @(posedge clk);
-      output_held = 1'b0;
-      $display("bench: cycle %0d output released", cycle);
-      end_case();
-    end
-
-    // Set start where group 2 is due, with an angle count change pending
-    wait_input_idle();
-    if (next_case("set start where group 2 of the last index is due, with SET_ANGLES pending")) begin
-      push_beat(angles_beat(1));
-      push_part(248, 1, 0, 1200);
-      push_beat(angles_beat(2));
-      push_part(248, 1, 1200, 4 * DEPTHS - 2 - 1200);
-      push_set(249, 2);
-      end_case();
+      leave_open(1);
     end
 
     // Set start where group 3 is due
     wait_input_idle();
     if (next_case("set start where group 3 of the last index is due")) begin
-      push_beat(angles_beat(1));
-      push_part(250, 1, 0, 4 * DEPTHS - 1);
-      push_set(251, 1);
-      end_case();
+      push_part(242, 1, 0, 4 * DEPTHS - 1);
+      leave_open(1);
     end
 
     // Two set starts in a row, the second right after the first
     wait_input_idle();
     if (next_case("two set starts in a row")) begin
-      push_beat(angles_beat(1));
-      push_part(252, 1, 0, 600);
-      push_part(253, 1, 0, 1);
-      push_set(254, 1);
-      end_case();
+      push_part(243, 1, 0, 600);
+      leave_open(1);
+      push_part(244, 1, 0, 1);
+      leave_open(1);
     end
+
+    // Set start where group 2 is due, with an angle count change pending
+    wait_input_idle();
+    if (next_case("set start where group 2 of the last index is due, with SET_ANGLES pending")) begin
+      push_part(245, 1, 0, 1200);
+      use_angles(2);
+      push_part(245, 1, 1200, 4 * DEPTHS - 2 - 1200);
+      leave_open(2);
+    end
+
+    // Set start in mid-set
+    wait_input_idle();
+    if (next_case("set start in mid-set")) begin
+      use_angles(2);
+      push_part(246, 2, 0, 1500 + $urandom_range(1000));
+      leave_open(2);
+    end
+
+    // Set start where group 1 is due, with a preset switch pending and the output held
+    // Hold the output once the next set has started, while the broken set drains.
+    wait_input_idle();
+    if (next_case("set start where group 1 of the last index is due, with SELECT_PRESET pending and out_ready low while the broken set drains")) begin
+      use_angles(2);
+      push_part(247, 2, 0, 700);
+      push_beat(select_beat(1));
+      push_part(247, 2, 700, 8 * DEPTHS - 3 - 700);
+      leave_open(2);
+      label = set_counter;
+      fork
+        begin
+          while (set_counter < label + 2) @(posedge clk);
+          output_held = 1'b1;
+          $display("bench: cycle %0d output held after the set start", cycle);
+          repeat (RESTART_HOLD_CYCLES) @(posedge clk);
+          output_held = 1'b0;
+          $display("bench: cycle %0d output released", cycle);
+        end
+      join_none
+    end
+
+    // Restarts where groups 1, 2 and 3 of the last index are due, each once every staging credit is back
+    // The input idles until the output has passed depth CREDIT_DEPTH of the open set. Preset 1's laws
+    // all start within depth 0, so every channel has then drained beyond the next set's first
+    // positions and the admission margin, every partition has returned all its credits, and only the
+    // marker's own credit is still out when the restart comes.
+    wait_input_idle();
+    if (next_case("restarts where groups 1, 2 and 3 of the last index are due, each after the input idled until every staging credit was back")) begin
+      use_angles(1);
+      push_beat(select_beat(1));
+      push_part(248, 1, 0, 4 * DEPTHS - 3);
+      leave_open(1);
+      for (int group = 1; group <= 3; group++) begin
+        wait_input_idle();
+        wait_output_at(set_counter - 1, 8 * CREDIT_DEPTH);
+        repeat (CREDIT_IDLE) @(posedge clk);
+        base = accepted_beats;
+        if (group < 3) begin
+          push_part(248 + group, 1, 0, 4 * DEPTHS - 3 + group);
+          leave_open(1);
+        end else begin
+          push_part(251, 1, 0, 4 * DEPTHS);
+          closing_angles = 0;
+        end
+        time_restart(base, group);
+      end
+    end
+
+    // Close the set that the last case left open
+    if (closing_angles > 0) push_part(252, closing_angles, 0, 4 * DEPTHS * closing_angles);
     wait_quiet();
   endtask
 
