@@ -30,7 +30,11 @@ help:
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
-test: lock model-test bench ci-flow
+# The two benches and the flow checks run side by side, each with its share of JOBS.
+TEST_GROUPS := bench-part bench-top ci-flow
+
+test: lock model-test
+	$(MAKE) --no-print-directory -j$(words $(TEST_GROUPS)) --output-sync=target $(TEST_GROUPS)
 
 # Flow checks of CI: the partition through global placement, the top's constraints
 ci-flow: check-no256 ci-part-flow check-floorplan-part ci-equiv-part early-part synth-top early-top-synth
