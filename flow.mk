@@ -128,7 +128,8 @@ $(PART_RESULTS)/6_final.def: $(PART_RESULTS)/5_1_grt.odb flow/pse_part/final_rep
 PART_ECO_RESULTS := $(PART_ORFS)/results/asap7/pse_part/eco
 PART_ECO_LOGS := $(PART_ORFS)/logs/asap7/pse_part/eco
 PART_FINAL := $(PART_DIR)/final
-PART_ECO_HOLD_MARGIN := 8
+# The ECO's hold margin is 5 ps: with 8 ps its hold cells on the input ports missed setup at SS.
+PART_ECO_HOLD_MARGIN := 5
 
 eco-part: $(PART_FINAL)/pse_part.def
 

@@ -60,6 +60,11 @@ proc spare_clock {iterm} {
 
 # Logic cells, with their centres, and the control cells among them
 set control_patterns [expr {[info exists ::env(SPARE_CONTROL)] ? $::env(SPARE_CONTROL) : {}}]
+# Cells that global placement left over a macro are not counted, since legalizing moves them.
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+}
 set logic {}
 set control {}
 set flops {}
@@ -69,6 +74,12 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     set box [$inst getBBox]
     set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set covered 0
+    foreach macro $blocks {
+        if {[lindex $centre 0] > [$macro xMin] && [lindex $centre 0] < [$macro xMax]
+            && [lindex $centre 1] > [$macro yMin] && [lindex $centre 1] < [$macro yMax]} { set covered 1; break }
+    }
+    if {$covered} continue
     lappend logic $centre
     foreach pattern $control_patterns {
         if {[string match $pattern [$inst getName]]} {
@@ -108,20 +119,42 @@ proc spare_claim {x y width {within -1}} {
     lappend ::sites_used($high) [list $at [expr {$at + $width}]]
     lappend ::spare_spots $spot
     lappend ::spare_centres [list [expr {$at + $width / 2}] $y1]
+    spare_update [expr {$at + $width / 2}] $y1
     return 1
 }
 
-# Find the farthest of a list of points from every island
-proc spare_farthest {points} {
+# Keep each point's distance to its nearest island as islands are added, -1 for none yet
+proc spare_track {kind points} {
+    set ::spare_points($kind) $points
+    set ::spare_best($kind) [lrepeat [llength $points] -1]
+}
+
+proc spare_update {x y} {
+    foreach kind [array names ::spare_points] {
+        set best {}
+        foreach point $::spare_points($kind) old $::spare_best($kind) {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            lappend best [expr {$old < 0 || $distance < $old ? $distance : $old}]
+        }
+        set ::spare_best($kind) $best
+    }
+}
+
+# Find the point of a kind farthest from every island, leaving out those that no island can
+# reach. Returns the distance, the point and its index.
+proc spare_farthest {kind} {
     set worst -1
     set where {}
-    foreach point $points {
-        lassign $point x y
-        set distance [spare_distance $x $y]
-        if {$distance > $worst} {
-            set worst $distance
-            set where [list $x $y]
+    set index 0
+    foreach point $::spare_points($kind) distance $::spare_best($kind) {
+        if {![info exists ::spare_skip($kind,$index)]} {
+            if {$distance < 0} { return [concat [list inf] $point [list $index]] }
+            if {$distance > $worst} {
+                set worst $distance
+                set where [concat $point [list $index]]
+            }
         }
+        incr index
     }
     return [concat [list $worst] $where]
 }
@@ -136,29 +169,50 @@ proc spare_choose {offset_x offset_y} {
     array set ::sites_used [array get ::spare_free]
     set ::spare_spots {}
     set ::spare_centres {}
+    spare_track logic $logic
+    spare_track control $control
     if {[llength $corner] == 2} {
         spare_claim {*}$corner $width
     }
     for {set y [expr {[$core yMin] + $offset_y}]} {$y < [$core yMax]} {incr y $pitch} {
         for {set x [expr {[$core xMin] + $offset_x}]} {$x < [$core xMax]} {incr x $pitch} {
             if {[spare_distance $x $y] >= 0 && [spare_distance $x $y] < $pitch / 2} continue
-            set near 0
-            foreach point $logic {
-                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $pitch / 2} { set near 1; break }
-            }
-            if {$near} { spare_claim $x $y $width [expr {$pitch / 4}] }
+            if {[spare_near $x $y [expr {$pitch / 2}]]} { spare_claim $x $y $width [expr {$pitch / 4}] }
         }
     }
     set counts [list [llength $::spare_spots]]
-    foreach {points limit} [list $control $control_reach $logic $reach] {
+    array unset ::spare_skip
+    foreach {kind limit} [list control $control_reach logic $reach] {
         while {1} {
-            lassign [spare_farthest $points] worst x y
-            if {$worst <= $limit} break
+            lassign [spare_farthest $kind] worst x y index
+            if {$worst ne "inf" && $worst <= $limit} break
             if {![spare_claim $x $y $width]} { return {} }
+            if {[lindex $::spare_best($kind) $index] > $limit} { set ::spare_skip($kind,$index) 1 }
         }
         lappend counts [expr {[llength $::spare_spots] - [tcl::mathop::+ {*}$counts]}]
     }
     return $counts
+}
+
+# Sort the logic cells into bins of a fifth of the pitch, to find the grid points near logic
+set ::spare_bin [expr {$pitch / 5}]
+foreach point $logic {
+    lappend ::spare_bins([expr {[lindex $point 0] / $::spare_bin}],[expr {[lindex $point 1] / $::spare_bin}]) $point
+}
+
+proc spare_near {x y reach} {
+    set steps [expr {$reach / $::spare_bin + 1}]
+    set column [expr {$x / $::spare_bin}]
+    set row [expr {$y / $::spare_bin}]
+    for {set dx -$steps} {$dx <= $steps} {incr dx} {
+        for {set dy -$steps} {$dy <= $steps} {incr dy} {
+            if {![info exists ::spare_bins([expr {$column + $dx}],[expr {$row + $dy}])]} continue
+            foreach point $::spare_bins([expr {$column + $dx}],[expr {$row + $dy}]) {
+                if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $reach} { return 1 }
+            }
+        }
+    }
+    return 0
 }
 
 # Place the grid at the offset, in quarters of its pitch, that needs the fewest islands
@@ -336,6 +390,7 @@ foreach inst $spare_flops {
             }
         }
     }
+    if {$target eq ""} { utl::error FLW 247 "no flop on a chain of $clock for [$inst getName]" }
     set members [dict get $chains $target_chain flops]
     set si [$target findITerm SI]
     set source [$si getNet]
@@ -356,7 +411,13 @@ set ::spare_centres [lmap spot $::spare_spots {
     lassign $spot at low high
     list [expr {$at + $island_width / 2}] [lindex [lindex $::sites_rows $low] 3]
 }]
-lassign [spare_farthest $logic] worst
-lassign [spare_farthest $control] worst_control
+array unset ::spare_skip
+spare_track logic $logic
+spare_track control $control
+foreach centre $::spare_centres { spare_update {*}$centre }
+lassign [spare_farthest logic] worst
+lassign [spare_farthest control] worst_control
+set beyond [llength [lsearch -all -integer -exact [lmap distance $::spare_best(logic) { expr {$distance > $reach} }] 1]]
+if {$beyond} { puts "spares: $beyond logic cells lie beyond [expr {double($reach) / $dbu}] um of every island" }
 puts [format "spares: every logic cell within %.1f um of an island, control cells within %.1f um" \
     [expr {double($worst) / $dbu}] [expr {double($worst_control) / $dbu}]]

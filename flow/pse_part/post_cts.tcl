@@ -88,16 +88,26 @@ foreach entry $::sram_clock_pins {
     puts [format "clock: %-48s on its own buffer from %s" $name [$source getName]]
     incr index
 }
-# Clock the input capture registers two stages ahead of their leaf, from a buffer of their
-# own on the tree net three levels above it. At the pins the tree reaches them about 24 ps
+# Clock the input capture registers a stage ahead of their leaf, from a buffer of their
+# own on the tree net two levels above it. At the pins the tree reaches them about 24 ps
 # after the mean arrival that the port budgets count from, and hold against the ports'
-# zero minimum delay then took four delay cells an input. Three stages ahead missed setup
-# at SS where the leaf lies near the clock pin, and left on their leaf, registers that
-# write a memory missed setup through their hold cells.
+# zero minimum delay then took four delay cells an input. Two stages ahead put 31 of them
+# more than 50 ps before the mean arrival at SS, and three missed setup at SS where the
+# leaf lies near the clock pin. The chains' first flops capture scan_in in the same corner
+# and join them, since on their leaf hold and the 800 ps of func setup from scan_in left no
+# room between them.
+proc from_port {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    return [llength [[[[$driver getInst] findITerm A] getNet] getBTerms]]
+}
+
 set groups {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "FIRM"
-        || [string match spare_* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set scan_input [[$inst findITerm SI] getNet]
+    if {[$inst getPlacementStatus] ne "FIRM" && ($scan_input eq "NULL" || ![from_port $scan_input])} continue
     set net [[$inst findITerm CLK] getNet]
     if {![dict exists $leaves [$net getName]]} continue
     dict lappend groups [list [$net getName] $::env(CAPTURE_CLOCK_STAGES)] $inst

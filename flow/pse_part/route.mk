@@ -9,7 +9,7 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/pse_part/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PART_SDC = $(PROJECT_ROOT)/constraints/pse_part.sdc
 export SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
-export CAPTURE_CLOCK_STAGES = 2
+export CAPTURE_CLOCK_STAGES = 1
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN = 5
