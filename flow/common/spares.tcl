@@ -90,6 +90,18 @@ foreach inst [$block getInsts] {
     }
     if {[string match SDFH* [$master getName]]} { lappend flops [concat $centre [list $inst]] }
 }
+# Count each macro pin as logic too, since the clock, hold and port buffers that its wire
+# takes later are placed beside it
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
 foreach pattern $control_patterns {
     if {![dict exists $matched $pattern]} {
         utl::error FLW 242 "control pattern $pattern matches no cell"
