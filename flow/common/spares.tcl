@@ -102,6 +102,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Where SPARE_ROW_STEP is set, count points along the rows that many um apart too, so that
+# repeaters that timing repair puts into channels after the islands stay within reach
+if {[info exists ::env(SPARE_ROW_STEP)]} {
+    set step [expr {int($::env(SPARE_ROW_STEP) * $dbu)}]
+    set next_y -1
+    set last_y -1
+    foreach row [lsort -integer -index 1 [lmap row [$block getRows] { list $row [[$row getBBox] yMin] }]] {
+        set box [[lindex $row 0] getBBox]
+        if {[$box yMin] < $next_y && [$box yMin] != $last_y} continue
+        set last_y [$box yMin]
+        set next_y [expr {[$box yMin] + $step}]
+        for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+            lappend logic [list $x [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+
 foreach pattern $control_patterns {
     if {![dict exists $matched $pattern]} {
         utl::error FLW 242 "control pattern $pattern matches no cell"

@@ -86,4 +86,7 @@ export SPARE_PITCH = 25
 export SPARE_REACH = 25
 export SPARE_CONTROL_REACH = 15
 export SPARE_CONTROL = u_parser.* u_hub.* u_merge.*
+# Timing repair after the islands puts repeaters along the channels, up to 115 um from the
+# nearest island, so the islands also reach every row, sampled 5 um apart.
+export SPARE_ROW_STEP = 5
 endif
