@@ -320,3 +320,48 @@ Not checked
 The dry run on stand-in views (``make integration-trial-dry``) shows the same
 pattern at the notch, and ``make integration-trial-case`` shows the reach and
 marker checks failing on a hand-made case.
+
+Hold repair in the wrapper
+--------------------------
+
+The wrapper's layout now reads the slow and fast corners together and repairs
+hold at FF after the first detailed route, on the extracted wires, then
+legalizes the changed cells and routes their nets again. The repair must see
+the routed wires, because the placement and global-route estimates make the
+long clock branch to the input registers too slow: on release 1.0's views
+they read the worst input hold at FF as +37.1 and +24.7 ps, where extraction
+gives -5.6 ps. The repair keeps adding buffers until it reaches 50% of the
+wrapper's cells; at the default 20% the inputs were left with under 1 ps of
+hold slack.
+
+On release 2.0's views (``make integration-trial`` on ``build/pse_top/final``)
+the trial passes:
+
+.. code-block:: text
+
+   trial: on the routed wires, fast setup 767.8 ps, hold -3.9 ps
+   trial: hold repair added 259 cells, 389 nets to route again
+   timing: FF clk inputs hold: worst slack 13.9 ps at u_block/in_data[6], 145 of 145 pins timed
+   reach: 359 pins of u_block, 359 touched by a routed wire of their net, 0 not
+   markers: 0 router markers, 0 of them at the block's pins or into the block
+   trial: PASS in build/trial/handed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - FF ``clk`` input hold before repair (ps)
+     - After (ps)
+     - SS ``clk`` input setup after (ps)
+   * - release 1.0
+     - -5.6
+     - +13.4 (263 buffers on 141 inputs)
+     - +489.4
+   * - release 2.0
+     - -3.9
+     - +13.9 (259 cells)
+     - +535.7
+
+The router's own M1 touches against the block's edge, which it does not
+count, rose from 39 to 51 on release 1.0's views, since the new buffers sit in
+the rows beside the block. The marker check does not see them.
