@@ -258,3 +258,28 @@ spares-case:
 	@rm -rf $(OWN_SPARES_CASES) && mkdir -p $(OWN_SPARES_CASES)
 	@$(call OWN_SPARES_CASE,island_removed,--lef $(OWN_PART_LEFS),FAIL farthest logic cell)
 	@$(call OWN_SPARES_CASE,rail_tie,,NAND2x1_0 A is on the rail VSS)
+
+# Slack of the control endpoints, the margin that a metal-only fix can spend
+# Each group is NAME=PATTERN,... of data pins; a pattern that matches nothing fails.
+OWN_PART_GROUPS := admission=u_admission.*/D \
+	fifo=g_channel*.u_fifo.count*/D,g_channel*.u_fifo.read_pointer*/D,g_channel*.u_fifo.write_pointer*/D \
+	drain=drain_valid*/D,drain_credits*/D,drain_channel*/D,select_*/D,idle*/D
+OWN_TOP_GROUPS := parser=u_parser.*/D hub=u_hub.*/D merge=u_merge.*/D
+own_margin = rm -rf $(OWN_DIR)/$(1) && mkdir -p $(OWN_DIR)/$(1) && status=0 && \
+	for corner in SS FF; do \
+	  ( export CONTROL_GROUPS='$(2)'; \
+	    $(call own_timing,pse_part,$$corner,func,$(OWN_PART_NETLIST),$(OWN_PART_SPEF_DIR)/$$corner.spef,,constraints/pse_part.sdc,,scripts/control_slack.tcl,$(OWN_DIR)/$(1)/pse_part_$$corner.log) ) || status=1; \
+	  ( export CONTROL_GROUPS='$(3)'; \
+	    $(call own_timing,pse_top,$$corner,func,$(OWN_TOP_NETLIST) $(OWN_PART_NETLIST),$(OWN_TOP_SPEF_DIR)/$$corner.spef,$(OWN_PART_SPEF_DIR)/$$corner.spef,constraints/pse_top.sdc,,scripts/control_slack.tcl,$(OWN_DIR)/$(1)/pse_top_$$corner.log) ) || status=1; \
+	done; grep -h '^control:\|FAIL' $(OWN_DIR)/$(1)/*.log; exit $$status
+
+.PHONY: eco-margin eco-margin-case
+
+eco-margin:
+	@$(call own_margin,margin,$(OWN_PART_GROUPS),$(OWN_TOP_GROUPS))
+
+eco-margin-case:
+	@$(call own_case,eco-margin-case,$(call own_margin,margin_case,$(OWN_PART_GROUPS) lost=u_lost.*/D,$(OWN_TOP_GROUPS)))
+
+OWN_CHECKS += eco-margin
+OWN_CASES += eco-margin-case
