@@ -260,18 +260,90 @@ gives what the test showed and what changed.
        staging credits never all returned, and the next set's first beat was
        held until a core reset.
      - serious
-     - Release 1.1 (order ECO): the marker goes only to the partitions that
-       have not closed the set, and the parser waits for their readiness
-       alone. See runs/eco_order.rst for the runs on release 1.0.
-     - ``pse_top_tb +test=order_tail`` and ``+test=random_break`` of the
-       release 1.1 bench
+     - Release 1.1 (order ECO), and the RTL from release 2.0: the marker goes
+       only to the partitions that have not closed the set, and the parser
+       waits for their readiness alone. See runs/eco_order.rst for the runs
+       on release 1.0.
+     - ``pse_top_tb +test=order_tail`` and ``+test=random_break``
    * - 22
      - A restart beat (index 0, angle 0, group 0) in mid-set, as the chip
        sends when a transmit event is cut short, was dropped as an order
        error with every beat after it up to the next set start, so the whole
        next set was lost.
      - serious
-     - Release 1.1 (order ECO): the restart beat closes the broken set and
-       stays at the head of the input, where it starts the next set once
-       every staging credit is back and any pending load is done.
-     - ``pse_top_tb +test=restart`` of the release 1.1 bench
+     - Release 1.1 (order ECO), and the RTL from release 2.0: the restart
+       beat closes the broken set and stays at the head of the input, where
+       it starts the next set once every staging credit is back and any
+       pending load is done.
+     - ``pse_top_tb +test=restart``
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0 (spare cells, spare ports and the partition's port
+budget) was reviewed in the same way before it was built, and gave findings
+S1 to S5. S6 is a later finding in the plan's island table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4, 30, 8, 30, 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare islands can take the partition over the specification's 53%
+       utilization. An earlier build came to 9,981.5 of 18,793.2 um2 of core
+       with its islands (53.1%).
+     - serious
+     - The partition may widen by up to 12 sites (0.648 um, to 137.700 x
+       141.48 um) if it is over 53% with its islands. The outline stays
+       442.26 x 294.84 um, with channels of at most 12 um and ``u_part1``
+       clear of the notch edge.
+     - own check ``part-utilization`` on the routed partition with its
+       islands, sign-off's ``die_area_um2`` goal, and ``make check-outline``
+       (outline and channels)
+   * - S2
+     - Spare flops left off the scan chains fail the scan check, and a fix
+       that uses one as a state bit loses full scan.
+     - serious
+     - The spare flops are stitched into their clock's chains with D tied
+       low. A fix rewires D only.
+     - own check ``scan-shift`` through every chain with the spare flops in
+       it, the chains of a clock differing in length by two at most
+   * - S3
+     - Spare gates of x1 LVT cells up to 25 um away cannot meet timing in a
+       metal-only fix. Release 1.1's fix first missed setup by 116 ps at SS
+       with its new gates at minimum size.
+     - serious
+     - Each island also holds SLVT ``NAND2x2``, ``NOR2x2`` and ``INVx4``
+       and a ``BUFx8``. Islands stand closer over control logic, and the
+       slack of the control endpoints is reported as the margin of a fix.
+     - own check ``spares`` (mix of each island and distance to the
+       farthest logic cell), and the ECO margin table of :doc:`plan`
+   * - S4
+     - No metal-only fix can cross the partition boundary, since the
+       partition has no port to spare. A partition cannot tell the hub that
+       it has closed a set, for example.
+     - serious
+     - Each partition has four spare inputs (``spare_in``, unread) and four
+       spare outputs (``spare_out``, driven low) in its pin corner, under the
+       same port budgets as its other ports. The top ties the inputs low and
+       leaves the outputs open.
+     - the partition's views with the spare pins, ``make check-views``, the
+       items that sign-off's ``structure`` check lists for the spare ports,
+       and ``make integration-trial``
+   * - S5
+     - The partition's pin corner lay 31 to 34 um from the nearest island.
+     - minor
+     - The pin corner has an island of its own.
+     - the distance figure of own check ``spares``
+   * - S6
+     - The plan's island table listed 19 cells, 9.18 um of row and
+       2.48 um2, against the 20 cells and 9.56 um that it stated.
+     - minor
+     - An LVT ``AO21x2`` (0.378 um) is the 20th cell, which gives 9.56 um of
+       row and 2.58 um2.
+     - the mix of each island in own check ``spares``

@@ -237,21 +237,109 @@ pins. ``scan_en`` is also the test enable of all clock gates.
      - Clock
    * - ``scan_in[8p+k]``, ``scan_out[8p+k]``
      - chain k (0 to 7) of partition ``u_partp`` (p from 0 to 3)
-     - 802
+     - 809 or 810
      - ``clk``
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - the top's four chains
-     - 973
+     - 1,014 or 1,015
      - ``clk``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's output-domain chain
-     - 145
+     - 147
      - ``out_clk``
 
-ASAP7 scan flops have only an inverted output, and the data inverts at each
-flop along a chain. The partition chains therefore pass their data through
-upright, and the top's five chains invert it. The reset synchronizers and the
+Every chain also holds the spare flops of its clock (`Spare cells and spare
+ports`_). ASAP7 scan flops have only an inverted output, and the data inverts
+at each flop along a chain, so a chain of odd length inverts its data and one
+of even length passes it through upright. The reset synchronizers and the
 output FIFO's pointer synchronizers are not on any chain.
+
+Spare cells and spare ports
+---------------------------
+
+Both levels hold islands of spare cells, and each partition has four spare
+inputs and four spare outputs, so that a logic fix can be made in the metal
+layers alone. None of them has a function in this release.
+
+Each island is 20 cells in two adjacent rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Threshold
+     - Use
+   * - two ``INVx2``, two ``NAND2x1``, two ``NOR2x1``, ``AND2x2``,
+       ``OR2x2``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO21x2``
+     - LVT
+     - small logic
+   * - ``BUFx8``
+     - LVT
+     - a strong driver for a long wire
+   * - ``NAND2x2``, ``NOR2x2``, ``INVx4``
+     - SLVT
+     - logic on a path with little slack
+   * - two ``SDFHx1``
+     - LVT
+     - state bits
+   * - ``TIEHIx1``, ``TIELOx1``
+     - LVT
+     - ties of every spare input
+
+The islands stand on a grid of about 25 um over each level's standard-cell
+area, closer over control logic (the partition's admission, FIFO and drain
+control, and the top's parser, hub and merge), and one stands in the
+partition's pin corner. No logic cell is farther than about 25 um (Manhattan)
+from an island. The islands are placed after global placement and before the
+clock tree, and are fixed. Their counts per level are in :doc:`plan`.
+
+As built, every island is in this state:
+
+* Every spare input is tied to one of the island's two tie cells, never to a
+  rail. Gate outputs are open.
+* The spare gates are ``dont_touch`` and named ``spare_<island>_<cell>``.
+* The two spare flops are sinks of the local clock (``clk``, or ``out_clk``
+  in the top's output region) on an ungated branch. They are stitched into
+  that clock's scan chains, and their D is tied low.
+
+Each partition's ``spare_in[3:0]`` is unread inside the partition and driven
+low by the top. Its ``spare_out[3:0]`` is driven low inside the partition and
+left open in the top. These pins stand in the partition's pin corner with
+its other ports and have the same port budgets (:doc:`interface`).
+
+The hand-off set has a spare list for each level. It gives every spare cell's
+instance, master, island and location, and the clock of each spare flop.
+
+Making a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the spare cells from the island nearest to the logic you change:
+
+#. Cut the tie connection of each spare input that your logic needs, and wire
+   the input to its signal. Inputs that you do not need stay on their tie.
+#. Wire the spare gate's output to its load.
+#. For a state bit, use a spare flop and rewire its D only. Its clock, scan
+   input and scan enable stay as they are, so the level keeps full scan.
+#. To pass a signal into a partition, cut the top's tie on the partition's
+   ``spare_in`` bit and drive it from your logic, and wire that pin to the
+   spare cells inside the partition. To pass one out, cut the low driver of a
+   ``spare_out`` bit inside the partition, drive the pin from your logic, and
+   wire its open end in the top to the load.
+
+A signal that crosses the boundary must meet the partition's port budget on
+both sides. Capture or launch it in a spare flop of the pin corner's island,
+which lies near the pins. The four partitions share one layout, so a change
+inside the partition changes every copy. A copy whose ``spare_in`` the top
+leaves tied low sees a constant.
+
+Check the fix against the margin that :doc:`plan` gives for the control
+endpoints (ECO margin), setup at SS and hold at FF.
+
+A metal-only fix must not:
+
+* add a cell, or move or resize one,
+* change the clock tree or the scan chains,
+* change the base layers, pins, ports or outline.
 
 Release 1.1
 -----------
@@ -271,12 +359,22 @@ the input change, as :doc:`interface` (Order errors) states:
 Every broken set still ends with ``out_last`` and raises ``in_error``, so a
 receiver that handles broken sets under release 1.0 needs no change.
 
+Release 2.0
+-----------
+
+Release 2.0 is the next revision in all layers. The order fix of release 1.1
+is now in the RTL, so both levels are built from their sources without an ECO,
+and the behaviour at the ports is that of release 1.1. The partition's input
+capture registers stand at its pins, the partition gains spare ports, and both
+levels hold spare cells (`Spare cells and spare ports`_). The block's outline,
+pins, clocks and port budgets stay as this guide gives them. Releases 1.0
+(``6a860fb``) and 1.1 (``ab64932``) are built from their own commits.
+
 Hand-off set
 ------------
 
 ``make handoff`` builds both levels from the committed sources (synthesis,
-layout, the partition's timing ECO, the top's order ECO of release 1.1, the
-GDS merge and the timing views) and
+layout, the partition's timing ECO, the GDS merge and the timing views) and
 then collects what you need into one folder, ``build/handoff/``. Set
 ``HANDOFF_DIR`` to collect it elsewhere. The parasitics and the sign-off
 verdicts in the set are taken from the sign-off run of each level, so the set
@@ -309,6 +407,9 @@ final DEF as it is now.
      - constraints of the two modes
    * - ``pse_bank_map.csv``
      - depth-bank map for memory test
+   * - ``LEVEL_spares.csv``
+     - spare list: instance, master, island and location of every spare cell,
+       and the clock of each spare flop
    * - ``integration.rst``
      - this guide
    * - ``manifest.csv``
@@ -418,9 +519,10 @@ rebuilt Liberty view.
 Sign-off state
 --------------
 
-The partition passed a full sign-off. The top of release 1.1 is open only on
-two DRC items that the sign-off command raises on the partitions' SRAM
-abstracts, which stand in ``signoff/pending`` with the reason. The state of
-each level is kept in the README (``README.rst``), and each run is recorded
-in ``runs/``. Figures on this page that rest on the SRAMs' typical-only views
-are estimates.
+The state of each level of the current release is kept in the README
+(``README.rst``), and each run is recorded in ``runs/``. Items that sign-off
+leaves open stand in ``signoff/pending`` with their reason. In release 1.1
+the partition passed a full sign-off, and the top was open only on two DRC
+items that the sign-off command raises on the partitions' SRAM abstracts.
+Figures on this page that rest on the SRAMs' typical-only views are
+estimates.

@@ -390,10 +390,11 @@ most one depth per 16 cycles, so with four angles or fewer the set period is
 Partition ports
 ---------------
 
-Every partition input is registered at its pin, and every output comes from a
-register. At both levels a data output changes only with its valid (or, for
-``in_credit``, ``idle`` and ``in_error``, as the table says) and otherwise holds
-its last value, zero after reset.
+Every partition input other than ``spare_in`` is registered at its pin, and
+every output other than ``spare_out`` comes from a register. At both levels a
+data output changes only with its valid (or, for ``in_credit``, ``idle`` and
+``in_error``, as the table says) and otherwise holds its last value, zero
+after reset.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +483,14 @@ its last value, zero after reset.
      - 9, 1
      - the merge's reorder window: oldest depth still needed, and the parity of
        the set being merged
+   * - ``spare_in``
+     - in
+     - 4
+     - no function; unread
+   * - ``spare_out``
+     - out
+     - 4
+     - no function; driven low
 
 Input credits and spacing
    The top holds ``STAGING_DEPTH`` credits per partition after reset and spends
@@ -494,6 +503,12 @@ Input credits and spacing
 Drain credits
    A partition holds ``DRAIN_CREDITS`` (4) after reset, spends one on each
    drained word and gets one back with each ``drain_credit`` pulse.
+
+Spare ports
+   The top drives every partition's ``spare_in`` low and leaves its
+   ``spare_out`` open. The spare pins stand in the pin corner with the other
+   ports and have the same port budgets, so that a later metal-only fix can
+   carry a signal across the partition boundary. :doc:`integration` tells how.
 
 Partition operation
 -------------------

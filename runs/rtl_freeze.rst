@@ -63,3 +63,34 @@ failed on the frozen RTL.
 
 The partition passed a whole sign-off on the frozen RTL
 (:doc:`pse_part_signoff`), and again after ``01df5ef``.
+
+Release 2.0 rebuilds every layer, so the order fix that release 1.1 made as
+an ECO on the routed top goes into the sources, and the partition gets spare
+ports. Both changes are in one commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``60a6076``
+     - The parser sends the end-of-set marker only to the partitions that
+       have not closed the set and waits for their readiness alone. A
+       restart beat (index 0, angle 0, group 0) in mid-set closes the broken
+       set and stays at the head of the input. The lines are those of release
+       1.1's RTL patch, and the top bench and the model take the same rules.
+       The ECO's patches, scripts and sign-off configuration leave the head.
+     - The order fault of release 1.1's record (:doc:`eco_order`, review
+       findings 21 and 22). On release 1.0's RTL an order error on the last
+       beat of group 1, 2 or 3 hung the input (``order_tail`` case 2 made its
+       last transfer at cycle 8,777), and a restart beat was dropped with the
+       whole next set. Release 1.1 carried the fix as 31 cells added to the
+       routed top, which an all-layer release no longer needs.
+   * - ``60a6076``
+     - ``pse_part`` gets ``spare_in[3:0]``, which is unread, and
+       ``spare_out[3:0]``, which is driven low. The top ties each partition's
+       ``spare_in`` low and leaves its ``spare_out`` open.
+     - Row S4 of the release 2.0 review (``doc/design_review.rst``). Without
+       spare ports no metal-only fix can cross the partition boundary. No
+       function of the partition changes, so no test shows the change.
