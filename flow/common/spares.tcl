@@ -321,6 +321,7 @@ foreach spot $::spare_spots {
     $tie_low setDoNotTouch 1
     incr index
 }
+global_connect
 puts [format "spares: %d islands, %d cells, %.1f um2" $index $cells $area]
 
 # Return the SI pins that a net reaches directly or through buffers and inverters
