@@ -16,7 +16,7 @@ include tools/sim.mk
 -include bank_map.mk
 -include handoff.mk
 
-.PHONY: help test ci-flow lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
+.PHONY: help test ci-flow ci-flow-serial lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
 help:
 	@echo "make test         what CI runs"
@@ -30,11 +30,15 @@ help:
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
-# The two benches and the flow checks run side by side, each with its share of JOBS.
-TEST_GROUPS := bench-part bench-top ci-flow
+# The two benches and the flow checks run side by side, each with its share of JOBS. The
+# flow checks run one after another, since the stock flow's own steps can't share a build.
+TEST_GROUPS := bench-part bench-top ci-flow-serial
 
 test: lock model-test
 	$(MAKE) --no-print-directory -j$(words $(TEST_GROUPS)) --output-sync=target $(TEST_GROUPS)
+
+ci-flow-serial:
+	$(MAKE) --no-print-directory -j1 ci-flow
 
 # Flow checks of CI: the partition through global placement, the top's constraints
 ci-flow: check-no256 ci-part-flow check-floorplan-part ci-equiv-part early-part synth-top early-top-synth
