@@ -443,8 +443,9 @@ the core is inset by 1.08 um on every side.
 The signed-off figures are from ``pse_part_signoff.rst`` (``a428f56``) and
 ``runs/signoff.csv``. Filler and decap cells are not counted. The core is 2.6%
 smaller than planned, so about 24 um2 of further cells will put the partition
-over 53% (``own_checks.rst``, ``baabc23``). Note that the first routing held
-23,755 cells and missed the limit at 53.9%, until the scan chains were
+over 53% (``own_checks.rst``, ``baabc23``), and each spare island of release
+2.0 takes 2.58 um2 (`Spare cells`_). Note that the first routing held 23,755
+cells and missed the limit at 53.9%, until the scan chains were
 reordered by clock leaf (``pse_part_route.rst``, ``5195f5d``).
 
 Outline
@@ -527,9 +528,11 @@ fill. The top's pins by edge are listed in :doc:`integration`.
 Partition pin corner
 ~~~~~~~~~~~~~~~~~~~~
 
-The partition's 306 signal pins stand in one corner in R0, which covers the
+The partition's signal pins stand in one corner in R0, which covers the
 right third of the top edge and the top 20 um of the right edge, 1 um in from
-each end.
+each end. Release 2.0 adds the eight spare pins (``spare_in[3:0]`` and
+``spare_out[3:0]``) to the top edge, which makes 207 pins there and 314 in
+all, against 199 and 306 in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -547,10 +550,11 @@ each end.
      - 107 (drain, clock, reset, test and scan)
      - y 121.548 to 134.796
 
-The positions are those of the signed-off DEF (``pse_part_signoff.rst``,
-``a428f56``). The M5 straps of the grid take about a fifth of M5, which still
-leaves 4,872 pin slots (``pse_part_grid.rst``, ``49e4b49``). With the
-orientations above, all four pin corners face the horizontal centre channel.
+The positions are those of release 1.0's signed-off DEF
+(``pse_part_signoff.rst``, ``a428f56``). The M5 straps of the grid take about
+a fifth of M5, which still leaves 4,872 pin slots (``pse_part_grid.rst``,
+``49e4b49``). With the orientations above, all four pin corners face the
+horizontal centre channel.
 The corners of ``u_part1`` and ``u_part3`` meet at its right end next to the
 top region, where the hub sits. The corners of ``u_part0`` and ``u_part2``
 meet at its middle, about 150 um from the hub, which is why their beats pass
@@ -799,9 +803,9 @@ clock-to-output, less the hold time and the 8 ps hold uncertainty. For the
 fastest scan flop at FF (``SDFHx1_ASAP7_75t_SL``, 46 ps) that is
 46 - 7 - 8 = 31 ps. With both levels balanced on one mean, the flops can then
 spread over 62 ps at FF, or 98 ps at SS, where the tree's insertion is 1.59
-times as long. On setup a late launch spends its lateness from the 780 ps that
-the top has outside a partition port, where the top's worst path keeps over
-50 ps, so hold binds first.
+times as long. On setup a late launch spends its lateness from the 800 ps that
+the top has outside a partition port (780 ps up to release 1.1, of which the
+top's worst path kept over 50 ps), so hold binds first.
 
 The own check ``clock-tree`` holds the spread over every flop of each level
 and of the whole block to 50 ps, 5% of the period, at SS, TT and FF. That is
@@ -862,6 +866,148 @@ test enable on ``scan_en``. The reset synchronizers with their retiming
 flops, the FIFO sides' reset handshake and the output FIFO's pointer
 synchronizers stay out of the chains, so that a first stage feeds only its
 second. These 36 flops are all that the chains leave out. ``make own-checks`` flushes every chain in a shift simulation.
+
+The chain lengths above are release 1.0's. From release 2.0 every chain also
+holds the spare flops of its clock (`Spare cells`_).
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a logic fix can be made in
+the metal layers alone. Each island holds 20 cells in two adjacent rows,
+9.56 um of row and 2.58 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Threshold
+     - Count
+     - Width each (um)
+   * - ``INVx2``
+     - LVT
+     - 2
+     - 0.216
+   * - ``NAND2x1``, ``NOR2x1``
+     - LVT
+     - 2 each
+     - 0.324
+   * - ``AND2x2``, ``OR2x2``
+     - LVT
+     - 1 each
+     - 0.324
+   * - ``AOI22x1``, ``OAI22x1``
+     - LVT
+     - 1 each
+     - 0.540
+   * - ``XOR2x1``
+     - LVT
+     - 1
+     - 0.648
+   * - ``AO21x2``
+     - LVT
+     - 1
+     - 0.378
+   * - ``BUFx8``
+     - LVT
+     - 1
+     - 0.648
+   * - ``NAND2x2``, ``NOR2x2``
+     - SLVT
+     - 1 each
+     - 0.540
+   * - ``INVx4``
+     - SLVT
+     - 1
+     - 0.324
+   * - ``SDFHx1``
+     - LVT
+     - 2
+     - 1.350
+   * - ``TIEHIx1``, ``TIELOx1``
+     - LVT
+     - 1 each
+     - 0.162
+
+Release 1.1's fix first missed setup by 116 ps with new gates at minimum size
+(``eco_order.rst``), so every island also carries the three SLVT gates and the
+``BUFx8`` for a path with little slack.
+
+Every spare input is tied to one of its island's two tie cells, never to a
+rail, so a fix only cuts and adds wires. Gate outputs are open. The spare gates
+are ``dont_touch`` and named ``spare_<island>_<cell>``.
+
+The two spare flops are sinks of the local clock (``clk``, or ``out_clk`` in
+the top's output region) on an ungated branch, and are stitched into that
+clock's scan chains with D tied low. A fix that uses one as a state bit
+rewires only D, so the level keeps full scan and neither the clock tree nor
+the chains change. The flops are not ``dont_touch``, because the clock tree
+builder refuses ``dont_touch`` sinks.
+
+The islands stand on a grid of about 25 um over each level's standard-cell
+area, and closer over control logic (the partition's admission, FIFO and
+drain control, and the top's parser, hub and merge). The partition's pin
+corner has an island of its own. No logic cell then lies more than about
+25 um (Manhattan) from an island. The flow inserts the islands after global
+placement and before the clock tree, at fixed places.
+
+Spare cells are counted apart from the cell figures that are compared with the
+planned size, but they take core area. The partition must stay at or under
+53% with its islands (own check ``part-utilization``), and the die may widen
+by up to 12 sites (0.648 um) where it does not. At 137.052 um the routed
+partition measured 53.1%, so release 2.0's partition is 137.700 x 141.48 um
+(19,481.8 um2, under sign-off's die area goal of 19,500 um2). The outline
+stays 442.26 x 294.84 um. The vertical channel is 11.964 um, and ``u_part1``
+ends at x = 287.364 um, 0.105 um left of the notch's upright edge. Its halo
+then passes that edge, and the top's grid could not join the M2 rail of the
+row that ends 0.054 um under the notch, so the top's grid step leaves that
+row out.
+
+The own check ``spares`` reports the islands of each level and fails on a
+missing island or on a spare input tied to a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, release 2.0
+     - ``pse_part``
+     - ``pse_top``
+   * - islands
+     - 30
+     - 78
+   * - spare cells
+     - 600
+     - 1,560
+   * - spare flops on ``clk``
+     - 60
+     - 155
+   * - spare flops on ``out_clk``
+     - none
+     - 1
+   * - spare area (um2)
+     - 77.4
+     - 201.3
+   * - farthest logic cell from an island (um)
+     - 22.0
+     - 22.4
+   * - farthest control cell from an island (um)
+     - 11.0
+     - 13.1
+   * - utilization with the islands
+     - 52.7%
+     -
+   * - die
+     - 137.700 x 141.48 um
+     - 442.26 x 294.84 um
+
+The figures come from ``make spares`` and ``make part-utilization`` on the
+routed layouts of ``65a554a``. The distances run from each cell's centre to
+the nearest island's outline, after routing. The islands were chosen at
+global placement with a reach of 25 um to each island's centre, counting the
+macro pins as well as the cells, and at the top every row sampled 5 um
+apart, since repairs after the islands put buffers beside the SRAM pins and
+repeaters in the channels. The grid's offset is the one, in quarters of its
+pitch, that needs the fewest islands.
 
 Timing
 ------
@@ -946,26 +1092,48 @@ are driven by ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
      - 8 ns
    * - ``pse_part``
      - inputs and outputs in ``func``
-     - 780 ps
-     - 220 ps
+     - 800 ps
+     - 200 ps
    * - ``pse_part``
      - inputs and outputs in ``shift``
      - 2 ns
      - 8 ns
 
-Every partition port is registered, and its side of a port path is a port
-buffer, a wire and the setup or clock-to-output of a register, together with
-the 30 ps uncertainty and the 5% derate. The derate also counts against the
-mean arrival that the budget starts from, which costs about 10% of the 236 ps
-insertion at SS. Registers with a wide fanout are placed among their loads, up
-to 67 um from their pin (``in_sample_q[32]`` feeds 64 FIFO entries), and their
-inputs carry that wire and the hold buffers that FF asks for. With 200 ps the
-rebuilt partition missed setup by 0.6 ps on such inputs while hold at FF had
-17 ps to spare. The partition therefore keeps 220 ps. The top has the other
-780 ps for up to 150 um of repeated wire between the hub and a pin corner,
-and its worst setup path keeps more than 50 ps of that. Flat timing across
-both levels judges the real paths. These partition budgets are the project's
-and are not locked.
+Every partition port other than the spare ports is registered, and its side
+of a port path is a port buffer, a wire and the setup or clock-to-output of a
+register, together with the 30 ps uncertainty and the 5% derate. The derate
+also counts against the mean arrival that the budget starts from, which costs
+about 10% of the 236 ps insertion at SS.
+
+The input capture registers are placed within about 15 um of their pins.
+The long wire to the loads of a register with a wide fanout
+(``in_sample_q[32]`` feeds 64 FIFO entries) then lies in the cycle after
+capture, the staging FIFO write, and the latency stays at 14 cycles. The
+partition's side of a port is a short wire, and the partition keeps 200 ps.
+The top has the other 800 ps for up to 150 um of repeated wire between the
+hub and a pin corner. Flat timing across both levels judges the real paths.
+These partition budgets are the project's and are not locked.
+
+The flow fixes the capture registers, and a reset gate where one joins a pin,
+in the free sites nearest their pins before global placement (212 cells of
+209 inputs, the farthest 4.0 um from its pin). The clock tree reaches the pin
+corner about 24 ps after the mean arrival, and hold against the ports' zero
+minimum delay then took four delay cells an input. After the tree is built
+the capture registers of each leaf therefore get a clock buffer of their own,
+fed from the tree net two levels above the leaf, which clocks them about one
+stage early. Two stages early put 31 of them more than 50 ps before the mean
+arrival at SS, past sign-off's bound for port registers, and three missed
+setup at SS on the inputs whose leaves lie near the clock pin.
+
+Up to release 1.1 the capture registers were placed among their loads, up to
+67 um from their pins, and their inputs carried that wire and the hold
+buffers that FF asks for. With 200 ps the rebuilt partition then missed setup
+by 0.6 ps on such inputs while hold at FF had 17 ps to spare, so those
+releases kept 220 ps and gave the top 780 ps, of which the top's worst setup
+path kept more than 50 ps.
+
+The spare ports carry no path until a metal-only fix connects them, and such a
+fix must meet the same budget on both sides of the pin.
 
 Outside ``shift`` the scan ports carry nothing, so they get no setup check in
 ``func``, and their hold checks stay. ``scan_en`` changes only between shift
@@ -982,6 +1150,55 @@ The signed-off partition has 1,521 SLVT cells of 21,653 (7.0%), counted with
 ``scripts/slvt_share.tcl`` on the netlist of ``pse_part_signoff.rst``
 (``a428f56``). The whole block has 5.9% and the top's own cells 3.2%
 (``own_checks.rst``, ``baabc23``).
+
+ECO margin
+~~~~~~~~~~
+
+A metal-only fix keeps the base layers, placement, clock tree, pins, ports
+and outline, and adds no cell. It can spend only the slack that the layout
+leaves, mostly at the endpoints of control logic, where such fixes land.
+Release 2.0 reports that slack for each group of control endpoints at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Setup slack, SS, ``func`` (ps)
+     - Hold slack, FF, ``func`` (ps)
+   * - ``pse_part``
+     - admission
+     - +172.0
+     - +22.7
+   * - ``pse_part``
+     - FIFO control
+     - +422.1
+     - +34.8
+   * - ``pse_part``
+     - drain control
+     - +140.3
+     - +14.6
+   * - ``pse_top``
+     - parser
+     - +284.3
+     - +24.4
+   * - ``pse_top``
+     - hub
+     - +242.7
+     - +13.8
+   * - ``pse_top``
+     - merge
+     - +146.1
+     - +19.7
+
+The figures come from ``make eco-margin`` on the routed layouts of
+``65a554a`` with the parasitics of its sign-off runs, the top timed flat
+with its four partitions. The worst setup paths end at
+``drain_credits[1]`` (partition) and a merge queue entry (top), and the
+worst hold at ``select_depth[2]`` and ``u_hub.law_word[40]``. Release 1.1's
+fix of the parser needed 116 ps that its first gates did not have; the
+parser's endpoints now keep +284.3 ps.
 
 Verification
 ------------
