@@ -231,9 +231,25 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2 102, M4.W.3 6,963, all on the partitions' SRAMs
      - 3,026
+   * - ``pse_part`` release 2.0, capture registers at the pins and 30 spare islands, of record (:doc:`release_2_0`)
+     - sign-off, pass
+     - +8.9
+     - 0
+     - +0.3
+     - 0
+     - none
+     - 3,970
+   * - ``pse_top`` release 2.0, 78 spare islands, of record (:doc:`release_2_0`)
+     - sign-off, drc open
+     - +146.2
+     - 0
+     - +6.5
+     - 0
+     - M4.S.2 132, M4.W.3 7,367, all on the partitions' SRAMs
+     - not read
 
 Records of checks and of the releases, which made no layout of their own:
-:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`mutants`
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`mutants`
 (the surviving mutants and the tests that now catch them), :doc:`drc_macros`
 (the top's DRC tool items and a second draw of windows at each level),
 :doc:`handoff` (the hand-off set and the top's view check),

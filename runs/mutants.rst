@@ -350,3 +350,18 @@ so the beat starts its next set exactly as it would a few cycles later, and
 the merge still joins the sets in order. The argument is written, not proved,
 and no bench case holds the input idle until every credit is back just before
 a restart on the last beats, which the mutant needs to act at all.
+
+Release 2.0
+-----------
+
+With the order fix in the RTL the mutants are drawn from the fixed parser,
+and the top bench's restart test now idles the input until every staging
+credit is back before restarts where groups 1, 2 and 3 of the last index are
+due. It fails a restart beat that leaves fewer than 5 cycles after the beat
+two behind it; with mutant 12 (``credits_home`` raised in the cycle after a
+send) the beat leaves after 3, and the mutants check catches it in the run
+``preset_switch +then=restart``. ``tests/cases/restart_early`` holds that
+edit of the hub. In the runs of record at ``65a554a`` the top caught 29 of 30
+and 18 of 20 (survivors 27, 104 and 106, as argued above), and the partition
+29 of 30 and 20 of 20 (survivor 24, an inverted constant bit written into
+``newest_high``, which was not examined further here).
