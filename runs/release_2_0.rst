@@ -207,8 +207,20 @@ In the working checkout, on layouts whose routed DEFs equal the clone's:
    slvt: PASS block 6.4% SLVT of 108959 cells (pse_part 7.1%, pse_top 3.7%, limit 25%)
    scan: PASS 37 of 37 chains shift, 147 to 1015 flops
 
-``reset-x``, ``reset-retiming``, ``drc-macros`` and ``check-views`` did not
-run on release 2.0's layouts.
+``reset-retiming`` passed on the synthesized, sign-off and final netlists.
+``drc-macros`` explained all 7,367 M4.W.3 markers and 126 of 132 M4.S.2
+markers, and failed on six:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2 not explained: (62.995 3.36) (62.995 3.372) um, in u_part2/g_channel[2].g_quarter[0].u_bank.u_macro, on no pin and rail gap of its abstract
+   drc-macros: M4.S.2: 126 of 132 markers explained, on 15 pin and rail pairs of the abstracts in 7 of 72 SRAM instances
+   drc-macros: FAIL 6 markers are not explained by the SRAM abstracts
+
+The six lie in pairs 33 nm apart at x = 63.0 um and y = 3.4, 5.7 and 8.0 um,
+in metal of the partition grid's M4 to M5 vias over that bank. They were
+not examined further and count as a miss. ``reset-x`` and ``check-views``
+did not run on release 2.0's layouts.
 
 Not done
 --------
