@@ -219,8 +219,10 @@ markers, and failed on six:
 
 The six lie in pairs 33 nm apart at x = 63.0 um and y = 3.4, 5.7 and 8.0 um,
 in metal of the partition grid's M4 to M5 vias over that bank. They were
-not examined further and count as a miss. ``reset-x`` and ``check-views``
-did not run on release 2.0's layouts.
+not examined further and count as a miss. ``reset-x`` passed on both levels
+(every control output known after reset), and ``check-views`` on the clone's
+views of the top (ports, pin reach and port timing at SS and FF within
+2 ps + 1%).
 
 Not done
 --------
