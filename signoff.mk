@@ -218,6 +218,8 @@ drc-macros-case:
 	@$(call OWN_DRC_CASE,top-region,tests/cases/drc_macros/violations.txt,1,in no partition SRAM)
 	@$(call OWN_DRC_CASE,wire-in-gap,tests/cases/drc_macros_layout/wire_in_gap.txt,2,on no pin and rail gap)
 	@$(call OWN_DRC_CASE,top-wire,tests/cases/drc_macros_layout/top_wire.txt,2,own wiring)
+	@$(call OWN_DRC_CASE,landing-outside-rail,tests/cases/drc_macros_layout/landing_outside_rail.txt,2,outside the rail)
+	@$(call OWN_DRC_CASE,wire-on-rail,tests/cases/drc_macros_layout/wire_on_rail.txt,2,not a via.s landing)
 
 # Spare islands
 # Control logic is found by instance name, which only registers and kept instances carry

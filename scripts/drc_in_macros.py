@@ -158,7 +158,20 @@ def gaps(signal, supply, widest):
 
 def on_abstract(rule, args, local, facing, rails):
     if rule == args.gap_rule:
-        return facing.get(local)
+        if local in facing:
+            return facing[local]
+        # A marker shorter than the gap, or on metal set back inside the rail from its start
+        if local[0] != local[2]:
+            return None
+        for (pin, box), (rail, other), side, gap in facing.values():
+            if side != "pin" or not (gap[1] <= local[1] and local[3] <= gap[3]):
+                continue
+            pin_x = gap[0] if box[2] == gap[0] else gap[2]
+            if local[0] == pin_x:
+                return (pin, box), (rail, other), "pin", gap
+            if other[0] < local[0] < other[2] and abs(local[0] - pin_x) < to_grid(args.gap_under, "--gap-under"):
+                return (pin, box), (rail, other), "rail", gap
+        return None
     if local[0] != local[2]:
         return None
     for rail, box in rails.get((local[1], local[3]), []):
@@ -238,6 +251,14 @@ class Sram:
         return [(name, own) for shape, name, own in self.shapes
                 if polygon.bbox().touches(shape.bbox()) and not (db.Region(shape) & whole).is_empty()]
 
+    def in_rail(self, polygon):
+        """Whether the polygon lies wholly on a rail of the abstract."""
+        return any(inside(polygon_box(polygon), rail) for rail in self.rails)
+
+    def landing(self, polygon):
+        """Whether only vias' cells hold the polygon's metal."""
+        return all(name.startswith("VIA") for name, _ in self.parts(polygon))
+
     def on_rail(self, polygon):
         """Whether the polygon lies on a rail and fills its height, as the grid's via landings do."""
         box = polygon_box(polygon)
@@ -267,7 +288,15 @@ def in_layout(rule, args, marker, why, sram, metal, widest):
         pin_x = gap[0] if pin[2] == gap[0] else gap[2]
         rail_x = gap[2] if pin_x == gap[0] else gap[0]
         pin_side = sram.on_edge((pin_x, gap[1], pin_x, gap[3]))
-        rail_side = sram.on_edge((rail_x, gap[1], rail_x, gap[3]))
+        # The metal that faces the pin end across the rule's distance, on the rail's side of the gap
+        toward = 1 if rail_x > pin_x else -1
+        rail_side = []
+        for polygon in sram.polygons:
+            box = polygon_box(polygon)
+            near_x = box[0] if toward > 0 else box[2]
+            if box[1] < gap[3] and gap[1] < box[3] and 0 <= (near_x - pin_x) * toward < widest \
+                    and polygon not in pin_side:
+                rail_side.append(polygon)
         measured = pin_side + rail_side
     parts = [part for polygon in measured for part in sram.parts(polygon)]
     holders = {name for name, _ in parts}
@@ -283,10 +312,19 @@ def in_layout(rule, args, marker, why, sram, metal, widest):
         return f"no metal of the layout ends on the {'pin' if not pin_side else 'rail'} side of the gap", holders
     if not all(sram.on_pin(each) for each in pin_side):
         return "the metal on the pin side is not the pin's own", holders
-    if not all(sram.on_rail(each) for each in rail_side):
-        return "the metal on the rail side does not fill the rail", holders
+    # On the rail side: a landing that starts at the rail's start and fills its height, or a
+    # via's landing wholly on the rail, which adds no metal outside the SRAM's own rail
+    for polygon in rail_side:
+        if sram.on_rail(polygon) and polygon_box(polygon)[0 if toward > 0 else 2] == rail_x:
+            continue
+        holders.add("set back inside the rail")
+        if not sram.in_rail(polygon):
+            return "the metal on the rail side lies outside the rail", holders
+        if not sram.landing(polygon):
+            return "the metal on the rail side lies on the rail but is not a via's landing", holders
     for polygon in sram.polygons:
-        if polygon.bbox().touches(reach) and not (sram.on_rail(polygon) or sram.on_pin(polygon)):
+        if polygon.bbox().touches(reach) and not (sram.on_rail(polygon) or sram.on_pin(polygon)
+                                                  or (sram.in_rail(polygon) and sram.landing(polygon))):
             return f"metal other than the pins' and the rails' lies within {um(widest)} um", holders
     return None, holders
 
@@ -376,7 +414,9 @@ def main():
                 places.add(name)
                 kinds[f"on the {why[2]} side" if rule == args.gap_rule else
                       "at the rail's end" if why[1] == "end" else "across the rail"] += 1
-                holders.update(cells)
+                if "set back inside the rail" in cells:
+                    kinds["with a via's landing set back inside the rail"] += 1
+                holders.update(cells - {"set back inside the rail"})
                 break
             if why:
                 explained += 1

@@ -33,6 +33,26 @@ part.insert(db.DCellInstArray(landing.cell_index(), db.DTrans(db.DVector(17.666,
 # Route a partition wire into the gap before the second pin
 draw(part, M4, 17.5, 2.352, 17.756, 2.376)
 
+# Wires on pins rd_out[8], rd_out[13] and rd_out[24], which end on the pins
+draw(part, M4, 17.776, 3.36, 19.0, 3.384)
+draw(part, M4, 17.776, 4.08, 19.0, 4.104)
+draw(part, M4, 17.776, 5.664, 19.0, 5.688)
+
+# A small via's landing on the VDD rail at rd_out[8], set back 9 nm from the rail's start
+small = layout.create_cell("VIA_small")
+draw(small, M4, -0.023, -0.012, 0.023, 0.012)
+draw(small, M5, -0.012, -0.023, 0.012, 0.023)
+part.insert(db.DCellInstArray(small.cell_index(), db.DTrans(db.DVector(17.72, 3.36))))
+
+# A partition wire on the VDD rail at rd_out[13], set back 12 nm from the rail's start
+draw(part, M4, 17.6, 4.08, 17.74, 4.104)
+
+# A via's landing at rd_out[24] that reaches 12 nm above the VDD rail
+tall = layout.create_cell("VIA_tall")
+draw(tall, M4, -0.023, -0.024, 0.023, 0.024)
+draw(tall, M5, -0.012, -0.023, 0.012, 0.023)
+part.insert(db.DCellInstArray(tall.cell_index(), db.DTrans(db.DVector(17.72, 5.70))))
+
 # Place the partitions, the second flipped as in pse_top.def
 top = layout.create_cell("pse_top")
 top.insert(db.DCellInstArray(part.cell_index(), db.DTrans(db.DVector(0, 0))))
