@@ -57,9 +57,11 @@ holds it and explains it only when all of the following hold.
      - one of the two facing ends of a signal pin and a supply rectangle less
        than 40 nm apart on one track, over exactly their common height
      - the pin side ends on metal that covers part of the pin and nothing else
-       inside the outline, the rail side ends on metal that lies on the rail
-       and fills its height, the gap holds no metal, and all other metal of
-       the SRAM within 40 nm is a pin's or a rail's
+       inside the outline; the metal facing it within 40 nm on the rail side
+       either starts at the rail's start and fills the rail's height, or is a
+       via's landing that lies wholly on the rail (set back from its start);
+       the gap holds no metal, and all other metal of the SRAM within 40 nm
+       is a pin's, a rail's or a via's landing on a rail
    * - M4.W.3
      - across a supply rectangle over its full height, inside its length
      - the metal with an edge on the marker lies on that rail and fills its
@@ -206,7 +208,7 @@ Bad cases
 ---------
 
 ``make drc-macros-case`` writes the small layout of
-``tests/cases/drc_macros_layout`` with its generator and runs three marker
+``tests/cases/drc_macros_layout`` with its generator and runs five marker
 files against it. Each must fail with its own count and reason.
 
 .. list-table::
@@ -231,8 +233,71 @@ files against it. Each must fail with its own count and reason.
      - fail: ``(57.752 27.768) (57.752 27.792) um, in u_part1/u_bank: the
        top's own wiring lies within 0.04 um``, and ``the top's own wiring is
        part of the metal it measures`` for the pin's end
+   * - ``landing_outside_rail.txt``
+     - a via's landing at rd_out[24] that reaches 12 nm above the rail
+     - pass
+     - fail: ``(17.743 5.676) (17.743 5.688) um, in u_part0/u_bank: the metal
+       on the rail side lies outside the rail``, and the same for the pin's end
+   * - ``wire_on_rail.txt``
+     - a routed wire, not a via, on the rail at rd_out[13], 12 nm back from
+       the rail's start
+     - pass
+     - fail: ``(17.74 4.08) (17.74 4.104) um, in u_part0/u_bank: the metal on
+       the rail side lies on the rail but is not a via's landing``, and the
+       same for the pin's end
 
 Every case also holds markers that the check must explain, and it did.
+
+Release 2.0: via landings set back inside a rail
+------------------------------------------------
+
+On release 2.0's layouts (run of record at ``65a554a``), the check as it
+stood explained 126 of the 132 M4.S.2 markers and failed on six, in pairs
+33 nm apart at x = 62.995 and 63.028 um, y = 3.36, 5.664 and 7.968 um, in
+``u_part2`` on the bank ``g_channel[2].g_quarter[0]``. Reading the partition
+GDS and the LEF at the first pair gave the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape (partition frame, um)
+     - Held by
+     - What it is
+   * - 63.028 to 64.533, y 3.36 to 3.384
+     - pse_part
+     - the wire on pin rd_out[8], which the LEF puts at 63.028 to 63.052
+       (bank at x 46.332, FN, 16.72 um wide)
+   * - 62.949 to 62.995, y 3.348 to 3.372
+     - VIA_VIA45
+     - the M4 landing of a small grid via from the M5 strap at 62.94 to
+       63.156 down to the VDD rail
+   * - 46.38 to 63.004, y 3.312 to 3.408
+     - the LEF only (not drawn)
+     - the VDD rail, which starts 24 nm from the pin
+
+The strap crosses the rail's start by only 64 nm, so the grid fits a small
+via there, whose landing lies wholly on the rail, 9 nm back from its start.
+With the rail drawn, as in the partition's own run, the landing is part of
+the rail and the only gap is the LEF's own 24 nm one; at the top, where the
+SRAM is not drawn, the deck measures 33 nm from the landing to the pin wire.
+The wider partition of release 2.0 moved the straps; in release 1.1's run
+of record every M4.S.2 marker lay on a landing at a rail's start. The other
+two pairs are the same at rd_out[24] and rd_out[40] (y 5.664 and 7.968 um),
+on the same strap and VDD rails.
+
+The check now also explains a marker pair whose rail-side metal is a via's
+landing wholly on the rail, set back from its start, and reports how many
+markers it explained so. It still fails where such metal reaches out of the
+rail, or is not a via's landing (the two new bad cases above). On release
+2.0's markers:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 132 of 132 markers explained, on 16 pin and rail pairs of the abstracts in 8 of 72 SRAM instances
+   drc-macros: M4.S.2: 66 on the pin side, 66 on the rail side, 6 with a via's landing set back inside the rail; each shape carries markers in 1 to 6 instances
+   drc-macros: M4.S.2: cells that hold the measured metal, by markers: pse_part 132, VIA_VIA45_1_3_58_58 126, VIA_VIA45 6
+   drc-macros: M4.W.3: 7367 of 7367 markers explained, on 85 rails of the abstracts in 55 of 72 SRAM instances
+   drc-macros: PASS
 
 Not checked
 -----------

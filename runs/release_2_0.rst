@@ -218,8 +218,14 @@ markers, and failed on six:
    drc-macros: FAIL 6 markers are not explained by the SRAM abstracts
 
 The six lie in pairs 33 nm apart at x = 63.0 um and y = 3.4, 5.7 and 8.0 um,
-in metal of the partition grid's M4 to M5 vias over that bank. They were
-not examined further and count as a miss. ``reset-x`` passed on both levels
+in metal of the partition grid's M4 to M5 vias over that bank. Read later in
+the partition's GDS and the LEF, each pair is a pin's wire and a small grid
+via's landing that lies wholly on the facing VDD rail, 9 nm back from the
+rail's start, so that with the rail drawn only the LEF's own 24 nm gap
+remains. From ``54a3351`` the check explains such a landing, and on these
+markers it passes (132 of 132 M4.S.2, 7,367 of 7,367 M4.W.3); it still fails
+on a landing that reaches out of the rail and on a routed wire on the rail
+(``runs/drc_macros.rst``). ``reset-x`` passed on both levels
 (every control output known after reset), and ``check-views`` on the clone's
 views of the top (ports, pin reach and port timing at SS and FF within
 2 ps + 1%).
