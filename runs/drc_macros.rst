@@ -299,6 +299,22 @@ rail, or is not a via's landing (the two new bad cases above). On release
    drc-macros: M4.W.3: 7367 of 7367 markers explained, on 85 rails of the abstracts in 55 of 72 SRAM instances
    drc-macros: PASS
 
+A second draw on the same layouts, ``signoff run signoff/pse_top.toml --only
+drc --seed 2 -j 6 --out build/drc_seed2_top20`` (sign-off 1.6d, 270 of the
+1,350 windows, working checkout at ``d067d5d``, routed DEFs equal to the run
+of record's), still reports the two rules and no other beyond a stock
+block's: M4.S.2 with 136 markers and M4.W.3 with 7,888. The check explained
+every one of them:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 136 of 136 markers explained, on 17 pin and rail pairs of the abstracts in 8 of 72 SRAM instances
+   drc-macros: M4.S.2: 68 on the pin side, 68 on the rail side, 16 with a via's landing set back inside the rail; each shape carries markers in 1 to 7 instances
+   drc-macros: M4.S.2: cells that hold the measured metal, by markers: pse_part 136, VIA_VIA45_1_3_58_58 120, VIA_VIA45 16
+   drc-macros: M4.W.3: 7888 of 7888 markers explained, on 85 rails of the abstracts in 49 of 72 SRAM instances
+   drc-macros: M4.W.3: 7700 across the rail, 188 at the rail's end; each shape carries markers in 1 to 27 instances
+   drc-macros: PASS
+
 Not checked
 -----------
 
