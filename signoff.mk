@@ -273,7 +273,7 @@ own_margin = rm -rf $(OWN_DIR)/$(1) && mkdir -p $(OWN_DIR)/$(1) && status=0 && \
 	    $(call own_timing,pse_part,$$corner,func,$(OWN_PART_NETLIST),$(OWN_PART_SPEF_DIR)/$$corner.spef,,constraints/pse_part.sdc,,scripts/control_slack.tcl,$(OWN_DIR)/$(1)/pse_part_$$corner.log) ) || status=1; \
 	  ( export CONTROL_GROUPS='$(3)'; \
 	    $(call own_timing,pse_top,$$corner,func,$(OWN_TOP_NETLIST) $(OWN_PART_NETLIST),$(OWN_TOP_SPEF_DIR)/$$corner.spef,$(OWN_PART_SPEF_DIR)/$$corner.spef,constraints/pse_top.sdc,,scripts/control_slack.tcl,$(OWN_DIR)/$(1)/pse_top_$$corner.log) ) || status=1; \
-	done; grep -h '^control:\|FAIL' $(OWN_DIR)/$(1)/*.log; exit $$status
+	done; grep -h '^control:\|FAIL' $(OWN_DIR)/$(1)/*.log; test $$status -eq 0
 
 .PHONY: eco-margin eco-margin-case
 
