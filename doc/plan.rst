@@ -1001,7 +1001,8 @@ missing island or on a spare input tied to a rail.
      - 442.26 x 294.84 um
 
 The figures come from ``make spares`` and ``make part-utilization`` on the
-routed layouts of ``65a554a``. The distances run from each cell's centre to
+routed layouts of release 2.0 (``9676d46``, whose layouts are those of
+``65a554a``). The distances run from each cell's centre to
 the nearest island's outline, after routing. The islands were chosen at
 global placement with a reach of 25 um to each island's centre, counting the
 macro pins as well as the cells, and at the top every row sampled 5 um
@@ -1192,8 +1193,8 @@ levels.
      - +146.1
      - +19.7
 
-The figures come from ``make eco-margin`` on the routed layouts of
-``65a554a`` with the parasitics of its sign-off runs, the top timed flat
+The figures come from ``make eco-margin`` on the routed layouts of release
+2.0 (``9676d46``, the same as ``65a554a``'s) with the parasitics of its sign-off runs, the top timed flat
 with its four partitions. The worst setup paths end at
 ``drain_credits[1]`` (partition) and a merge queue entry (top), and the
 worst hold at ``select_depth[2]`` and ``u_hub.law_word[40]``. Release 1.1's

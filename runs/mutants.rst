@@ -361,7 +361,7 @@ due. It fails a restart beat that leaves fewer than 5 cycles after the beat
 two behind it; with mutant 12 (``credits_home`` raised in the cycle after a
 send) the beat leaves after 3, and the mutants check catches it in the run
 ``preset_switch +then=restart``. ``tests/cases/restart_early`` holds that
-edit of the hub. In the runs of record at ``65a554a`` the top caught 29 of 30
+edit of the hub. In the runs of record at ``65a554a``, and again at ``9676d46``, the top caught 29 of 30
 and 18 of 20 (survivors 27, 104 and 106, as argued above), and the partition
 29 of 30 and 20 of 20 (survivor 24, an inverted constant bit written into
 ``newest_high``, which was not examined further here).

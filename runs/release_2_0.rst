@@ -90,11 +90,15 @@ top, sampled 5 um apart.
 Sign-off
 --------
 
-A fresh clone of ``65a554a`` beside the working checkout, so that the lock
-check had the locked limits to compare, ran ``make signoff JOBS=8
-SIGNOFF_RUN_ARGS=--record`` with an empty build folder from 02:44. Its
-routed DEFs have the same SHA-256 as the working build's (partition
-``adfc61c4b7a7``, top ``d25a56be5642``).
+Release 2.0 is commit ``9676d46``. A fresh clone of it beside the working
+checkout, so that the lock check had the locked limits to compare, ran ``make
+signoff JOBS=8 SIGNOFF_RUN_ARGS=--record`` with an empty build folder from
+07:27, and then ``make handoff``. Its routed DEFs have the same SHA-256 as
+those of the two earlier record runs and of the working build (partition
+``adfc61c4b7a7``, top ``d25a56be5642``), and ``--record`` wrote the same
+figures to ``runs/signoff.csv``, so the tree stayed clean. The two earlier
+record runs, at ``65a554a`` and ``d067d5d``, are described under "Earlier
+record runs" below.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +167,9 @@ most of it the DRC deck on 270 of the top's 1,350 windows and the mutants.
    * - mutants, partition / top (all, control)
      - 29, 20 / 28, 18
      - 29, 20 / 29, 18
-   * - top bench check (s)
+   * - top bench runs, all twelve (s)
      - 50 to 54
-     - 50.3
+     - 47 (35.5 and 44 in the earlier record runs)
    * - DRC markers at the top, M4.S.2 / M4.W.3
      - 102 / 6,963
      - 132 / 7,367
@@ -177,66 +181,73 @@ die. Every marker lies on the partitions' SRAM abstracts, which the own check
 Own checks and the set
 ----------------------
 
-The clone's ``make signoff`` went on into the own checks. Every bad case
-failed as it must, ``no-256x64`` passed (none of 1,962 build files and none
-of the 33 files of the set that it collects first), ``bench-figures`` passed
-on the partition's layout netlist (latency 14, 32,768 cycles a set), and
-``clock-tree`` failed at 64.0 ps of flop spread, counting the capture
-registers that this release clocks a stage early. The check of ``fe49e82``
-holds them to the other flops' mean instead, and passes on the same layouts
-in the working checkout (42.4 ps, capture registers within 29.2 ps). The
-other own checks had not finished when the record was written, and ``make
-handoff`` had not run.
-
-The set that ``no-256x64`` collected holds 33 files with a spare list of
-each level (600 and 1,560 cells). Its manifest names ``65a554a`` with a
-dirty tree: ``runs/signoff.csv``, which ``--record`` rewrites, and
-``doc/bank_map.rst``, which ``make bank-map`` wrote again because the
-release commit still held release 1.1's map. The new map is committed in
-``2dee4f1``, so a record run of a later commit can find a clean tree.
-
-In the working checkout, on layouts whose routed DEFs equal the clone's:
+The clone's ``make signoff`` went on into the own checks and ended with
+``own-checks: PASS 27 targets``: every bad case failed as it must, and every
+check passed on the clone's layouts:
 
 .. code-block:: text
 
+   scan: PASS 37 of 37 chains shift, 147 to 1015 flops
+   reset: PASS 3 of 3 control outputs known after reset
+   reset: PASS 4 of 4 control outputs known after reset
+   slvt: PASS block 6.4% SLVT of 108959 cells (pse_part 7.1%, pse_top 3.7%, limit 25%)
+   utilization: PASS 52.7% (9956.2 of 18883.4 um2, limit 53.0%)
+   tree: PASS worst flop spread 42.4 ps (pse_top SS clk, bound 50.0 ps)
+   no256: PASS fakeram_256x64 named in none of 1962 files
+   figures: PASS sample_latency 14 (limit 14), set_cycles 32768 (limit 32768)
+   figures: PASS set_cycles 32768 (limit 32768)
+   flat: PASS worst flat setup 0.0239 ns, hold 0.0066 ns over 6 mode and corner pairs
+   reset-retiming: PASS 3 netlists
+   drc-macros: PASS
+   check-views: PASS ports, pin reach and port timing at SS, FF within 2 ps + 1%
    spares: PASS pse_part: 30 islands of 20 cells, 60 spare flops on their chains
    spares: PASS pse_top: 78 islands of 20 cells, 156 spare flops on their chains
-   utilization: PASS 52.7% (9956.2 of 18883.4 um2, limit 53.0%)
-   flat: PASS worst flat setup 0.0239 ns, hold 0.0066 ns over 6 mode and corner pairs
-   tree: PASS worst flop spread 42.4 ps (pse_top SS clk, bound 50.0 ps)
-   slvt: PASS block 6.4% SLVT of 108959 cells (pse_part 7.1%, pse_top 3.7%, limit 25%)
-   scan: PASS 37 of 37 chains shift, 147 to 1015 flops
 
-``reset-retiming`` passed on the synthesized, sign-off and final netlists.
-``drc-macros`` explained all 7,367 M4.W.3 markers and 126 of 132 M4.S.2
-markers, and failed on six:
+``drc-macros`` explained all 132 M4.S.2 markers of the run, six of them on a
+small grid via's landing set back 9 nm inside an SRAM's VDD rail
+(``runs/drc_macros.rst``), and all 7,367 M4.W.3 markers. ``eco-margin`` gave
+the table of ``doc/plan.rst`` unchanged. The twelve top bench runs took 47 s
+together in this run (sign-off notes that over 40 s slows its gate-level and
+mutant checks), against 35.5 s in the run at ``65a554a`` and 44 s in the run
+at ``d067d5d``: each run's CPU time equals its wall time, so the spread is the
+speed of a core shared with sign-off's other checks, not waiting.
 
-.. code-block:: text
+``make handoff`` in the clone then collected the set of 33 files with a spare
+list of each level (600 and 1,560 cells); its manifest names ``9676d46`` with
+a clean tree, and every view carries its level's verdict.
 
-   drc-macros: M4.S.2 not explained: (62.995 3.36) (62.995 3.372) um, in u_part2/g_channel[2].g_quarter[0].u_bank.u_macro, on no pin and rail gap of its abstract
-   drc-macros: M4.S.2: 126 of 132 markers explained, on 15 pin and rail pairs of the abstracts in 7 of 72 SRAM instances
-   drc-macros: FAIL 6 markers are not explained by the SRAM abstracts
+Earlier record runs
+-------------------
 
-The six lie in pairs 33 nm apart at x = 63.0 um and y = 3.4, 5.7 and 8.0 um,
-in metal of the partition grid's M4 to M5 vias over that bank. Read later in
-the partition's GDS and the LEF, each pair is a pin's wire and a small grid
-via's landing that lies wholly on the facing VDD rail, 9 nm back from the
-rail's start, so that with the rail drawn only the LEF's own 24 nm gap
-remains. From ``54a3351`` the check explains such a landing, and on these
-markers it passes (132 of 132 M4.S.2, 7,367 of 7,367 M4.W.3); it still fails
-on a landing that reaches out of the rail and on a routed wire on the rail
-(``runs/drc_macros.rst``). ``reset-x`` passed on both levels
-(every control output known after reset), and ``check-views`` on the clone's
-views of the top (ports, pin reach and port timing at SS and FF within
-2 ps + 1%).
+The same layouts had two record runs before, each in a fresh clone with an
+empty build folder and ``JOBS=8``; their verdicts, figures and routed DEFs
+equal those above.
+
+``65a554a``, from 02:44
+   The own checks did not finish. ``clock-tree``
+   failed at 64.0 ps of flop spread, counting the capture registers that this
+   release clocks a stage early; the check of ``fe49e82`` holds them to the
+   other flops' mean instead. ``drc-macros`` explained 126 of the 132 M4.S.2
+   markers and failed on six, the set-back landings that it explains from
+   ``54a3351``. The set that ``no-256x64`` collected named ``65a554a`` with a
+   dirty tree: ``runs/signoff.csv``, which ``--record`` rewrote, and
+   ``doc/bank_map.rst``, which the commit still held in release 1.1's form
+   (the new map is committed in ``2dee4f1``). ``make test`` at ``65a554a``
+   also raced its flow checks beside the benches (fixed in ``3c8132e``).
+
+``d067d5d``, from 04:54
+   Both verdicts and every own check passed, and ``make handoff`` named
+   ``d067d5d`` with a clean tree, but ``make signoff`` failed on the bad case
+   of ``eco-margin``: the case failed as it must, and the recipe's own
+   ``exit`` then left the case wrapper's shell before it could say so.
+   ``9676d46`` ends that recipe on a test of its status instead.
 
 Not done
 --------
 
-* The commits after ``65a554a`` change documents, records, the pending
-  rows' reasons, the depth-bank map's document, the clock-tree own check
-  (which now holds the partition's capture registers apart) and the test
-  target, whose flow checks raced at ``65a554a`` when run beside the benches
-  (``3c8132e`` runs them one after another; CI passed there in 15.4
-  minutes). ``make test`` at ``65a554a`` fails for that reason.
-
+* The top's two DRC rules stay open as tool items (``signoff/pending``); they
+  were tried again with sign-off 1.6d in this run and in a second draw
+  (``runs/drc_macros.rst``), and are still reported.
+* The twelve top bench runs are over 40 s in two of the three record runs.
+* The partition's worst hold is +0.3 ps, on ``scan_in[6]`` into the pin
+  corner's spare flop.
