@@ -15,6 +15,8 @@ include tools/sim.mk
 -include signoff.mk
 -include bank_map.mk
 -include handoff.mk
+-include eco/reload/reload.mk
+-include mutants.mk
 
 .PHONY: help test ci-flow ci-flow-serial lock model-test bench bench-part bench-top sim-part sim-top early-top-synth
 
