@@ -67,3 +67,68 @@ $(RELOAD_NETLIST): $(RELOAD_DESIGN) $(wildcard $(RELOAD_SRC)/rtl/*.sv) $(TOP_KIT
 
 synth-reload: $(RELOAD_NETLIST)
 
+# ECO on the routed top of release 2.0
+RELOAD_ECO := $(RELOAD_DIR)/eco
+RELOAD_RESULTS := $(TOP_ORFS)/results/asap7/pse_top/reload
+RELOAD_LOGS := $(TOP_ORFS)/logs/asap7/pse_top/reload
+RELOAD_FINAL := $(RELOAD_DIR)/top/final
+RELOAD_LEFS = $(KIT_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_MACRO_LEFS)
+
+.PHONY: reload-eco reload-views
+
+reload-eco: $(RELOAD_FINAL)/pse_top.def
+
+# The release's routed top and partition, from which the ECO starts
+$(TOP_FINAL)/pse_top.odb $(TOP_FINAL)/pse_top.def &:
+	$(MAKE) --no-print-directory route-top
+
+# Check that the rebuilt layouts are release 2.0's own
+$(RELOAD_ECO)/base.sha256: eco/reload/release_2_0.sha256 $(TOP_FINAL)/pse_top.def $(PART_FINAL)/pse_part.def
+	mkdir -p $(RELOAD_ECO)
+	sha256sum --check eco/reload/release_2_0.sha256 \
+		|| { echo "reload: FAIL the rebuilt routed DEFs are not those of release 2.0's record"; exit 1; }
+	cp eco/reload/release_2_0.sha256 $@
+
+# Rewire the spares by the gate list
+$(RELOAD_ECO)/patched.def: $(RELOAD_ECO)/base.sha256 $(TOP_FINAL)/pse_top.odb eco/reload/gates.txt eco/reload/rewire.tcl
+	ECO_ODB=$(TOP_FINAL)/pse_top.odb ECO_GATES=eco/reload/gates.txt ECO_ROUTES=$(RELOAD_ECO)/routes.txt \
+		ECO_OUT=$(RELOAD_ECO)/patched.odb $(call pnr_script,eco/reload/rewire.tcl,$(RELOAD_ECO)/rewire.log)
+	grep '^rewire:' $(RELOAD_ECO)/rewire.log
+
+# Route the changed nets on M2 to M5 with every other wire held, then splice them in
+$(RELOAD_ECO)/routed.def: $(RELOAD_ECO)/patched.def eco/reload/route.tcl
+	ECO_LEFS='$(RELOAD_LEFS)' ECO_DEF=$(RELOAD_ECO)/patched.def ECO_ROUTES=$(RELOAD_ECO)/routes.txt \
+		ECO_REPORTS=$(RELOAD_ECO) ECO_OUT=$@ $(call pnr_script,eco/reload/route.tcl,$(RELOAD_ECO)/route.log)
+	grep -E '^route:' $(RELOAD_ECO)/route.log
+
+$(RELOAD_ECO)/pse_top.def: $(RELOAD_ECO)/routed.def eco/reload/splice.py
+	python3 eco/reload/splice.py --patched $(RELOAD_ECO)/patched.def --routed $(RELOAD_ECO)/routed.def \
+		--routes $(RELOAD_ECO)/routes.txt --drc $(RELOAD_ECO)/route_drc.rpt --out $@
+
+# Report and stream the spliced top as the flow's reload variant
+$(RELOAD_RESULTS)/6_1_fill.odb: $(RELOAD_ECO)/pse_top.def eco/reload/finish.tcl
+	mkdir -p $(RELOAD_RESULTS) $(RELOAD_LOGS)
+	cp $(TOP_RESULTS)/6_final.sdc $(RELOAD_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(RELOAD_RESULTS)/6_final.sdc
+	ECO_LEFS='$(RELOAD_LEFS)' ECO_DEF=$(RELOAD_ECO)/pse_top.def ECO_OUT=$@ \
+		$(call pnr_script,eco/reload/finish.tcl,$(RELOAD_ECO)/finish.log)
+	grep '^finish:' $(RELOAD_ECO)/finish.log
+
+$(RELOAD_FINAL)/pse_top.def: $(RELOAD_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW_NEXT) FLOW_VARIANT=reload do-6_report do-gds
+	mkdir -p $(RELOAD_FINAL)
+	for kind in odb def gds v spef sdc; do \
+		cp $(RELOAD_RESULTS)/6_final.$$kind $(RELOAD_FINAL)/pse_top.$$kind; done
+	STAGE_ODB=$(RELOAD_FINAL)/pse_top.odb STAGE_SPEF=$(RELOAD_FINAL)/pse_top.spef CLOCK_TREE_BUILT=1 \
+		TOP_SDC=constraints/pse_top.sdc REPORT_DIR=$(RELOAD_FINAL) \
+		TIMING_LIBS='$(TOP_SLOW_LIBS)' PLATFORM_DIR=$(KIT_PLATFORM_DIR) \
+		$(call pnr_script,flow/pse_top/placed_timing.tcl,$(RELOAD_FINAL)/timing.log)
+	grep -E '^(wns|tns|hold)' $(RELOAD_FINAL)/timing.rpt
+
+# Hand-off views of the patched top, written as the release's top writes its own
+# Sign-off's parasitics, where given as RELOAD_VIEW_PARASITICS=OUT/parasitics, stand in for the flow's.
+RELOAD_VIEW_PARASITICS ?=
+
+reload-views: reload-eco
+	$(MAKE) --no-print-directory views-top TOP_DIR=$(RELOAD_DIR)/top TOP_VIEW_PARASITICS=$(RELOAD_VIEW_PARASITICS)
