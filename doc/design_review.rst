@@ -347,3 +347,68 @@ S1 to S5. S6 is a later finding in the plan's island table.
      - An LVT ``AO21x2`` (0.378 um) is the 20th cell, which gives 9.56 um of
        row and 2.58 um2.
      - the mix of each island in own check ``spares``
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1, the metal-only ECO ``reload`` on release 2.0's
+routed top, was reviewed in the same way before the fix was drawn, and gave
+findings E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4, 30, 8, 30, 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A goal of 40 rerouted nets is below the fix's own count. Comparing the
+       entry's preset in the parser's cycle taps the 11 address bits, the
+       step, ``next_preset``, ``preset_write`` and ``aperture_write``, cuts
+       the D net of ``pending`` and adds about 20 gates over two or more
+       islands, each with its tie net: 44 nets or more.
+     - serious
+     - The gate list is drawn first and the goal is its count and a tenth,
+       set before routing. The fix compares the preset memory's own
+       registered address, and a set start waits while an entry is on its
+       way, which takes 12 gates and 30 nets.
+     - ``eco/reload/gates.txt`` and its count, sign-off's ``goals`` and
+       ``frozen`` on release 2.1's top (``runs/eco_reload.rst``)
+   * - E2
+     - Holding M6 to M9 conflicts with rerouting the tapped nets, which may
+       run 100 um or more on M6 from the parser to the hub and the presets
+       memory. V5 was in neither list.
+     - serious
+     - Tapped nets keep their wiring and only the new branches are routed, on
+       M2 to M5. ``[frozen]`` holds V5 to V9 and M6 to M9.
+     - ``frozen`` with its layers, and the mask list read from the two GDS
+       files
+   * - E3
+     - The own spare check and the hand-off spare list treat every spare as
+       free, so the check fails every island that the fix touches and a
+       later fix could take a reload gate.
+     - serious
+     - ``eco/reload/spares.csv`` lists the used spares. The check accepts
+       exactly those, and the spare list names the fix of each.
+     - own check ``spares`` on release 2.1's top, and its bad case of a used
+       spare left out of the list
+   * - E4
+     - Three planned cases (a write into another preset, a rejected entry,
+       writes before the first select) pass on release 2.0 and cannot show
+       the fault, and the preset-switch run expects the old law after a
+       rewrite of the active preset with no select.
+     - minor
+     - Positive cases fail on release 2.0's RTL. Guard cases pass on both
+       and each kills a named edit of the fix. The preset-switch run's
+       expectation changes in the bench patch.
+     - the patched top bench on both RTLs and on the ECO's netlist, and the
+       edits in ``tests/cases/reload_mutants``
+   * - E5
+     - The 270 cycles of a preset load hold only for idle partitions. During
+       a run, the armed reload waits for the previous set to drain.
+     - minor
+     - The specification gives the wait as the drain and the load.
+     - bench cases that time the reload against the model
