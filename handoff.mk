@@ -88,7 +88,7 @@ handoff-spares:
 	python3 scripts/spare_list.py --def $(PART_FINAL)/pse_part.def --lef $(OWN_PART_LEFS) \
 		--out $(HANDOFF_SPARES)/pse_part_spares.csv
 	python3 scripts/spare_list.py --def $(HANDOFF_TOP_FINAL)/pse_top.def --lef $(OWN_TOP_LEFS) \
-		--out $(HANDOFF_SPARES)/pse_top_spares.csv
+		$(call own_spares_used,$(OWN_SPARES_USED)) --out $(HANDOFF_SPARES)/pse_top_spares.csv
 
 # The set must refuse a spare list without cells
 SPARES_LIST_CASE := build/own_checks/spares_list_case

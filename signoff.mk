@@ -242,24 +242,43 @@ OWN_CHECKS += spares
 OWN_CASES += spares-case spare-list-case
 .PHONY: spares spares-case
 
+# Spare cells that a metal-only fix uses, one instance,function list per fix, for the top
+OWN_SPARES_USED ?=
+own_spares_used = $(foreach file,$(1),--used $(file))
+
 spares:
 	@mkdir -p $(OWN_DIR)/spares
 	@status=0; \
 	$(call own_spares_part,$(OWN_PART_DEF),$(OWN_PART_FINAL_NETLIST)) | tee $(OWN_DIR)/spares/pse_part.log || status=1; \
-	$(call own_spares_top,$(OWN_TOP_DEF),$(OWN_TOP_FINAL_NETLIST)) | tee $(OWN_DIR)/spares/pse_top.log || status=1; \
+	$(call own_spares_top,$(OWN_TOP_DEF),$(OWN_TOP_FINAL_NETLIST)) $(call own_spares_used,$(OWN_SPARES_USED)) \
+		| tee $(OWN_DIR)/spares/pse_top.log || status=1; \
 	exit $$status
 
-# A bad case must fail on its own fault: $(call OWN_SPARES_CASE,NAME,EDIT_ARGS,REASON)
+# A bad case must fail on its own fault: $(call OWN_SPARES_CASE,NAME,EDIT_ARGS,REASON,CHECK_ARGS)
 OWN_SPARES_CASE = $(call own_case,spares-case $(1),! { \
 	python3 tests/cases/spares_$(1)/edit.py $(OWN_PART_DEF) $(OWN_SPARES_CASES)/$(1).def \
 	$(OWN_PART_FINAL_NETLIST) $(OWN_SPARES_CASES)/$(1).v $(2) && \
-	{ $(call own_spares_part,$(OWN_SPARES_CASES)/$(1).def,$(OWN_SPARES_CASES)/$(1).v) > $(OWN_SPARES_CASES)/$(1).log; \
+	{ $(call own_spares_part,$(OWN_SPARES_CASES)/$(1).def,$(OWN_SPARES_CASES)/$(1).v) $(4) > $(OWN_SPARES_CASES)/$(1).log; \
 	status=$$?; cat $(OWN_SPARES_CASES)/$(1).log; test $$status -ne 0 && grep -q '$(3)' $(OWN_SPARES_CASES)/$(1).log; }; })
+
+# Used lists of the cases, each in a folder named as its fix
+own_spares_case_list = $(OWN_SPARES_CASES)/$(1)/spares.csv
+own_spares_used_case = $(call OWN_SPARES_CASE,used_$(1),--lef $(OWN_PART_LEFS) --list $(call own_spares_case_list,$(1)),$(2), \
+	--used $(call own_spares_case_list,$(1)))
 
 spares-case:
 	@rm -rf $(OWN_SPARES_CASES) && mkdir -p $(OWN_SPARES_CASES)
 	@$(call OWN_SPARES_CASE,island_removed,--lef $(OWN_PART_LEFS),FAIL farthest logic cell)
 	@$(call OWN_SPARES_CASE,rail_tie,,NAND2x1_0 A is on the rail VSS)
+	@echo "spares-case: two spare buffers in use, both listed, must pass"
+	@python3 tests/cases/spares_used_unlisted/edit.py --all --lef $(OWN_PART_LEFS) --list $(call own_spares_case_list,listed) \
+		$(OWN_PART_DEF) $(OWN_SPARES_CASES)/listed.def $(OWN_PART_FINAL_NETLIST) $(OWN_SPARES_CASES)/listed.v
+	@$(call own_spares_part,$(OWN_SPARES_CASES)/listed.def,$(OWN_SPARES_CASES)/listed.v) \
+		--used $(call own_spares_case_list,listed) > $(OWN_SPARES_CASES)/listed.log \
+		|| { cat $(OWN_SPARES_CASES)/listed.log; exit 1; }
+	@grep -E 'PASS|used|left|BUFx8  ' $(OWN_SPARES_CASES)/listed.log
+	@$(call own_spares_used_case,unlisted,FAIL 1 spare cells in use but in no used list: spare_)
+	@$(call own_spares_used_case,idle,FAIL 1 listed spare cells that are not in use: spare_)
 
 # Slack of the control endpoints, the margin that a metal-only fix can spend
 # Each group is NAME=PATTERN,... of data pins; a pattern that matches nothing fails.

@@ -2,6 +2,7 @@
 # Spare-cell islands of a routed level
 
 import argparse
+import csv
 import fnmatch
 import os
 import re
@@ -42,6 +43,32 @@ def say(text):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def read_used(paths):
+    """Spare cells that each fix uses, as {cell: (fix, function)}."""
+    used, fixes = {}, {}
+    for path in paths:
+        fix = os.path.basename(os.path.dirname(os.path.abspath(path)))
+        if fix in fixes:
+            raise LayoutError(f"{path} and {fixes[fix]} are both lists of the fix {fix}")
+        fixes[fix] = path
+        if not os.path.isfile(path):
+            raise LayoutError(f"missing used list {path}")
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+        if not rows or [field.strip() for field in rows[0]] != ["instance", "function"]:
+            raise LayoutError(f"{path}: the first line must be instance,function")
+        for number, row in enumerate(rows[1:], start=2):
+            if not any(field.strip() for field in row):
+                continue
+            if len(row) != 2 or not row[0].strip() or not row[1].strip():
+                raise LayoutError(f"{path} line {number}: want an instance and its function, read {row}")
+            cell = plain(row[0].strip())
+            if cell in used:
+                raise LayoutError(f"{path} line {number}: {cell} is listed already, by {used[cell][0]}")
+            used[cell] = (fix, row[1].strip())
+    return used
 
 
 class Macro:
@@ -334,6 +361,11 @@ class Check:
 
     def run(self):
         args = self.args
+        self.used, self.in_use = read_used(args.used), {}
+        for path in args.used:
+            fix = os.path.basename(os.path.dirname(os.path.abspath(path)))
+            count = sum(entry[0] == fix for entry in self.used.values())
+            say(f"used list of {fix}: {count} cells in {path}")
         say(f"reading {len(args.lef)} LEFs and {args.def_file}")
         macros = read_lefs(args.lef)
         layout = Layout(args.def_file, macros)
@@ -345,10 +377,12 @@ class Check:
         if not self.islands:
             self.fail(f"{layout.design} has no spare islands")
             return
+        self.check_listed()
         self.check_mix()
         self.check_distance()
         trace = Trace(layout)
         self.check_ties()
+        self.report_used()
         self.check_flops(trace)
         if args.netlist:
             self.check_netlist()
@@ -367,6 +401,18 @@ class Check:
             islands.setdefault(number, {})[suffix] = name
         self.fail_list("spare cells named outside spare_<island>_<cell> with a cell of the mix", wrong)
         return dict(sorted(islands.items(), key=lambda item: int(item[0])))
+
+    # Every listed cell must be a spare of this level
+    def check_listed(self):
+        spares = {plain(name) for cells in self.islands.values() for name in cells.values()}
+        names = {plain(name) for name in self.layout.components}
+        strangers = []
+        for cell, (fix, _) in sorted(self.used.items()):
+            if cell in spares:
+                continue
+            where = "is not a spare cell" if cell in names else "is no cell"
+            strangers.append(f"{cell}, listed by {fix}, {where} of {self.layout.design}")
+        self.fail_list("listed cells that are no spare of this level", strangers)
 
     # Hold every island to the 20-cell mix, placed in one or two adjacent rows
     def check_mix(self):
@@ -458,14 +504,15 @@ class Check:
         else:
             say(text)
 
-    # Every spare input on its own island's tie, every gate output open
+    # Every spare input on its own island's tie, every gate output open, except in listed cells
     def check_ties(self):
         layout = self.layout
         owners = {}
         for number, cells in self.islands.items():
             for suffix, name in cells.items():
                 owners[name] = number
-        wrong, loaded, ties_out = [], [], []
+        wrong, loaded, ties_out, unlisted, idle = [], [], [], [], []
+        self.in_use = {}
         for number, cells in self.islands.items():
             ties = {}
             for suffix, pin in TIES.items():
@@ -473,62 +520,117 @@ class Check:
                     net = layout.pin_net.get((cells[suffix], pin))
                     if net is not None:
                         ties[net] = suffix
-            for net, suffix in ties.items():
-                for owner, pin in layout.nets[net]:
-                    if owner == cells[suffix]:
-                        continue
-                    if owner == "PIN" or owners.get(owner) != number:
-                        ties_out.append(f"{cells[suffix]} drives {plain(owner)} {pin}")
             for suffix, name in cells.items():
+                listed = plain(name) in self.used
+                problems, uses = [], []
+
+                # Sort each pin into a fault or a use
                 if suffix in TIES:
-                    continue
-                macro = layout.macros[layout.components[name].master]
-                for pin, (direction, use) in macro.pins.items():
-                    if use in ("POWER", "GROUND"):
-                        continue
-                    if direction == "OUTPUT":
-                        if suffix not in FLOPS:
-                            loaded.extend(self.loads(name, pin))
-                        continue
-                    if suffix in FLOPS and pin != "D":
-                        continue
-                    problem = self.tie_problem(name, pin, ties, number, owners)
-                    if suffix in FLOPS and problem is None and ties[layout.pin_net[(name, pin)]] != "TIELOx1":
-                        problem = "is on the TIEHIx1, not the TIELOx1"
-                    if problem:
-                        wrong.append(f"{name} {pin} {problem}")
+                    net = layout.pin_net.get((name, TIES[suffix]))
+                    outside = [f"drives {plain(owner)} {pin}" for owner, pin in layout.nets.get(net, [])
+                               if owner != name and (owner == "PIN" or owners.get(owner) != number)]
+                    uses.extend(outside)
+                    if not listed:
+                        ties_out.extend(f"{name} {use}" for use in outside)
+                else:
+                    macro = layout.macros[layout.components[name].master]
+                    for pin, (direction, kind) in macro.pins.items():
+                        if kind in ("POWER", "GROUND"):
+                            continue
+                        if direction == "OUTPUT":
+                            found = self.flop_loads(name, pin) if suffix in FLOPS else self.loads(name, pin)
+                            uses.extend(found)
+                            if found and not listed and suffix not in FLOPS:
+                                loaded.extend(f"{name} {use}" for use in found)
+                            continue
+                        if suffix in FLOPS and pin != "D":
+                            continue
+                        problem, logic = self.tie_problem(name, pin, ties, number, owners)
+                        if suffix in FLOPS and problem is None and ties[layout.pin_net[(name, pin)]] != "TIELOx1":
+                            problem, logic = "is on the TIEHIx1, not the TIELOx1", listed
+                        if logic:
+                            uses.append(f"{pin} {problem}")
+                        if problem and not (listed and logic):
+                            problems.append(f"{name} {pin} {problem}")
+                wrong.extend(problems)
+
+                # Hold the cell's use to the used lists
+                if listed and not uses:
+                    fix = self.used[plain(name)][0]
+                    state = "every input on its tie, output open"
+                    if suffix in TIES:
+                        state = "drives only its island's spares"
+                    idle.append(f"{name}, listed by {fix}, is not in use ({state})")
+                elif listed:
+                    self.in_use[name] = (number, suffix, uses)
+                elif uses:
+                    unlisted.append(f"{name} ({'; '.join(uses[:3])})")
         self.fail_list("spare inputs not on a tie cell of their own island", wrong)
         self.fail_list("spare gate outputs that drive something", loaded)
         self.fail_list("spare ties that drive more than their island's spares", ties_out)
+        self.fail_list("spare cells in use but in no used list", unlisted)
+        self.fail_list("listed spare cells that are not in use", idle)
         if not wrong and not loaded and not ties_out:
-            say("every spare input is on a tie of its own island, every gate output is open")
+            free = f" outside the {len(self.in_use)} used cells" if self.in_use else ""
+            say(f"every spare input{free} is on a tie of its own island, every gate output is open")
+
+    # Report the used cells and what their islands have left
+    def report_used(self):
+        if not self.used:
+            return
+        say(f"{'used spare':<24} {'island':>6}  {'fix':<12} function")
+        for name, (number, suffix, uses) in sorted(self.in_use.items(), key=lambda item: (int(item[1][0]), item[0])):
+            fix, function = self.used[plain(name)]
+            say(f"{plain(name):<24} {number:>6}  {fix:<12} {function}")
+        touched = {}
+        for name, (number, suffix, _) in self.in_use.items():
+            touched.setdefault(number, []).append(suffix)
+        for number in sorted(touched, key=int):
+            used = sorted(touched[number])
+            left = sorted(suffix for suffix in self.islands[number] if suffix not in used and suffix not in TIES)
+            say(f"island {number}: {len(used)} used ({', '.join(used)}), {len(left)} left ({', '.join(left)})")
 
     def tie_problem(self, name, pin, ties, number, owners):
+        """What keeps an input off its island's tie, and whether logic drives it instead."""
         layout = self.layout
         if (name, pin) in layout.rails:
-            return f"is on the rail {layout.rails[(name, pin)]}"
+            return f"is on the rail {layout.rails[(name, pin)]}", False
         net = layout.pin_net.get((name, pin))
         if net is None:
-            return "is open"
+            return "is open", False
         if net in ties:
-            return None
+            return None, False
         if layout.use.get(net) in ("POWER", "GROUND") or net in RAILS:
-            return f"is on the rail {plain(net)}"
+            return f"is on the rail {plain(net)}", False
         drivers = layout.drivers(net)
         if len(drivers) != 1:
-            return f"is on net {plain(net)} with {len(drivers)} drivers"
+            return f"is on net {plain(net)} with {len(drivers)} drivers", False
         owner, _ = drivers[0]
         if owner in owners and layout.components[owner].master.startswith("TIE"):
-            return f"is on the tie {plain(owner)} of island {owners[owner]}"
+            return f"is on the tie {plain(owner)} of island {owners[owner]}", False
         master = "port" if owner == "PIN" else layout.components[owner].master
-        return f"is on net {plain(net)} driven by {plain(owner)} ({master})"
+        return f"is on net {plain(net)} driven by {plain(owner)} ({master})", True
+
+    # A spare flop's output feeds its chain, so only loads off the chain count as use
+    def flop_loads(self, name, pin):
+        layout = self.layout
+        net = layout.pin_net.get((name, pin))
+        others = []
+        for owner, other in layout.nets.get(net, []):
+            if (owner, other) == (name, pin) or owner == "PIN":
+                continue
+            master = layout.components[owner].master
+            if (master.startswith("SDF") and other == "SI") or (master.startswith(PASSING) and other == "A"):
+                continue
+            others.append(f"{plain(owner)} {other}")
+        return [f"{pin} drives {len(others)} pins off the chain ({', '.join(others[:3])})"] if others else []
 
     def loads(self, name, pin):
         net = self.layout.pin_net.get((name, pin))
         if net is None:
             return []
         others = [f"{plain(owner)} {other}" for owner, other in self.layout.nets[net] if (owner, other) != (name, pin)]
-        return [f"{name} {pin} drives {len(others)} pins ({', '.join(others[:3])})"] if others else []
+        return [f"{pin} drives {len(others)} pins ({', '.join(others[:3])})"] if others else []
 
     # Spare flops: scan chain, scan enable and clock
     def check_flops(self, trace):
@@ -619,7 +721,7 @@ class Check:
                     ties[tie.pins[pin][0]] = suffix
             for suffix, name in cells.items():
                 instance = instances.get(plain(name))
-                if instance is None or suffix in TIES:
+                if instance is None or suffix in TIES or plain(name) in self.used:
                     continue
                 master = layout.components[name].master
                 if instance.cell != master:
@@ -635,7 +737,8 @@ class Check:
                         problems.append(f"{name} D is on the TIEHIx1 in the netlist")
         self.fail_list("netlist differences", problems)
         if not problems:
-            say(f"the netlist holds the same {len(placed)} spare cells, tied the same way")
+            listed = f", apart from the {len(self.used)} listed cells," if self.used else ""
+            say(f"the netlist holds the same {len(placed)} spare cells{listed} tied the same way")
 
 
 def main():
@@ -651,6 +754,8 @@ def main():
     parser.add_argument("--control", action="append", default=[], metavar="PATTERN",
                         help="instance names of control logic")
     parser.add_argument("--max-control-distance", type=float, default=15.0, help="um, Manhattan")
+    parser.add_argument("--used", action="append", default=[], metavar="FILE",
+                        help="spare cells that a fix uses, as instance,function; the fix is the file's folder")
     args = parser.parse_args()
 
     check = Check(args)
@@ -663,7 +768,8 @@ def main():
     if check.failures:
         sys.exit(1)
     islands = len(check.islands)
-    say(f"PASS {check.layout.design}: {islands} islands of 20 cells, {2 * islands} spare flops on their chains")
+    used = f", {len(check.in_use)} cells used by listed fixes" if check.used else ""
+    say(f"PASS {check.layout.design}: {islands} islands of 20 cells, {2 * islands} spare flops on their chains{used}")
 
 
 if __name__ == "__main__":
