@@ -101,6 +101,41 @@ spare-list-case:
 		--view pse_top spares - tests/cases/spares_list_empty/pse_top_spares.csv | tee $(SPARES_LIST_CASE)/set.log \
 		|| ! grep -qF 'lists no cells' $(SPARES_LIST_CASE)/set.log ))
 
+# Layers on which the fixed top differs from the released one, the masks to be made again
+MASK_BEFORE ?= $(TOP_FINAL)/pse_top.gds
+MASK_AFTER ?= $(HANDOFF_TOP_FINAL)/pse_top.gds
+MASK_DIR := build/handoff_masks
+MASK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+mask_list = $(MASK_PYTHON) scripts/mask_list.py --layer-map $(KIT_PLATFORM_DIR)/KLayout/asap7.lyp \
+	--top $(1) --before $(2) --after $(3) --out $(4)
+
+# The set carries the list when MASK_LIST names it
+MASK_LIST ?=
+HANDOFF_ARGS += $(if $(MASK_LIST),--view pse_top masks - $(MASK_LIST))
+
+.PHONY: mask-list mask-list-case
+
+mask-list:
+	mkdir -p $(MASK_DIR)
+	$(call mask_list,pse_top,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_DIR)/pse_top_masks.csv)
+
+# Two small layouts that differ on M2 alone must list M2 alone, and a missing or renamed
+# layout must stop the list
+MASK_CASE := $(MASK_DIR)/case
+MASK_CASE_GDS := tests/cases/mask_list
+OWN_CASES += mask-list-case
+mask_case = ( $(call mask_list,case_top,$(MASK_CASE_GDS)/before.gds,$(2),$(MASK_CASE)/$(1).csv) \
+	| tee $(MASK_CASE)/$(1).log || ! grep -qF '$(3)' $(MASK_CASE)/$(1).log )
+
+mask-list-case:
+	rm -rf $(MASK_CASE) && mkdir -p $(MASK_CASE)
+	@echo "mask-list-case: the layouts that differ on M2 must list exactly M2"
+	$(call mask_list,case_top,$(MASK_CASE_GDS)/before.gds,$(MASK_CASE_GDS)/after.gds,$(MASK_CASE)/one_layer.csv)
+	grep -qx '# masks to be made again: M2 drawing (20/0)' $(MASK_CASE)/one_layer.csv
+	test "$$(grep -c ',yes,' $(MASK_CASE)/one_layer.csv)" -eq 1
+	@$(call own_case,mask-list-case missing layout,$(call mask_case,missing,$(MASK_CASE_GDS)/missing.gds,FAIL cannot read the after layout))
+	@$(call own_case,mask-list-case renamed top,$(call mask_case,renamed,$(MASK_CASE_GDS)/renamed.gds,has no top cell case_top))
+
 HANDOFF_INPUTS = $(HANDOFF_PART_ODB) $(HANDOFF_TOP_ODB) $(HANDOFF_BANK_MAP) \
 	$(foreach level,pse_part pse_top,$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))))
 

@@ -52,6 +52,8 @@ def destination(level, kind, tag):
         return f"{level}/{level}_{tag}.sdc"
     if kind == "spares":
         return f"{level}/{level}_spares.csv"
+    if kind == "masks":
+        return f"{level}/{level}_masks.csv"
     if kind == "bank_map":
         return "pse_bank_map.csv"
     if kind == "guide":
@@ -68,6 +70,16 @@ def spare_rows(level, path):
     if not rows:
         fail(f"{level} spare list {path} lists no cells")
     return len(rows)
+
+
+def mask_layers(level, path):
+    with open(path, newline="") as handle:
+        lines = handle.read().splitlines()
+    summary = [line for line in lines if line.startswith("# masks to be made again: ")]
+    rows = list(csv.DictReader(line for line in lines if not line.startswith("#")))
+    if len(summary) != 1 or not rows or "differs" not in rows[0]:
+        fail(f"{level} mask list {path} has no layer rows or no summary line")
+    return len(rows), summary[0][len("# masks to be made again: "):]
 
 
 def git(root, *args):
@@ -192,6 +204,9 @@ def main():
             fail(f"missing {level} {kind} {tag}: {source}")
         if kind == "spares":
             say(f"{level}: {spare_rows(level, source)} spare cells listed")
+        if kind == "masks":
+            layers, masks = mask_layers(level, source)
+            say(f"{level}: {layers} layers compared, masks to be made again: {masks}")
         target = destination(level, kind, tag)
         if target in placed:
             fail(f"{target} is given twice")
