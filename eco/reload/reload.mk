@@ -132,3 +132,31 @@ RELOAD_VIEW_PARASITICS ?=
 
 reload-views: reload-eco
 	$(MAKE) --no-print-directory views-top TOP_DIR=$(RELOAD_DIR)/top TOP_VIEW_PARASITICS=$(RELOAD_VIEW_PARASITICS)
+
+# Worst slack through the fix's gates, on sign-off's netlist and parasitics of release 2.1's top
+RELOAD_SLACK_DIR := $(RELOAD_DIR)/slack
+RELOAD_SLACK_SIGNOFF ?= build/signoff/pse_top_reload
+reload_slack = TIMING_TOP=pse_top TIMING_CORNER=$(1) TIMING_MODE=func TIMING_NETLISTS=$(RELOAD_SLACK_SIGNOFF)/layout/final.v \
+	TIMING_SPEF=$(RELOAD_SLACK_SIGNOFF)/parasitics/$(1).spef TIMING_SDC=constraints/pse_top.sdc \
+	TIMING_LIB_DIR=$(KIT_PLATFORM_DIR)/lib/NLDM \
+	TIMING_MACRO_LIBS='$(KIT_LIB_fakeram7_128x64) $(KIT_LIB_fakeram7_2048x39) $(TOP_PART_VIEWS)/pse_part_$(2).lib' \
+	CHANGED_CELLS=$(3) CHANGED_KIND=used \
+	$(call pnr_script,scripts/changed_slack.tcl,$(RELOAD_SLACK_DIR)/$(4)_$(1).log)
+
+.PHONY: reload-slack reload-slack-case
+
+reload-slack:
+	rm -rf $(RELOAD_SLACK_DIR) && mkdir -p $(RELOAD_SLACK_DIR)
+	tail -n +2 eco/reload/spares.csv | cut -d, -f1 | sed 's/^/used /' > $(RELOAD_SLACK_DIR)/cells.txt
+	$(call reload_slack,SS,slow,$(RELOAD_SLACK_DIR)/cells.txt,reload)
+	$(call reload_slack,FF,fast,$(RELOAD_SLACK_DIR)/cells.txt,reload)
+	grep -h '^changed:' $(RELOAD_SLACK_DIR)/reload_*.log
+
+# A list that names a cell the netlist lacks must stop the report
+OWN_CASES += reload-slack-case
+
+reload-slack-case:
+	mkdir -p $(RELOAD_SLACK_DIR)
+	printf 'used spare_58_XOR2x1\nused spare_99_XOR2x1\n' > $(RELOAD_SLACK_DIR)/case_cells.txt
+	@$(call own_case,reload-slack-case,( $(call reload_slack,SS,slow,$(RELOAD_SLACK_DIR)/case_cells.txt,case) \
+		|| ! grep -qF 'spare_99_XOR2x1 is not in the netlist' $(RELOAD_SLACK_DIR)/case_SS.log ))
