@@ -35,13 +35,14 @@ $(RELOAD_BASE_DESIGN): $(RELOAD_DESIGN)
 	rsync -c $@.next $@ && rm -f $@.next
 
 # One run of the patched bench in the simulator, on the patched RTL or on the release's
+# THEN=TEST,... chains more tests behind it, as the bench's runs do.
 .PHONY: sim-reload sim-reload-base
 
 sim-reload: $(RELOAD_DESIGN)
-	$(call sim_run,$(RELOAD_DESIGN),pse_top_tb,$(TEST),build/sim/reload)
+	$(call sim_run,$(RELOAD_DESIGN),pse_top_tb,$(TEST),build/sim/reload,$(if $(THEN),+then=$(THEN)))
 
 sim-reload-base: $(RELOAD_BASE_DESIGN)
-	$(call sim_run,$(RELOAD_BASE_DESIGN),pse_top_tb,$(TEST),build/sim/reload_base)
+	$(call sim_run,$(RELOAD_BASE_DESIGN),pse_top_tb,$(TEST),build/sim/reload_base,$(if $(THEN),+then=$(THEN)))
 
 # Sign-off function checks of the patched top, and the patched model's own test
 .PHONY: bench-reload model-test-reload
