@@ -18,10 +18,14 @@ four copies of the hardened partition ``pse_part``. Ports, formats, resets and
 behaviour are specified in :doc:`interface`, which takes precedence over this
 page. The chip-level view of the block is in :doc:`integration`.
 
-Both levels have been built to GDS. Sizes on this page are measured where a
-run has given them, and each names its record in ``runs/`` and the commit of
-that record. A figure marked as an estimate rests on the SRAMs' typical-only
-views or on a placed database without routing.
+This page describes release 2.0 (commit ``9676d46``), which has been built
+to GDS at both levels. Sizes on this page are measured where a run has given
+them, and each names its record in ``runs/`` and the commit of that record.
+Release 2.0's figures come from its runs of record at ``9676d46``
+(``release_2_0.rst``) or from the own checks that the same clone's ``make
+signoff`` ran after them. A figure that only an earlier release measured is
+marked with that release. A figure marked as an estimate rests on the SRAMs'
+typical-only views or on a placed database without routing.
 
 Levels, clocks and modes
 ------------------------
@@ -38,22 +42,21 @@ Levels, clocks and modes
      - 1
      - input skid buffer, parser, presets, hub, drain merge, output FIFO and
        reset synchronizers
-     - 14,152 at synthesis, with the four partitions as hardened cells
-       (``pse_top_scan.rst``, ``ad23f40``)
+     - 14,230 at synthesis in release 2.0, with the four partitions as
+       hardened cells (run of record, ``9676d46``)
      - one ``fakeram7_2048x39``, two ``fakeram7_128x64``
    * - ``pse_part``
      - 4 (``u_part0`` to ``u_part3``)
      - staging FIFOs, delay unit, sine and cosine table, rotator, accumulator
        and drain for channels 4p to 4p+3 of copy ``u_partp``
-     - 17,362 at synthesis (buffers and ties aside), 21,653 placed
-       (``pse_part_signoff.rst``, ``a428f56``)
+     - 17,418 at synthesis in release 2.0 (run of record, ``9676d46``)
      - 16 ``fakeram7_128x64``, two ``fakeram_32x46``
 
-The routed block holds 105,274 cells with its four partitions
-(``own_checks.rst``, ``baabc23``), against about 117,000 in the first
-estimate. The specification's limits plan 52,000 cells for the partition and
-26,000 for the top, and sign-off's size check lets the partition reach
-78,000.
+The routed block of release 2.0 holds 104,999 standard cells with its four
+partitions, and 3,960 spare cells besides (own check ``slvt`` of the record
+run at ``9676d46``), against about 117,000 in the first estimate. The
+specification's limits plan 52,000 cells for the partition and 26,000 for the
+top, and sign-off's size check lets the partition reach 78,000.
 
 The staging FIFO depth ``STAGING_DEPTH`` in ``rtl/pse_pkg.sv`` is the main
 area lever, and any value from 4 to 16 is accepted. Each entry costs about 300
@@ -412,41 +415,43 @@ Partition size
 The partition was sized from its macros and an estimate of its routed cells at
 the specification's 53% utilization, counted as standard cells, taps and
 macros over the core. The plan asked for a core of about 137 x 141 um. The
-die is that size rounded up to whole sites (0.054 um) and rows (0.27 um), and
-the core is inset by 1.08 um on every side.
+die was that size rounded up to whole sites (0.054 um) and rows (0.27 um),
+137.052 x 141.48 um up to release 1.1, and the core is inset by 1.08 um on
+every side. Release 2.0's spare islands took the partition to 53.1% at that
+width, so its die is 12 sites (0.648 um) wider, 137.700 x 141.48 um
+(`Spare cells`_).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Planned (um2)
-     - Signed off (um2)
+     - Release 2.0 (um2)
    * - 16 ``fakeram7_128x64`` and 2 ``fakeram_32x46``
      - 5,915
      - 5,914.6
-   * - standard cells after scan, repair and the clock tree
+   * - standard cells after scan, repair and the clock tree, taps and spare
+       cells
      - 4,300
-     - 3,954.4 (21,653 cells)
-   * - taps
-     - counted with the cells
-     - 67.1
+     - 4,041.6
    * - core
      - 19,300
-     - 18,793.2 (134.892 x 139.32 um)
+     - 18,883.4 (135.540 x 139.32 um)
    * - die
      -
-     - 19,390.1 (137.052 x 141.48 um)
+     - 19,481.8 (137.700 x 141.48 um)
    * - utilization
      - 53%
-     - 52.9%
+     - 52.7%
 
-The signed-off figures are from ``pse_part_signoff.rst`` (``a428f56``) and
-``runs/signoff.csv``. Filler and decap cells are not counted. The core is 2.6%
-smaller than planned, so about 24 um2 of further cells will put the partition
-over 53% (``own_checks.rst``, ``baabc23``), and each spare island of release
-2.0 takes 2.58 um2 (`Spare cells`_). Note that the first routing held 23,755
-cells and missed the limit at 53.9%, until the scan chains were
-reordered by clock leaf (``pse_part_route.rst``, ``5195f5d``).
+The release 2.0 figures are from its run of record at ``9676d46``
+(``runs/signoff.csv``) and the own check ``part-utilization`` of that run,
+which counted 9,956.2 of 18,883.4 um2. The cells' row is that area less the
+macros. Filler and decap cells are not counted. The core is 2.2% smaller than
+planned, so about 52 um2 of further cells will put the partition over 53%.
+Each spare island takes 2.58 um2 (`Spare cells`_). Note that the first
+routing held 23,755 cells and missed the limit at 53.9%, until the scan chains
+were reordered by clock leaf (``pse_part_route.rst``, ``5195f5d``).
 
 Outline
 ~~~~~~~
@@ -471,17 +476,20 @@ whole sites.
    * - area inside the L
      - 112,141 um2
    * - vertical channel
-     - 11.988 um
+     - 11.964 um
    * - horizontal channel
      - 11.880 um
    * - top region under the notch
      - 154.791 x 176.904 um
 
 These figures are from ``pse_top_place.rst`` (``737f966``), whose outline
-check passes, and are the same in the routed top. The places below are read
-from the routed top's DEF in ``build/pse_top/final``. The grid needs
-149.04 + 137.052 = 286.092 um of the 287.469 um left of the notch, which
-leaves 1.38 um between ``u_part1`` and the notch's upright edge.
+check passes, and are the same in the routed top, except the vertical
+channel, which is release 2.0's (``README.rst``). Release 2.0 keeps the
+outline and narrows that channel for the wider partition. The grid needs
+149.664 + 137.700 = 287.364 um of the 287.469 um left of the notch, which
+leaves 0.105 um between ``u_part1`` and the notch's upright edge
+(`Spare cells`_). The partitions' places below follow from those figures,
+and the macros' are read from the routed top's DEF in ``build/pse_top/final``.
 
 .. list-table::
    :header-rows: 1
@@ -491,19 +499,19 @@ leaves 1.38 um between ``u_part1`` and the notch's upright edge.
      - y (um)
      - Orientation
    * - ``u_part2``
-     - 0 to 137.052
+     - 0 to 137.700
      - 0 to 141.48
      - R0
    * - ``u_part3``
-     - 149.04 to 286.092
+     - 149.664 to 287.364
      - 0 to 141.48
      - R0
    * - ``u_part0``
-     - 0 to 137.052
+     - 0 to 137.700
      - 153.36 to 294.84
      - MX
    * - ``u_part1``
-     - 149.04 to 286.092
+     - 149.664 to 287.364
      - 153.36 to 294.84
      - MX
    * - ``u_presets.u_presets.u_macro``
@@ -551,9 +559,11 @@ all, against 199 and 306 in the table below.
      - y 121.548 to 134.796
 
 The positions are those of release 1.0's signed-off DEF
-(``pse_part_signoff.rst``, ``a428f56``). The M5 straps of the grid take about
-a fifth of M5, which still leaves 4,872 pin slots (``pse_part_grid.rst``,
-``49e4b49``). With the orientations above, all four pin corners face the
+(``pse_part_signoff.rst``, ``a428f56``). On release 2.0's die of 137.700 um
+the same rule gives x 92.800 to 136.700 um on the top edge, and no record of
+release 2.0 gives the span that its pins use. The M5 straps of the grid take
+about a fifth of M5, which still leaves 4,872 pin slots
+(``pse_part_grid.rst``, ``49e4b49``). With the orientations above, all four pin corners face the
 horizontal centre channel.
 The corners of ``u_part1`` and ``u_part3`` meet at its right end next to the
 top region, where the hub sits. The corners of ``u_part0`` and ``u_part2``
@@ -604,9 +614,14 @@ y, which holds both the rows and the M4 tracks (``pse_part_route.rst``,
 the pin corner.
 
 The two law macros stand back to back on the top edge, at x 77.166 (R0) and
-83.322 um (MY) and y 127.44 um, ending about 2 um left of the pin corner. The pin
-corner is kept free of macros and holds the staging FIFOs and the port
+83.322 um (MY) and y 127.44 um, ending about 2 um left of the pin corner. The
+pin corner is kept free of macros and holds the staging FIFOs and the port
 registers. The rotator stands in the middle and feeds the four add units.
+
+The places and channel widths above are those of the 137.052 um die up to
+release 1.1. Release 2.0 places the banks by the same rules in its wider core,
+so the banks move with it (``release_2_0.rst``), and its records give no
+places.
 
 Layers
 ~~~~~~
@@ -691,21 +706,21 @@ Drop and power
      - Budget
      - Static drop (estimate)
      - Record
-   * - ``pse_part``
-     - 98.45 mW, of which the macros take 34 mW
+   * - ``pse_part``, release 2.0
+     - 98.4 mW, of which the macros take 34 mW
      - 0.5%
-     - 0.20% on ``VDD``, 0.22% on ``VSS``
-     - ``pse_part_signoff.rst``, ``a428f56``
-   * - ``pse_top``, M6 and M7 every 10.8 um
+     - 0.19%
+     - run of record, ``9676d46``
+   * - ``pse_top``, M6 and M7 every 10.8 um, release 1.0
      - the partitions at 98.45 mW each, the SRAMs at 7 mW
      - 2.0%
      - 2.12% on ``VDD``, 2.52% on ``VSS``
      - ``pse_top_signoff.rst``, ``f540b69``
-   * - ``pse_top``, M6 and M7 every 5.4 um
-     - as above
+   * - ``pse_top``, M6 and M7 every 5.4 um, release 2.0
+     - 418.5 mW for the block, the partitions at 98.4 mW each
      - 2.0%
-     - 1.69% on ``VDD``, 1.63% on ``VSS``
-     - ``pse_top_signoff.rst``, ``f540b69``
+     - 1.34% on ``VDD``, 1.61% on ``VSS``
+     - run of record, ``9676d46``
 
 Power comes from the workload run of each bench, with the macros at the
 specification's 2 mW for each 128x64, 1 mW for each 32x46 and 3 mW for the
@@ -715,8 +730,8 @@ about 5.1 W/mm2 over its die, where the top's grid was first sized for
 2.4 W/mm2. With M6 and M7 every 10.8 um the top missed its share at the merge
 buffers on ``VDD`` and in ``u_part2`` on ``VSS``, so both pitches were halved.
 The SRAM straps on M5 were widened to 0.216 um at the same time, because the
-layout check found M5 bends at the vias from the merge buffers' pins. The top's
-other sign-off figures on this page come from the run on the 10.8 um grid.
+layout check found M5 bends at the vias from the merge buffers' pins.
+Release 2.0 is built on the 5.4 um grid.
 
 Clocking
 --------
@@ -741,7 +756,7 @@ and FF.
    :header-rows: 1
 
    * - Figure
-     - Signed off
+     - Release 1.0, signed off
    * - mean arrival at the registers
      - 225 ps at SS, 136 ps at FF
    * - skew among the registers
@@ -753,9 +768,12 @@ and FF.
    * - insertion delay in the timing views, over the tables' slews
      - 193 to 285 ps at SS, 117 to 191 ps at FF
 
-These figures are from the partition's sign-off of record at ``6a860fb``
-(``pse_part_signoff.rst``) and ``make clock-tree`` on its parasitics. The
-bank hold margin rests on the typical SRAM view and is an estimate.
+These figures are from release 1.0's partition sign-off of record at
+``6a860fb`` (``pse_part_signoff.rst``) and ``make clock-tree`` on its
+parasitics. Release 2.0 clocks the capture registers and the chains' first
+flops a stage early (`Port budgets`_), and its records give the partition's
+spread only as part of the block's (`Top`_). The bank hold margin rests on
+the typical SRAM view and is an estimate.
 
 Top
 ~~~
@@ -789,7 +807,11 @@ and 2 ps at FF (``runs/clock_spread.rst``).
      - 4.1 ps
 
 These figures come from ``make clock-tree`` on the sign-off parasitics of the
-release's runs of record.
+release's runs of record. In release 2.0 the own check ``clock-tree`` of the
+record run at ``9676d46`` measured a worst spread of 42.4 ps over the whole
+block at SS. The partitions' capture registers, which are clocked a stage
+early, are left out of that spread and lie at most 29.2 ps from the other
+flops' mean.
 
 Clock spread
 ~~~~~~~~~~~~
@@ -810,7 +832,10 @@ top's worst path kept over 50 ps), so hold binds first.
 The own check ``clock-tree`` holds the spread over every flop of each level
 and of the whole block to 50 ps, 5% of the period, at SS, TT and FF. That is
 under both derived figures, and leaves the rest for the wire and the hold
-margins that the budgets do not count.
+margins that the budgets do not count. From release 2.0 the partitions'
+capture registers, which are clocked a stage early on purpose, stand outside
+that spread, and each must lie within the same 50 ps of the other flops'
+mean.
 
 ``out_clk`` feeds only the read side of the output FIFO and the output
 registers at the notch edge. The output FIFO pointers, the reset
@@ -868,7 +893,10 @@ synchronizers stay out of the chains, so that a first stage feeds only its
 second. These 36 flops are all that the chains leave out. ``make own-checks`` flushes every chain in a shift simulation.
 
 The chain lengths above are release 1.0's. From release 2.0 every chain also
-holds the spare flops of its clock (`Spare cells`_).
+holds the spare flops of its clock (`Spare cells`_). In the record run of
+release 2.0 at ``9676d46`` the own check ``scan`` shifted all 37 chains, of
+147 to 1,015 flops, with 60 spare flops in each partition's chains and 156
+in the top's.
 
 Spare cells
 -----------
@@ -1034,29 +1062,30 @@ and merge-buffer paths) is an estimate.
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level, release 2.0
      - Setup slack, SS
      - Hold slack, FF
      - Record
    * - ``pse_part``
-     - +6.1 ps (``law_data[20]``)
-     - +3.3 ps (``in_sample[96]``)
-     - ``pse_part_signoff.rst``, ``a428f56``
+     - +8.9 ps
+     - +0.3 ps (``scan_in[6]``)
+     - run of record, ``9676d46`` (``release_2_0.rst``)
    * - ``pse_top``
-     - +153.7 ps
-     - +8.6 ps
-     - ``pse_top_signoff.rst``, ``f540b69``
+     - +146.2 ps
+     - +6.5 ps
+     - run of record, ``9676d46`` (``release_2_0.rst``)
    * - flat, both levels
-     - +15.6 ps
-     - +8.3 ps
-     - ``own_checks.rst``, ``baabc23``
+     - +23.9 ps
+     - +6.6 ps
+     - own check ``flat`` of the record run, ``9676d46``
 
-The partition's worst ends are port paths, because its port registers sit up
-to 13 ps from the mean arrival that the budgets count from. The partition's
-slack in ``func`` comes after a timing ECO on the routed database
-(``pse_part_eco.rst``, ``8a26d40``). Flat timing is no worse than the
-partition alone, since the top's real wires are shorter than the partition's
-port budgets.
+The partition's worst hold path runs from ``scan_in[6]`` to the scan input of
+the spare flop in the pin corner's island, which went ahead of chain 6's first
+flop and stays on its leaf while the chains' first flops are clocked a stage
+early. It holds in ``func`` and ``shift``. The partition's slack in ``func``
+comes after a timing ECO on the routed database (``pse_part_eco.rst``,
+``8a26d40``). Flat timing is no worse than the partition alone, since the
+top's real wires are shorter than the partition's port budgets.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1104,7 +1133,8 @@ Every partition port other than the spare ports is registered, and its side
 of a port path is a port buffer, a wire and the setup or clock-to-output of a
 register, together with the 30 ps uncertainty and the 5% derate. The derate
 also counts against the mean arrival that the budget starts from, which costs
-about 10% of the 236 ps insertion at SS.
+about 10% of the insertion at SS (236 ps before release 2.0, which has no
+record of it).
 
 The input capture registers are placed within about 15 um of their pins.
 The long wire to the loads of a register with a wide fanout
@@ -1147,10 +1177,9 @@ Threshold voltages
 
 LVT is the base threshold voltage. SLVT may make up at most 25% of the cells
 at each level and in the whole block, because of the chip's leakage budget.
-The signed-off partition has 1,521 SLVT cells of 21,653 (7.0%), counted with
-``scripts/slvt_share.tcl`` on the netlist of ``pse_part_signoff.rst``
-(``a428f56``). The whole block has 5.9% and the top's own cells 3.2%
-(``own_checks.rst``, ``baabc23``).
+In release 2.0 the partition has 7.1% SLVT cells, the top's own cells 3.7%
+and the whole block 6.4% of its 108,959 cells, spare cells included (own check
+``slvt`` of the record run at ``9676d46``).
 
 ECO margin
 ~~~~~~~~~~
@@ -1208,6 +1237,6 @@ The partition bench (``pse_part_tb``) and the top bench (``pse_top_tb``) run
 on the RTL and on the synthesized and routed netlists. Each partition run
 prints ``FIGURE sample_latency``, and the workload runs of both benches print
 ``FIGURE set_cycles``. The limits hold these to 14 cycles and 32,768 cycles.
-The signed-off partition gives 13 and 32,768 (``pse_part_signoff.rst``,
-``a428f56``). The runs that cover each review finding are listed in
-:doc:`design_review`.
+Release 2.0's partition gives 14 and 32,768, and its top 32,768, in the runs
+of record at ``9676d46``. The runs that cover each review finding are listed
+in :doc:`design_review`.
