@@ -42,8 +42,9 @@ equivalence.
        has written every bank word.
      - Caught by ``test=reset``
    * - partition 24
-     - ``newest_high`` of one channel resets to 8 instead of 0.
-     - Equivalent, below.
+     - ``newest_high`` of channel 1 resets to 8 instead of 0.
+     - Equivalent by the argument below. The proof of ``make mutant-proofs``
+       was undecided.
      - Survives
    * - top 3
      - A preset load leaves its flush one cycle early, so the input is held
@@ -68,16 +69,17 @@ equivalence.
    * - top 27
      - ``last_parity`` of ``u_part3`` channel 1 loads in every cycle instead
        of in phase 3.
-     - Equivalent, below.
+     - Equivalent by the argument below. The proof was undecided.
      - Survives
    * - top 104
      - ``start_high`` of ``u_part2`` is not cleared by a reset.
-     - Equivalent, below.
+     - Equivalent by the argument below. The proof was undecided.
      - Survives
    * - top 106
      - Entry 7 of ``u_part3`` channel 3's staging FIFO is loaded at every
        write.
-     - Equivalent, below.
+     - Equivalent by the argument below, apart from the law memory's address
+       pins while it is not enabled, which the proof compares.
      - Survives
 
 Credits near a set end (partition 10 and 106)
@@ -232,6 +234,109 @@ The hand copies that put mutants 27, 104 and 106 into every partition and
 every FIFO passed all 12 top runs, which agrees with these arguments but does
 not prove them.
 
+Proofs at release 2.0
+---------------------
+
+The four survivors were written out as patches of ``rtl/`` in
+``tests/cases/mutants/`` (one folder each, with a README that says what the
+patch changes). The exact edits were read from the mutated netlists of the
+function group (``signoff run`` of each level with ``-j 2 --only
+lock,design,bench,coverage,mutants``) at ``b39df85``, whose RTL is that of
+``9676d46``. The partition's draw was the same as before, 29 of 30 and 20 of
+20 caught with survivor 24, and its Yosys netlist shows that mutant 24 sits
+in channel 1's reset write alone:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 534 s
+           note: survivor 24 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of u_admission.newest_high (Yosys's $memwr_v2, pin DATA, bit 3 of 9)
+
+The top's run was stopped in its mutants check once its netlist had shown the
+three edits, so it gave no new counts.
+
+``make mutant-proofs`` copies ``rtl/``, applies each patch, synthesizes the
+copy with the project's synthesis macro and proves it with ``prove_equal``
+against the design's RTL, then the design's netlist against the mutated RTL.
+Every proof must end equal, and an undecided one fails the target. The top's
+mutants sit in copies of the partition, so they are proved on the partition:
+mutant 27 is patched into channel 1 through the accumulator's ``CHANNEL``
+parameter, mutant 106 into entry 7 of channel 3's FIFO through a new FIFO
+parameter, and mutant 104 into the admission block, of which the partition has
+one. The patches change the partition's modules, and a proof on the partition
+covers the mutant in ``u_part2`` or ``u_part3`` alone as well as in all four
+copies. The bare partition accepts inputs that the hub never sends (beats back
+to back, beats without a credit, a set end before any law is loaded), and the
+arguments above rely on the hub's rules, so these proofs take the partition
+inside ``tests/cases/mutants/pse_part_hubbed.sv``. It passes a beat only with
+a credit held, four cycles after the last one, and once every channel's angle
+0 law entry has been written since the reset. Every sequence that the hub
+sends gets through it unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proof
+     - Result
+   * - partition 24
+     - bare partition, both ways
+     - undecided both ways, after 788 s and 736 s: no relation between the
+       registers was found within the budget of 900 s, and no difference
+       reached a port in the checker's own runs
+   * - top 104
+     - behind the hub's rules, mutated netlist against the design's RTL
+     - undecided after 678 s, for the same reason
+   * - top 106
+     - behind the hub's rules, both ways
+     - not equal both ways, after 96 s and 91 s: the checker's difference is
+       on the address pins of the law memories (``addr_in[2]``, and
+       ``addr_in[3]`` the other way), and the mutated clock gate's enable
+       is itself a compared point
+   * - top 27
+     - behind the hub's rules, both ways
+     - undecided both ways, after 664 s and 669 s, for the same reason
+
+The equivalence script names no reset, so the checker matches any power-up of
+the netlist with one of the reference. For mutants 24 and 104 a copy of the
+job with ``rst_n`` named as the reset, held low for two cycles, and both
+designs compared after it, was also run by hand. Both were again undecided
+(809 s and 860 s), and the checker then pointed at the registers that the
+reset leaves unset. Letting those registers take any value after the reset,
+which claims less, was not tried. The proofs ran one mutant at a time
+(``make mutant-proofs MUTANT_PROOFS=top_106`` and so on), two cores each.
+The reverse direction of 104 was stopped once the forward proof had not
+decided. The whole target has not run in one call, and as it stands it fails
+on all four:
+
+.. code-block:: text
+
+   mutant-proofs: part 24 forward FAIL, not proved equal (build/mutant_proofs/part_24/forward.log)
+   mutant-proofs: part 24 reverse FAIL, not proved equal (build/mutant_proofs/part_24/reverse.log)
+   mutant-proofs: FAIL part_24/forward part_24/reverse
+
+Mutant 106 cannot pass a proof that compares the law memories at their pins.
+When channel 3's FIFO is empty and its read pointer is at entry 7, the slot's
+empty head still drives the address that both law memories share, and the
+mutant changes it while neither memory is enabled. The checker's difference
+lies on exactly those pins. Its trace was not replayed in the simulator, so
+that the memories were idle at the difference rests on the reading of
+``rtl/pse_delay_unit.sv``. Sign-off's rule sets such a mutant aside only where
+its analysis finishes, which it did not at the top.
+
+The bad case ``make mutant-proofs-case`` synthesizes partition mutant 10,
+which ``test=set_boundary`` catches, and requires its proof to fail. It
+failed as not equal after about two minutes:
+
+.. code-block:: text
+
+   mutant-proofs-case: part 10 forward proving
+   equivalence: FAIL (exit 1)
+   mutant-proofs-case: PASS, the caught mutant failed its proof
+
+No test was added for partition 24. The argument above shows that no input
+sequence reaches a port with the reset value 8, and the proof neither found
+such a sequence nor ruled one out. The top's bench was not changed.
+
 Report lines
 ------------
 
@@ -322,7 +427,8 @@ Only the function group ran, so the new checks have not yet run on the
 synthesized and final netlists (``gatesim``). The changed runs were also run
 once in the four-state simulator (``reset`` and ``set_boundary`` of the
 partition, ``reset_handshake``, ``config_errors`` and ``few_angles`` of the
-top), and passed. The equivalence arguments above are written, not proved. The
+top), and passed. The equivalence arguments above are written, not proved:
+the proofs of release 2.0 (above) did not decide them. The
 first top run, at ``42bf26d`` with the bench of ``bb650e5``, already caught
 mutants 3, 17 and 29, with the fast clock in a set of its own that made
 ``reset_handshake`` 17 us longer.
@@ -364,4 +470,6 @@ send) the beat leaves after 3, and the mutants check catches it in the run
 edit of the hub. In the runs of record at ``65a554a``, and again at ``9676d46``, the top caught 29 of 30
 and 18 of 20 (survivors 27, 104 and 106, as argued above), and the partition
 29 of 30 and 20 of 20 (survivor 24, an inverted constant bit written into
-``newest_high``, which was not examined further here).
+``newest_high``). Survivor 24 is channel 1's reset value, which the argument
+under "Equivalent mutants" covers, and "Proofs at release 2.0" gives what the
+proofs of all four decided.
