@@ -28,3 +28,18 @@ pse_top,setup_slack_ns,0.146186
 pse_top,synth_cells,14230
 pse_top,timed_endpoints,18992
 pse_top,wire_length_um,258747
+pse_top_reload,bench_set_cycles,32768
+pse_top_reload,bench_set_cycles_one_angle,8192
+pse_top_reload,cell_area_um2,3203.01
+pse_top_reload,core_area_um2,130396
+pse_top_reload,die_area_um2,130396
+pse_top_reload,excepted_endpoints,4770
+pse_top_reload,exceptions,15
+pse_top_reload,hold_slack_ns,0.006544
+pse_top_reload,max_delays_ns,12.333
+pse_top_reload,period_ns,1
+pse_top_reload,power_mw,418.506
+pse_top_reload,setup_slack_ns,0.146184
+pse_top_reload,synth_cells,14404
+pse_top_reload,timed_endpoints,18992
+pse_top_reload,wire_length_um,259149
