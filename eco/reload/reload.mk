@@ -78,7 +78,8 @@ RELOAD_LEFS = $(KIT_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_PLATFORM_DI
 
 .PHONY: reload-eco reload-views
 
-reload-eco: $(RELOAD_FINAL)/pse_top.def
+# The patched RTL's netlist comes with it, since sign-off proves the ECO's netlist equal to it
+reload-eco: $(RELOAD_FINAL)/pse_top.def $(RELOAD_NETLIST)
 
 # The release's routed top and partition, from which the ECO starts
 $(TOP_FINAL)/pse_top.odb $(TOP_FINAL)/pse_top.def &:
