@@ -259,7 +259,9 @@ Spare cells and spare ports
 
 Both levels hold islands of spare cells, and each partition has four spare
 inputs and four spare outputs, so that a logic fix can be made in the metal
-layers alone. None of them has a function in this release.
+layers alone. In release 2.1 the reload fix uses 12 spare gates of the top's
+islands 58, 26 and 25 (``eco/reload/spares.csv``). No other spare cell and no
+spare port has a function.
 
 Each island is 20 cells in two adjacent rows:
 
@@ -293,7 +295,8 @@ partition's pin corner. No logic cell is farther than about 25 um (Manhattan)
 from an island. The islands are placed after global placement and before the
 clock tree, and are fixed. Their counts per level are in :doc:`plan`.
 
-As built, every island is in this state:
+As built, every island is in this state, apart from the cells that a fix
+uses:
 
 * Every spare input is tied to one of the island's two tie cells, never to a
   rail. Gate outputs are open.
@@ -308,7 +311,10 @@ left open in the top. These pins stand in the partition's pin corner with
 its other ports and have the same port budgets (:doc:`interface`).
 
 The hand-off set has a spare list for each level. It gives every spare cell's
-instance, master, island and location, and the clock of each spare flop.
+instance, master, island and location, the clock of each spare flop, and in
+``used_by`` the fix that uses the cell (``reload`` for release 2.1's 12
+cells). Take no cell that a fix uses. The set also lists the masks that
+release 2.1 makes again (``pse_top_masks.csv``: M2 to M5 and V1 to V4).
 
 Making a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,6 +375,27 @@ capture registers stand at its pins, the partition gains spare ports, and both
 levels hold spare cells (`Spare cells and spare ports`_). The block's outline,
 pins, clocks and port budgets stay as this guide gives them. Releases 1.0
 (``6a860fb``) and 1.1 (``ab64932``) are built from their own commits.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's top after a metal-only ECO on its routed
+database, with the partition unchanged. A chip that holds release 2.0's base
+layers takes it with new masks for M2 to M5 and V1 to V4 only. No pin, port,
+outline, clock, constraint or timing arc changes. One behaviour at the ports
+changes, as release 2.1's :doc:`interface` states (``make reload-src`` writes
+it to ``build/eco_reload/src/doc/interface.rst``):
+
+* A ``WRITE_APERTURE``, or a ``WRITE_PRESET`` entry written into the
+  selected preset, is applied at the next set start, with a reload of that
+  preset as a ``SELECT_PRESET`` gives. Release 2.0 applied them only after a
+  select of that preset.
+* A set start that directly follows an accepted preset entry waits up to two
+  cycles for that entry to reach the preset memory.
+
+A host that selects a preset again after rewriting it gets the same sets as
+under release 2.0, with no second reload when the select follows the write
+before the next set start.
 
 Hand-off set
 ------------
