@@ -86,11 +86,13 @@ $(TOP_FINAL)/pse_top.odb $(TOP_FINAL)/pse_top.def &:
 	$(MAKE) --no-print-directory route-top
 
 # Check that the rebuilt layouts are release 2.0's own
-$(RELOAD_ECO)/base.sha256: eco/reload/release_2_0.sha256 $(TOP_FINAL)/pse_top.def $(PART_FINAL)/pse_part.def
+RELOAD_BASE_SUMS ?= eco/reload/release_2_0.sha256
+
+$(RELOAD_ECO)/base.sha256: $(RELOAD_BASE_SUMS) $(TOP_FINAL)/pse_top.def $(PART_FINAL)/pse_part.def
 	mkdir -p $(RELOAD_ECO)
-	sha256sum --check eco/reload/release_2_0.sha256 \
+	sha256sum --check $(RELOAD_BASE_SUMS) \
 		|| { echo "reload: FAIL the rebuilt routed DEFs are not those of release 2.0's record"; exit 1; }
-	cp eco/reload/release_2_0.sha256 $@
+	cp $(RELOAD_BASE_SUMS) $@
 
 # Rewire the spares by the gate list
 $(RELOAD_ECO)/patched.def: $(RELOAD_ECO)/base.sha256 $(TOP_FINAL)/pse_top.odb eco/reload/gates.txt eco/reload/rewire.tcl
@@ -162,3 +164,18 @@ reload-slack-case:
 	printf 'used spare_58_XOR2x1\nused spare_99_XOR2x1\n' > $(RELOAD_SLACK_DIR)/case_cells.txt
 	@$(call own_case,reload-slack-case,( $(call reload_slack,SS,slow,$(RELOAD_SLACK_DIR)/case_cells.txt,case) \
 		|| ! grep -qF 'spare_99_XOR2x1 is not in the netlist' $(RELOAD_SLACK_DIR)/case_SS.log ))
+
+# The stage must stop on a base that is not release 2.0's, and the splice on a scratch
+# marker that is not a held wire's own
+RELOAD_CASE_DIR := build/eco_reload_case
+OWN_CASES += reload-eco-case
+
+reload-eco-case:
+	rm -rf $(RELOAD_CASE_DIR) && mkdir -p $(RELOAD_CASE_DIR)
+	@$(call own_case,reload-eco-case other base,( $(MAKE) --no-print-directory RELOAD_DIR=$(RELOAD_CASE_DIR) \
+		RELOAD_BASE_SUMS=tests/cases/reload_eco/other_base.sha256 $(RELOAD_CASE_DIR)/eco/base.sha256 \
+		> $(RELOAD_CASE_DIR)/base.log 2>&1 || ! grep -qF "are not those of release 2.0's record" $(RELOAD_CASE_DIR)/base.log ))
+	@$(call own_case,reload-eco-case foreign marker,( python3 eco/reload/splice.py --patched $(RELOAD_ECO)/patched.def \
+		--routed $(RELOAD_ECO)/routed.def --routes $(RELOAD_ECO)/routes.txt --drc tests/cases/reload_eco/route_drc.rpt \
+		--out $(RELOAD_CASE_DIR)/pse_top.def > $(RELOAD_CASE_DIR)/splice.log 2>&1 \
+		|| ! grep -qF 'is not a held wire' $(RELOAD_CASE_DIR)/splice.log ))
