@@ -1230,6 +1230,13 @@ worst hold at ``select_depth[2]`` and ``u_hub.law_word[40]``. Release 1.1's
 fix of the parser needed 116 ps that its first gates did not have; the
 parser's endpoints now keep +284.3 ps.
 
+Release 2.1's fix (``runs/eco_reload.rst``) spent none of it. On release
+2.1's top, in the run of record at ``f4d852f``, the parser's endpoints keep
++284.3 ps at SS and +24.4 ps at FF, the hub's +241.6 and +13.8 ps and the
+merge's +146.1 and +21.1 ps. The worst path through the fix's 12 gates has
++390.4 ps of setup at SS and +56.8 ps of hold at FF (``make reload-slack``).
+Islands 58, 26 and 25 keep 11, 16 and 15 of their 18 gates and flops.
+
 Verification
 ------------
 

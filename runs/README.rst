@@ -247,9 +247,33 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2 132, M4.W.3 7,367, all on the partitions' SRAMs
      - not read
+   * - ``pse_top_reload`` release 2.1, first full run on the working checkout, bench patch still holding a set start one cycle (:doc:`eco_reload`)
+     - sign-off, fail: bench, coverage, mutants and gatesim on the two hold cases, levels with no partition run yet, record with no row, drc open
+     - +146.2
+     - 0
+     - +6.5
+     - 0
+     - M4.S.2 132, M4.W.3 7,367, all on the partitions' SRAMs
+     - 3,203
+   * - ``pse_part`` release 2.1 (release 2.0's partition), of record (:doc:`release_2_1`)
+     - sign-off, pass
+     - +8.9
+     - 0
+     - +0.3
+     - 0
+     - none
+     - 3,970
+   * - ``pse_top_reload`` release 2.1, of record (:doc:`eco_reload`, :doc:`release_2_1`)
+     - sign-off, drc open
+     - +146.2
+     - 0
+     - +6.5
+     - 0
+     - M4.S.2 132, M4.W.3 7,367, all on the partitions' SRAMs
+     - 3,203
 
 Records of checks and of the releases, which made no layout of their own:
-:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`mutants`
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`release_2_1`, :doc:`reload_bench`, :doc:`mutants`
 (the surviving mutants and the tests that now catch them), :doc:`drc_macros`
 (the top's DRC tool items and a second draw of windows at each level),
 :doc:`handoff` (the hand-off set and the top's view check),

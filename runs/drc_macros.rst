@@ -315,6 +315,23 @@ every one of them:
    drc-macros: M4.W.3: 7700 across the rail, 188 at the rail's end; each shape carries markers in 1 to 27 instances
    drc-macros: PASS
 
+Release 2.1's top
+-----------------
+
+Release 2.1's top is release 2.0's with the reload fix rewired on M2 to M5
+near the parser, far from the partitions. Its run of record at ``f4d852f``
+reports the same two rules with the same counts as release 2.0's, M4.S.2
+with 132 markers and M4.W.3 with 7,367, and no other rule beyond a stock
+block's. ``make drc-macros`` in the same clone explained every marker:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 132 of 132 markers explained, on 16 pin and rail pairs of the abstracts in 8 of 72 SRAM instances
+   drc-macros: M4.S.2: 66 on the pin side, 66 on the rail side, 6 with a via's landing set back inside the rail; each shape carries markers in 1 to 6 instances
+   drc-macros: M4.W.3: 7367 of 7367 markers explained, on 85 rails of the abstracts in 55 of 72 SRAM instances
+   drc-macros: M4.W.3: 7168 across the rail, 199 at the rail's end; each shape carries markers in 1 to 29 instances
+   drc-macros: PASS
+
 Not checked
 -----------
 
