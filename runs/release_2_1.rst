@@ -136,7 +136,10 @@ CI
 --
 
 ``.ci/run`` in a clean clone of ``f4d852f`` with an empty HOME passed in 15.7
-minutes, at a lower priority beside this sign-off run.
+minutes, at a lower priority beside this sign-off run, and in a clean clone of
+``275b162`` (the records) in 16.2 minutes on a quiet machine. Release 2.0's
+took 14.2 minutes. The patched top bench's mutants, which CI now runs in place
+of release 2.0's, take the two minutes more.
 
 Not done
 --------
