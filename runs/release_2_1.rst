@@ -138,8 +138,8 @@ CI
 ``.ci/run`` in a clean clone of ``f4d852f`` with an empty HOME passed in 15.7
 minutes, at a lower priority beside this sign-off run, and in a clean clone of
 ``275b162`` (the records) in 16.2 minutes on a quiet machine. Release 2.0's
-took 14.2 minutes. The patched top bench's mutants, which CI now runs in place
-of release 2.0's, take the two minutes more.
+took 14.2 minutes. CI now runs the patched top bench's function group in
+place of release 2.0's, and the two minutes were not traced to a step.
 
 Not done
 --------
