@@ -59,16 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=out_reset",
+      "+test=out_reset +then=reload_other_preset",
       "+test=reset_handshake",
-      "+test=backpressure",
+      "+test=backpressure +then=reload_last_beat",
       "+test=few_angles",
       "+test=preset_switch +then=restart",
       "+test=config_errors +then=random_break",
-      "+test=dropped_beat +then=order_tail",
-      "+test=far_starts",
+      "+test=dropped_beat +then=order_tail,reload_midset,reload_before_select",
+      "+test=far_starts +then=reload_crossing",
       "+test=mixed",
-      "+test=realign"
+      "+test=realign +then=reload_bad_slope"
     ]
   },
   "spec": "doc/interface.rst",

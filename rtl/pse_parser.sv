@@ -24,6 +24,8 @@ module pse_parser
   input  logic [7:0]   preset_valid,
   input  logic         presets_busy,
   input  logic         preset_write_pending,
+  input  logic         preset_write_in_flight,
+  input  logic         preset_write_hit,
   output logic         preset_write,
   output logic [10:0]  preset_base,
   output logic [1:0]   preset_step,
@@ -69,6 +71,7 @@ module pse_parser
   logic [1:0] write_step;
   logic       last_step;
   logic       entry_ok;
+  logic       reload_armed;
 
   // Decisions
   logic send_data;
@@ -180,7 +183,7 @@ module pse_parser
       end else if (!loaded) begin
         head_take = 1'b1;
         raise_error = 1'b1;
-      end else if (!broken || credits_home) begin
+      end else if ((!broken || credits_home) && !preset_write_in_flight) begin
         send_data = send_ready[group];
         head_take = send_ready[group];
       end
@@ -257,6 +260,11 @@ module pse_parser
     end
   end
 
+  // Arm a reload of the selected preset
+  // An entry arms only while no reload is armed or running. A load that has started copies
+  // the entry, since the copy begins at least eight cycles later.
+  assign reload_armed = aperture_write | (preset_write_hit & !pending & !presets_busy);
+
   // Hold configuration until the next set start
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,7 +282,7 @@ module pse_parser
         next_preset <= select_field;
         selected <= 1'b1;
       end
-      if (set_angles || select_preset) begin
+      if (set_angles || select_preset || reload_armed) begin
         pending <= 1'b1;
       end else if (load_start) begin
         pending <= 1'b0;

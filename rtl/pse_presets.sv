@@ -18,6 +18,8 @@ module pse_presets
   input  logic [2:0]   load_preset,
   output logic         busy,
   output logic         write_pending,
+  output logic         write_in_flight,
+  output logic         write_hit,
 
   // Hub state
   input  logic         hub_empty,
@@ -152,6 +154,12 @@ module pse_presets
     end
     memory_write_data <= write_entry;
   end
+
+  // Follow an entry into the memory
+  // A set start waits while an entry is on its way, so that an entry of the selected
+  // preset has armed the reload first.
+  assign write_in_flight = write_request | memory_write;
+  assign write_hit = memory_write & (memory_address[10:8] == load_preset);
 
   pse_sram_2048x39 u_presets (
     .clk        (clk),

@@ -55,6 +55,8 @@ module pse_top
   logic [7:0]   preset_valid;
   logic         presets_busy;
   logic         preset_write_pending;
+  logic         preset_write_in_flight;
+  logic         preset_write_hit;
   logic         preset_write;
   logic [10:0]  preset_base;
   logic [1:0]   preset_step;
@@ -196,6 +198,8 @@ module pse_top
     .preset_valid         (preset_valid),
     .presets_busy         (presets_busy),
     .preset_write_pending (preset_write_pending),
+    .preset_write_in_flight (preset_write_in_flight),
+    .preset_write_hit     (preset_write_hit),
     .preset_write         (preset_write),
     .preset_base          (preset_base),
     .preset_step          (preset_step),
@@ -222,6 +226,8 @@ module pse_top
     .load_preset     (load_preset),
     .busy            (presets_busy),
     .write_pending   (preset_write_pending),
+    .write_in_flight (preset_write_in_flight),
+    .write_hit       (preset_write_hit),
     .hub_empty       (hub_empty),
     .partitions_idle (partitions_idle),
     .law_valid       (law_valid),
