@@ -29,7 +29,7 @@ Clocks and resets
      - 10 ns
      - input parser, presets, partitions, drain merge, write side of the output FIFO
    * - ``out_clk``
-     - 1.333 ns, asynchronous to ``clk``
+     - 1.333 ns, asynchronous to ``clk``; slower clocks up to 3.0 ns are allowed
      - 10 ns
      - read side of the output FIFO and the output registers
 
@@ -38,8 +38,9 @@ Each domain synchronizes both pins, asserting at once and releasing after two
 edges of its own clock. In ``test_mode`` the synchronizers are bypassed and the
 pins act directly. All other registers take the synchronized resets as
 synchronous resets. A reset must stay low across at least one rising edge of
-each clock it resets, because the registers behind the ports clear only at an
-edge while the port gating follows the pin.
+its own domain's clock (``clk`` for ``rst_n``, ``out_clk`` for ``out_rst_n``),
+because the registers behind the ports clear only at an edge while the port
+gating follows the pin.
 
 The domain's own reset may assert at any time, because every register that it
 reaches is being reset and the synchronizer holds it for two more edges. The
@@ -64,11 +65,13 @@ Core reset alone
    partition reports ``idle`` after the sweep. The output FIFO is emptied on
    both sides. Preset valid flags, the apertures, the angle count field (0,
    which means N = 1) and the selected preset are cleared, so data beats are dropped with ``in_error`` set
-   until a preset is selected again. The output domain keeps running and sees
+   until a preset is selected again. The preset memory keeps its entries; only
+   the valid flags are cleared. The output domain keeps running and sees
    an empty FIFO. Its read side enters reset at the third ``out_clk`` edge
    after ``rst_n`` falls (the fourth if ``rst_n`` falls inside the first
    retiming flop's setup window), and beats already in the FIFO may leave up
-   to and including that edge. Each is a whole beat of the cut set. The set that was leaving is cut short, without its ``out_last``, and
+   to and including that edge. From that edge ``out_data``, ``out_first`` and
+   ``out_last`` read zero. Each is a whole beat of the cut set. The set that was leaving is cut short, without its ``out_last``, and
    the next beat that leaves is the first of a new set, with ``out_first``.
 
 Output reset alone
@@ -133,7 +136,8 @@ Top-level ports
      - in, out
      - 1 each
      - ``clk``
-     - input handshake; a beat moves when both are high at a rising edge
+     - input handshake; a beat moves when both are high at a rising edge;
+       ``in_valid`` may fall, and ``in_data`` change, before a beat is taken
    * - ``in_data``
      - in
      - 144
@@ -299,7 +303,9 @@ second one.
 A set start that is at the head of the input while an accepted entry of any
 preset is on its way to the memory (cycles t+1 and t+2 above) is held, so
 that an entry of the selected preset has armed its load first. From cycle t+3
-the set start is handled as usual, loading if a load is armed. A set start
+the set start is handled as usual, loading if a load is armed. A held set
+start is released as soon as a load is armed, even while a later entry is on
+its way, because that load copies the entry. A set start
 right behind the last accepted entry of a ``WRITE_PRESET`` thus waits two
 cycles, and one that reaches the head a cycle later waits one. Behind an entry
 of another preset the set start loses these cycles and no load follows. A load
@@ -313,9 +319,10 @@ reads. With ``in_valid`` held high, the second beat fills the input buffer,
 and the third is taken exactly 270 cycles after the first. A set start held
 behind a preset entry adds the cycles of its hold, so the third beat comes 272
 cycles after the first when the set start directly follows a one-entry
-``WRITE_PRESET``. Behind a packet of three entries the first beat is taken into
-the input buffer one cycle earlier, and the third beat comes 273 cycles after
-it.
+``WRITE_PRESET``. Behind a packet of three entries the third beat comes 272
+cycles after the first when entry 0 is of the selected preset, 273 when entry
+1 is the first that is, and 274 when only entry 2 is. Behind three entries of
+another preset it comes 6 cycles after the first, with no load.
 
 During a run the load also waits for the previous set to drain, because a
 partition reports ``idle`` only once no closed set is draining. The hub
@@ -438,9 +445,24 @@ Throughput
 
 With 16 angles and an output that keeps up, the block takes one beat every
 cycle and a set takes exactly 32,768 cycles from the acceptance of its first
-beat to the acceptance of the next set's first beat. The drain merge moves at
-most one depth per 16 cycles, so with four angles or fewer the set period is
-8,192 cycles, and the input is held by ``in_ready``.
+beat to the acceptance of the next set's first beat. This holds when, in every
+channel, the highest start of its angles plus 4 x (``STAGING_DEPTH`` + 2) = 72
+depth words lies below the lowest depth that any angle of any channel reaches
+at sample index 511. Realistic laws (starts of 0 to 40 words, slopes of 1.0 to
+2.0) meet it with room. Other legal laws lengthen the period by the admission
+wait (see Admission under Partition operation): the next set's first beats
+wait until the older set's drain pointer has passed that sum, which moves one
+depth per 16 cycles. With angle 0 of channel 0 starting at -500 words and
+angle 1 at +400, for example, a set takes 40,163 cycles.
+
+The drain merge moves at most one depth per 16 cycles, so with four angles or
+fewer the set period is 8,192 cycles, and the input is held by ``in_ready``.
+This is the steady-state period averaged over sets, and a single period in
+steady state may differ from it by up to 40 cycles. The first sets of a run
+come sooner (2,316 cycles with one angle, 4,364 with two and 6,412 with three),
+because the first set enters at the input's rate and the banks then hold a
+set ahead of the merge. The few sets after them may take up to 8,900 cycles
+each while the input and the drain settle.
 
 Partition ports
 ---------------
@@ -670,8 +692,9 @@ Outcomes where requests meet
    * - parser
      - configuration beat and data beat
      - one beat a cycle, in arrival order, except that a ``WRITE_PRESET`` of n
-       entries holds the input for n cycles and a set start right behind an
-       accepted entry waits up to two more cycles; a configuration change, a new
+       entries holds the input for n cycles, a set start right behind an
+       accepted entry waits up to two more cycles, and a ``SELECT_PRESET`` in
+       the cycle after an accepted entry waits one cycle; a configuration change, a new
        aperture or a rewritten entry of the selected preset included, applies
        at the next set start
    * - parser
