@@ -58,29 +58,54 @@ $(OWN_CELLS)/cells.f:
 # A bad case must make its check fail: $(call own_case,NAME,COMMAND)
 own_case = if $(2); then echo "$(1): FAIL the bad case passed"; exit 1; fi; echo "$(1): PASS the bad case failed"
 
-# Scan shift
+# Scan shift, and flops off the chains
+# Every flop that no traced chain holds must be a synchronizer stage, judged from what
+# drives its D input, so that a scan exclusion that matches more than its stages fails.
 OWN_SCAN = python3 scripts/scan_shift.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)
+OWN_OFF_CHAIN = python3 scripts/scan_off_chain.py
+OWN_OFF_CHAIN_CASE := $(OWN_DIR)/off_chain_case
 
 scan-shift: $(OWN_CELLS)/cells.f
 	$(OWN_SCAN) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) --chains 0-7 --out $(OWN_DIR)/scan_part
+	$(OWN_OFF_CHAIN) --top pse_part --netlist $(OWN_PART_NETLIST) --chains 0-7
 	$(OWN_SCAN) $(OWN_TOP_MODELS) --top pse_top --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) \
 		--chains 0-36 --out $(OWN_DIR)/scan_top
+	$(OWN_OFF_CHAIN) --top pse_top --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) --chains 0-36
 
 scan-shift-case: $(OWN_CELLS)/cells.f
 	@$(call own_case,scan-shift-case,$(OWN_SCAN) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) \
 		--chains 0-7 --out $(OWN_DIR)/scan_case --edit tests/cases/scan_broken/edit.py)
+	@mkdir -p $(OWN_OFF_CHAIN_CASE)
+	@$(call own_case,scan-shift-case handshake off the chains,( $(OWN_OFF_CHAIN) --top pse_top --netlist $(OWN_TOP_NETLIST) \
+		--netlist $(OWN_PART_NETLIST) --chains 0-36 --out $(OWN_OFF_CHAIN_CASE) --edit tests/cases/scan_hold_unchained/edit.py \
+		| tee $(OWN_OFF_CHAIN_CASE)/check.log \
+		|| ! grep -qE 'FAIL 4 of [0-9]+ flops off the chains are not synchronizer stages' $(OWN_OFF_CHAIN_CASE)/check.log ))
 
 # Unknown control outputs after reset
+# The top runs both resets together and rst_n alone, each followed by one set, because the
+# output FIFO's read side shows at out_valid only once a beat crosses it.
 OWN_RESET = python3 scripts/reset_x.py --simulator "$(OWN_SIM)" --models $$(cat $(OWN_CELLS)/cells.f)
+OWN_RESET_CORE_CASE := $(OWN_DIR)/reset_core_case
+OWN_RESET_CORE_FILE := tests/cases/reset_core_alone/pse_fifo_reset.sv
 
 reset-x: $(OWN_CELLS)/cells.f
 	$(OWN_RESET) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) --out $(OWN_DIR)/reset_part
 	$(OWN_RESET) $(OWN_TOP_MODELS) --top pse_top --netlist $(OWN_TOP_NETLIST) --netlist $(OWN_PART_NETLIST) \
-		--out $(OWN_DIR)/reset_top
+		--case both --case core --one-set --out $(OWN_DIR)/reset_top
 
+# Synthesize the top with the handshake whose hold flops only their own reset clears
 reset-x-case: $(OWN_CELLS)/cells.f
 	@$(call own_case,reset-x-case,$(OWN_RESET) $(OWN_PART_MODELS) --top pse_part --netlist $(OWN_PART_NETLIST) \
 		--out $(OWN_DIR)/reset_case --edit tests/cases/reset_x/edit.py)
+	@mkdir -p $(OWN_RESET_CORE_CASE)
+	sed 's|"rtl/pse_fifo_reset.sv"|"$(OWN_RESET_CORE_FILE)"|' design.json > $(OWN_RESET_CORE_CASE)/design.json
+	grep -qF '"$(OWN_RESET_CORE_FILE)"' $(OWN_RESET_CORE_CASE)/design.json
+	$(call synthesize,$(OWN_RESET_CORE_CASE)/design.json,$(TOP_KIT),$(OWN_RESET_CORE_CASE))
+	@$(call own_case,reset-x-case rst_n alone,( $(OWN_RESET) $(OWN_TOP_MODELS) --top pse_top \
+		--netlist $(OWN_RESET_CORE_CASE)/pse_top.v --netlist $(OWN_PART_NETLIST) --case core --one-set \
+		--out $(OWN_RESET_CORE_CASE) | tee $(OWN_RESET_CORE_CASE)/check.log \
+		|| ! grep -qE 'case core: FAIL [0-9]+ of [0-9]+ control outputs unknown after reset: .*out_valid' \
+		$(OWN_RESET_CORE_CASE)/check.log ))
 
 # SLVT share
 slvt-share:
