@@ -887,10 +887,14 @@ by the skew between them, and the reorder cut the hold buffers from 3,313 to
 ``5195f5d``).
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind ``pse_clock_gate``, with the
-test enable on ``scan_en``. The reset synchronizers with their retiming
-flops, the FIFO sides' reset handshake and the output FIFO's pointer
-synchronizers stay out of the chains, so that a first stage feeds only its
-second. These 36 flops are all that the chains leave out. ``make own-checks`` flushes every chain in a shift simulation.
+test enable on ``scan_en``. Only synchronizer stages stay out of the chains,
+so that a first stage feeds only its second: the four reset synchronizers
+with their retiming flops, the two acknowledge synchronizers of the FIFO's
+reset handshake and the output FIFO's pointer synchronizers. These 32 flops
+are all that the chains leave out. The handshake's four state flops
+(``write_hold``, ``write_acknowledged``, ``read_hold`` and
+``read_acknowledged``) are ordinary flops and lie on the chains of their
+clocks. ``make own-checks`` flushes every chain in a shift simulation.
 
 The chain lengths above are release 1.0's. From release 2.0 every chain also
 holds the spare flops of its clock (`Spare cells`_). In the record run of

@@ -74,9 +74,14 @@ export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
 export SCAN_OUT = scan_out
 export SCAN_DOMAINS = clk:32:4 out_clk:36:1
-# Synchronizers stay out of the chains: a first stage must feed only its second, and
-# the reset synchronizers' flops have an asynchronous clear and no scan twin.
-export SCAN_EXCLUDE = u_*reset_sync.* u_output_fifo.g_cross*
+# Synchronizer stages alone stay out of the chains, so that a first stage feeds only its
+# second: the four reset synchronizers with their retiming flops (which also have an
+# asynchronous clear and no scan twin), the FIFO reset handshake's two acknowledge
+# synchronizers and the output FIFO's pointer synchronizers. The handshake's own state
+# flops are ordinary flops and join the chains of their clocks.
+export SCAN_EXCLUDE = u_core_reset_sync.* u_core_out_reset_sync.* u_out_reset_sync.* \
+	u_out_core_reset_sync.* u_fifo_reset_sync.u_core_ack_sync.* u_fifo_reset_sync.u_out_ack_sync.* \
+	u_output_fifo.g_cross*
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
 # The pins are placed with the floorplan, so the flow skips its first global placement
 # and the chains are stitched after the timing-driven one. The spare islands follow, and
