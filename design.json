@@ -60,14 +60,14 @@
       "+test=workload",
       "+test=core_reset",
       "+test=out_reset +then=reload_other_preset",
-      "+test=reset_handshake",
+      "+test=core_power_up +power_up=core +then=reset_handshake",
       "+test=backpressure +then=reload_last_beat",
       "+test=few_angles",
       "+test=preset_switch +then=restart",
       "+test=config_errors +then=random_break",
       "+test=dropped_beat +then=order_tail,reload_midset,reload_before_select",
       "+test=far_starts +then=reload_crossing",
-      "+test=mixed",
+      "+test=mixed +then=set_period",
       "+test=realign +then=reload_bad_slope"
     ]
   },

@@ -43,6 +43,22 @@ module pse_top_tb;
   // then this many cycles more for the last credits to come back
   localparam int CREDIT_DEPTH = 100;
   localparam int CREDIT_IDLE = 64;
+  // Set periods with four angles or fewer, counted from the first set of a run
+  // Periods 1 and 2 are short with one to three angles, the first taking FIRST_PERIOD of the
+  // count. Periods 3 and 4 lie within the settling range, and from period STEADY_PLACE on each
+  // lies within STEADY_SLACK of FEW_ANGLE_CYCLES. No figure is given for the first two periods
+  // with four angles, where the input itself takes a whole merge period.
+  localparam longint FEW_ANGLE_CYCLES = 8192;
+  localparam int STEADY_SLACK = 40;
+  localparam int STEADY_PLACE = 5;
+  localparam int SETTLE_MIN_CYCLES = 7500;
+  localparam int SETTLE_MAX_CYCLES = 9000;
+  localparam int FIRST_PERIOD [3] = '{2316, 4364, 6412};
+  // set_period starts each angle count with out_clk rising this long after clk
+  localparam int PACED_PHASE_PS = 350;
+  // The first set of one angle after a power-up must leave in full within this many cycles of
+  // its first beat
+  localparam int POWER_UP_SET_CYCLES = 16384;
 
   localparam int LAW_REALISTIC = 0;
   localparam int LAW_DENSE = 1;
@@ -53,6 +69,12 @@ module pse_top_tb;
   localparam int LAW_LEVEL = 6;
   localparam int LAW_RAISED = 7;
   localparam int LAW_TAIL = 8;
+
+  // Laws of set_period, one entry a channel for every angle: start in whole depth words and
+  // slope in 2^-16 words a sample
+  localparam int PACED_START [16] = '{34, 7, 23, 20, 28, 18, 39, 32, 22, 8, 18, 37, 13, 14, 0, 37};
+  localparam int PACED_SLOPE [16] = '{'h14000, 'h1A000, 'h19000, 'h10000, 'h1A000, 'h15000, 'h10000, 'h16000,
+                                      'h1F000, 'h15000, 'h13000, 'h16000, 'h12000, 'h13000, 'h1D000, 'h1A000};
 
   // Clocks and ports
   real period_ns = 1.0;
@@ -98,6 +120,8 @@ module pse_top_tb;
 
   // Run state
   string  test_name = "workload";
+  string  power_up = "both";
+  int     power_up_edges = 0;
   longint cycle = 0;
   longint out_cycle = 0;
   longint last_progress = 0;
@@ -1228,7 +1252,7 @@ module pse_top_tb;
     end
   endtask
 
-  function automatic void report_period(string what, int first, int second, longint limit, bit exact = 1'b0);
+  function automatic void report_period(string what, int first, int second, longint limit);
     longint period;
     if (second >= set_start_cycle.size()) begin
       fail($sformatf("%s: set %0d never started", what, second));
@@ -1237,7 +1261,43 @@ module pse_top_tb;
     period = set_start_cycle[second] - set_start_cycle[first];
     $display("bench: %s, sets %0d to %0d took %0d cycles", what, first, second, period);
     if (period > limit) fail($sformatf("%s: set period %0d cycles above %0d", what, period, limit));
-    if (exact && period < limit) fail($sformatf("%s: set period %0d cycles below %0d", what, period, limit));
+  endfunction
+
+  // Check period number place of a run of few angles whose first set is first, and return it
+  function automatic longint check_period(string what, int angles, int first, int place);
+    longint period;
+    int from;
+    from = first + place - 1;
+    if (from + 1 >= set_start_cycle.size()) begin
+      fail($sformatf("%s: set %0d never started", what, from + 1));
+      return -1;
+    end
+    period = set_start_cycle[from + 1] - set_start_cycle[from];
+    $display("bench: %s, period %0d from set %0d to %0d took %0d cycles%s", what, place, from, from + 1, period,
+             place >= STEADY_PLACE ? string'(", steady") : string'(""));
+
+    // Steady state
+    if (place >= STEADY_PLACE) begin
+      if (period > FEW_ANGLE_CYCLES + STEADY_SLACK || period < FEW_ANGLE_CYCLES - STEADY_SLACK)
+        fail($sformatf("%s: steady period %0d of %0d cycles, more than %0d from %0d", what, place, period,
+                       STEADY_SLACK, FEW_ANGLE_CYCLES));
+
+    // Settling
+    end else if (place >= 3) begin
+      if (period < SETTLE_MIN_CYCLES || period > SETTLE_MAX_CYCLES)
+        fail($sformatf("%s: period %0d of %0d cycles, outside %0d to %0d", what, place, period, SETTLE_MIN_CYCLES,
+                       SETTLE_MAX_CYCLES));
+
+    // Start of the run
+    end else if (angles >= 4) begin
+      $display("bench: %s, period %0d has no figure with four angles", what, place);
+    end else if (place == 1) begin
+      if (period != FIRST_PERIOD[angles - 1])
+        fail($sformatf("%s: first period of %0d cycles, not %0d", what, period, FIRST_PERIOD[angles - 1]));
+    end else if (period >= FEW_ANGLE_CYCLES) begin
+      fail($sformatf("%s: second period of %0d cycles, not below %0d", what, period, FEW_ANGLE_CYCLES));
+    end
+    return period;
   endfunction
 
   // Hold the output over a whole set of 16 angles and offer the next set at once, so that no
@@ -1398,6 +1458,32 @@ module pse_top_tb;
     wait_quiet();
   endtask
 
+  task automatic run_core_power_up();
+    longint base;
+    longint start;
+    int label;
+
+    // One set of one angle on a realistic law
+    configure(0, LAW_REALISTIC, 2, 1, 1);
+    label = set_counter;
+    base = received_beats;
+    push_set(165, 1);
+    wait_started(label);
+    start = cycle;
+
+    // Wait for every beat of the set to leave
+    while (received_beats - base < SET_BEATS && cycle - start < POWER_UP_SET_CYCLES) @(posedge clk);
+    if (received_beats - base < SET_BEATS) begin
+      fail($sformatf("%0d of %0d beats of the first set left in %0d cycles after a power-up with rst_n alone (in_ready %b, out_valid %b)",
+                     received_beats - base, SET_BEATS, POWER_UP_SET_CYCLES, in_ready, out_valid));
+      $display("BENCH FAIL %0d failures", failures);
+      $finish;
+    end
+    $display("bench: cycle %0d first set after the power-up left in full, %0d cycles after its first beat", cycle,
+             cycle - start);
+    wait_quiet();
+  endtask
+
   task automatic run_out_reset();
     longint base;
 
@@ -1509,24 +1595,29 @@ module pse_top_tb;
   endtask
 
   task automatic run_few_angles();
+    longint steady;
     int first;
 
-    // One angle, where the merge paces every set from the third on
+    // One angle, long enough for a steady period
     configure(3, LAW_REALISTIC, 1, 1, 1);
     first = set_counter;
-    for (int n = 0; n < 4; n++) push_set(100 + n, 1);
+    for (int n = 0; n < STEADY_PLACE + 1; n++) push_set(100 + n, 1);
     wait_input_idle();
-    report_period("one angle", first + 2, first + 3, 8192, 1'b1);
-    $display("FIGURE set_cycles_one_angle %0d", set_start_cycle[first + 3] - set_start_cycle[first + 2]);
+    for (int place = 1; place <= STEADY_PLACE; place++) steady = check_period("one angle", 1, first, place);
+    if (steady >= 0) $display("FIGURE set_cycles_one_angle %0d", steady);
 
     // Three angles, reloading the same preset for the count alone
-    // The first set waits for the load, so the period is taken from the second set on.
+    // The first set's load waits for the one-angle sets to drain, so only the second period is
+    // checked, as the second of a run.
     write_laws(3, LAW_REALISTIC, 1, 3);
     push_beat(angles_beat(3));
     first = set_counter;
     for (int n = 0; n < 3; n++) push_set(110 + n, 3);
     wait_input_idle();
-    report_period("three angles", first + 1, first + 2, 8192);
+    if (first + 1 < set_start_cycle.size())
+      $display("bench: three angles, set %0d took %0d cycles with the drain and the load", first,
+               set_start_cycle[first + 1] - set_start_cycle[first]);
+    void'(check_period("three angles", 3, first, 2));
 
     // Sixteen angles
     // The set closes at a missing beat after its first two indices, which take the new count and
@@ -1536,6 +1627,101 @@ module pse_top_tb;
     push_beat(select_beat(3));
     push_cut_set(120, 16, 2 * 4 * 16);
     wait_quiet();
+  endtask
+
+  // Stretch one out_clk cycle so that the next rising edge of out_clk comes offset_ps after one of clk
+  task automatic align_out_clock(longint offset_ps);
+    longint stretched_rise;
+    longint aligned_rise;
+    longint base_ps;
+    @(posedge out_clk);
+    base_ps = out_period_ps;
+    stretched_rise = now_ps() + base_ps;
+    aligned_rise = rise_after(core_rise_ps, core_period_ps, stretched_rise + base_ps - offset_ps - 1) + offset_ps;
+    out_period_ns = real'(aligned_rise - stretched_rise) / 1000.0;
+    @(posedge out_clk);
+    out_period_ns = real'(base_ps) / 1000.0;
+    @(posedge out_clk);
+    if (now_ps() != aligned_rise || now_ps() - core_rise_ps != offset_ps)
+      fail($sformatf("out_clk rose at %0d ps, %0d ps after clk, where %0d and %0d were due", now_ps(),
+                     now_ps() - core_rise_ps, aligned_rise, offset_ps));
+  endtask
+
+  // Write preset 0 with the paced laws, three entries a packet
+  task automatic write_paced_laws();
+    logic [38:0] entries [3];
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 0; k < 3; k++) entries[k] = {21'(PACED_START[c] * 2048), 18'(PACED_SLOPE[c])};
+      for (int angle = 0; angle < 16; angle += 3) push_beat(preset_beat(c * 16 + angle, angle == 15 ? 1 : 3, entries));
+    end
+  endtask
+
+  task automatic run_set_period();
+    longint steady [$];
+    longint period;
+    longint total;
+    int phase_ps;
+    int first;
+    string what;
+
+    phase_ps = PACED_PHASE_PS;
+    void'($value$plusargs("phase_ps=%d", phase_ps));
+    if (phase_ps <= 0 || phase_ps >= core_period_ps) fail($sformatf("+phase_ps=%0d lies outside a clk cycle", phase_ps));
+
+    for (int angles = 1; angles <= 4; angles++) begin
+      // Reset both domains at a set phase of out_clk against clk
+      // Each count then starts its first set on the same channel slot and runs the same way
+      // whatever ran before.
+      wait_input_idle();
+      align_out_clock(phase_ps);
+      fork
+        pulse_core_reset(4);
+        pulse_out_reset(4);
+      join
+      drop_queued(1'b0);
+
+      // Load the paced laws
+      write_paced_laws();
+      write_apertures(0);
+      push_beat(angles_beat(angles));
+      push_beat(select_beat(0));
+
+      // Run sets back to back with in_valid held high
+      // Two idle cycles ahead of the first set put it on the slot phase where a late depth
+      // completion once held the merge at 18 cycles a depth.
+      push_idle(2);
+      first = set_counter;
+      for (int n = 0; n < STEADY_PLACE; n++) push_set(150 + 10 * angles + n, angles);
+      if (angles < 4) begin
+        // Start one more set for the end of the steady period, and let the next reset cut it short
+        push_beat(data_beat(150 + 10 * angles + STEADY_PLACE, 0, 0, 0));
+        wait_input_idle();
+      end else begin
+        push_set(150 + 10 * angles + STEADY_PLACE, angles);
+        wait_quiet();
+      end
+
+      // Check every period of the run, and the mean of the steady ones
+      what = $sformatf("%0d angles", angles);
+      steady.delete();
+      for (int place = 1; place <= STEADY_PLACE; place++) begin
+        period = check_period(what, angles, first, place);
+        if (period < 0) break;
+        if (place >= STEADY_PLACE) steady.push_back(period);
+      end
+      total = 0;
+      foreach (steady[i]) total += steady[i];
+      if (steady.size() == 0) begin
+        fail($sformatf("%s: no steady period measured", what));
+      end else begin
+        $display("bench: %s, %0d steady periods average %.1f cycles", what, steady.size(),
+                 real'(total) / steady.size());
+        if (total > (FEW_ANGLE_CYCLES + STEADY_SLACK) * steady.size() ||
+            total < (FEW_ANGLE_CYCLES - STEADY_SLACK) * steady.size())
+          fail($sformatf("%s: steady periods average %.1f cycles, more than %0d from %0d", what,
+                         real'(total) / steady.size(), STEADY_SLACK, FEW_ANGLE_CYCLES));
+      end
+    end
   endtask
 
   task automatic run_preset_switch();
@@ -2390,10 +2576,12 @@ module pse_top_tb;
     case (name)
       "workload": run_workload();
       "core_reset": run_core_reset();
+      "core_power_up": run_core_power_up();
       "out_reset": run_out_reset();
       "reset_handshake": run_reset_handshake();
       "backpressure": run_backpressure();
       "few_angles": run_few_angles();
+      "set_period": run_set_period();
       "preset_switch": run_preset_switch();
       "config_errors": run_config_errors();
       "dropped_beat": run_dropped_beat();
@@ -2462,19 +2650,37 @@ module pse_top_tb;
       end
     end
     void'($value$plusargs("case=%d", only_case));
+    void'($value$plusargs("power_up=%s", power_up));
+    // Keep the output domain out of reset from time 0
+    if (power_up == "core") out_rst_n = 1'b1;
     reset_reference();
     #0.1;
-    $display("bench: test %s%s, clk %.3f ns, out_clk %.3f ns", test_name,
-             chained ? {" then ", then_list} : string'(""), period_ns, out_period_ns);
+    $display("bench: test %s%s, clk %.3f ns, out_clk %.3f ns, power-up with %s", test_name,
+             chained ? {" then ", then_list} : string'(""), period_ns, out_period_ns,
+             power_up == "core" ? string'("rst_n alone") : string'("both resets"));
 
-    // Power-on reset of both domains
-    repeat (4) @(posedge clk);
-    checking = 1'b1;
-    repeat (6) @(posedge clk);
-    @(negedge out_clk);
-    drive_out_reset(1'b1);
-    @(negedge clk);
-    drive_core_reset(1'b1);
+    if (power_up == "core") begin
+      // Power-on reset of the core alone
+      // Checks start at the release, because the output port holds its power-up values until
+      // the core reset has crossed into the output domain.
+      power_up_edges = 6 + $urandom_range(3);
+      repeat (power_up_edges) @(posedge clk);
+      @(negedge clk);
+      drive_core_reset(1'b1);
+      checking = 1'b1;
+      $display("bench: cycle %0d rst_n released after %0d clk edges, out_rst_n high throughout", cycle,
+               power_up_edges);
+    end else begin
+      // Power-on reset of both domains
+      if (power_up != "both") fail($sformatf("unknown +power_up=%s, which takes both or core", power_up));
+      repeat (4) @(posedge clk);
+      checking = 1'b1;
+      repeat (6) @(posedge clk);
+      @(negedge out_clk);
+      drive_out_reset(1'b1);
+      @(negedge clk);
+      drive_core_reset(1'b1);
+    end
     last_progress = cycle;
 
     run_test(test_name);
