@@ -5,15 +5,18 @@
 
 KILLS_DIR := build/kills
 KILLS_CASES := tests/cases/bench_kills
-KILLS ?= arm_every_write no_slope_check first_address_preset arm_before_select
+KILLS ?= arm_every_write no_slope_check first_address_preset arm_before_select merge_release_2_1
 
 # Test that must fail on each edit
 kill_arm_every_write ?= reload_other_preset
 kill_no_slope_check ?= reload_bad_slope
 kill_first_address_preset ?= reload_crossing
 kill_arm_before_select ?= reload_before_select
+kill_merge_release_2_1 ?= set_period
 
 .PHONY: bench-kills kill-src kill-run
+
+OWN_CHECKS += bench-kills
 
 # A run counts as failed only where the bench itself says so. A crash, a build error or a
 # patch that does not apply leaves no verdict, and the check then fails.

@@ -49,8 +49,10 @@ module pse_merge
   logic [63:0]       odd_read_data;
 
   // Window state
+  logic [8:0]        commit_depth;
+  logic              commit_set;
   logic [15:0][15:0] present;
-  logic [15:0]       complete;
+  logic              depth_complete;
   logic [3:0]        base_slot;
   logic [8:0]        issue_depth;
   logic [2:0]        issue_beat;
@@ -134,10 +136,11 @@ module pse_merge
   end
 
   // Read out a depth once all 16 channels are in
-  assign base_slot = drain_base[3:0];
+  assign base_slot = commit_depth[3:0];
   assign fifo_claim = {1'b0, fifo_used} + {4'd0, read_cmd} + {4'd0, read_data_valid};
   assign fifo_room = fifo_claim < 5'd8;
-  assign read_go = fifo_ready & complete[issue_depth[3:0]] & fifo_room;
+  assign depth_complete = &present[issue_depth[3:0]];
+  assign read_go = fifo_ready & depth_complete & fifo_room;
 
   // Register the buffer ports
   always_ff @(posedge clk) begin
@@ -184,23 +187,20 @@ module pse_merge
     .read_data  (odd_read_data)
   );
 
-  // Mark arrivals from the port registers
+  // Mark each word as it is picked, so that a depth can be read in the cycle after its
+  // last pick. Its write reaches the buffer one edge ahead of the read address.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       present <= '0;
-      complete <= 16'd0;
     end else begin
       if (commit_last) begin
         present[base_slot] <= 16'd0;
       end
-      if (even_write) begin
-        present[even_port_address[6:3]][{even_port_address[2:0], 1'b0}] <= 1'b1;
+      if (|pick_even) begin
+        present[even_address[6:3]][{even_address[2:0], 1'b0}] <= 1'b1;
       end
-      if (odd_write) begin
-        present[odd_port_address[6:3]][{odd_port_address[2:0], 1'b1}] <= 1'b1;
-      end
-      for (int s = 0; s < 16; s++) begin
-        complete[s] <= &present[s] && !(commit_last && base_slot == 4'(s));
+      if (|pick_odd) begin
+        present[odd_address[6:3]][{odd_address[2:0], 1'b1}] <= 1'b1;
       end
     end
   end
@@ -237,7 +237,7 @@ module pse_merge
       issue_depth <= 9'd0;
       issue_beat <= 3'd0;
     end else if (drop) begin
-      issue_depth <= drain_base;
+      issue_depth <= commit_depth;
       issue_beat <= commit_beat;
     end else if (read_go) begin
       issue_beat <= issue_beat + 3'd1;
@@ -250,25 +250,34 @@ module pse_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_beat <= 3'd0;
-      drain_base <= 9'd0;
-      drain_set <= 1'b0;
+      commit_depth <= 9'd0;
+      commit_set <= 1'b0;
     end else begin
       if (commit) begin
         commit_beat <= commit_beat + 3'd1;
       end
       if (commit_last) begin
-        drain_base <= drain_base + 9'd1;
-        if (drain_base == 9'd511) begin
-          drain_set <= ~drain_set;
+        commit_depth <= commit_depth + 9'd1;
+        if (commit_depth == 9'd511) begin
+          commit_set <= ~commit_set;
         end
       end
     end
   end
 
+  // Hand the partitions a window base 12 depths below the oldest depth not yet read out
+  // The partitions drain from their window base up to 16 depths, so each channel stays at
+  // most four depths ahead. With the full 16 a partition's leading channels spent its shared
+  // drain credits on deep words while the merge waited for a lagging channel's word of the
+  // oldest depth. Every channel's pointer is at or above the oldest depth, so the lower
+  // bound never binds, and below depth 12 the base lies in the previous set.
+  assign drain_base = commit_depth - 9'd12;
+  assign drain_set = commit_set ^ (commit_depth < 9'd12);
+
   // Check that every word finds a free slot
   a_even_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    even_write |-> !present[even_port_address[6:3]][{even_port_address[2:0], 1'b0}]);
+    |pick_even |-> !present[even_address[6:3]][{even_address[2:0], 1'b0}]);
   a_odd_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    odd_write |-> !present[odd_port_address[6:3]][{odd_port_address[2:0], 1'b1}]);
+    |pick_odd |-> !present[odd_address[6:3]][{odd_address[2:0], 1'b1}]);
 
 endmodule
