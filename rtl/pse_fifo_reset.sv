@@ -46,9 +46,16 @@ module pse_fifo_reset (
   // Hold the write side after a core reset until the read side has been through it
   // The read side's copy of the core reset always falls after the core domain's own
   // release, so the rise and the fall are both seen once the own reset has ended.
+  // The core domain's copy of the output reset clears the hold: the write side is then in
+  // reset by that copy, and the read side is held by the output reset until the copy has
+  // risen. Without it, a hold that no core reset set (a power-up state, or a pulse of the
+  // synchronizer powering up low) would never be acknowledged.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       write_hold <= 1'b1;
+      write_acknowledged <= 1'b0;
+    end else if (!core_out_rst_n) begin
+      write_hold <= 1'b0;
       write_acknowledged <= 1'b0;
     end else if (write_hold) begin
       if (core_seen_at_read) begin
@@ -61,9 +68,13 @@ module pse_fifo_reset (
   end
 
   // Hold the read side after an output reset until the write side has been through it
+  // The output domain's copy of the core reset clears the hold, as above.
   always_ff @(posedge out_clk) begin
     if (!out_own_rst_n) begin
       read_hold <= 1'b1;
+      read_acknowledged <= 1'b0;
+    end else if (!out_core_rst_n) begin
+      read_hold <= 1'b0;
       read_acknowledged <= 1'b0;
     end else if (read_hold) begin
       if (out_seen_at_write) begin
