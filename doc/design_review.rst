@@ -353,7 +353,8 @@ Release 2.1 review
 
 The plan for release 2.1, the metal-only ECO ``reload`` on release 2.0's
 routed top, was reviewed in the same way before the fix was drawn, and gave
-findings E1 to E5.
+findings E1 to E5. The ECO's files (``eco/reload/``) and their runs are those
+of release 2.1's commit ``f4d852f``.
 
 .. list-table::
    :header-rows: 1
@@ -405,10 +406,59 @@ findings E1 to E5.
        and each kills a named edit of the fix. The preset-switch run's
        expectation changes in the bench patch.
      - the patched top bench on both RTLs and on the ECO's netlist, and the
-       edits in ``tests/cases/reload_mutants``
+       edits in ``tests/cases/bench_kills`` (``make bench-kills``)
    * - E5
      - The 270 cycles of a preset load hold only for idle partitions. During
        a run, the armed reload waits for the previous set to drain.
      - minor
      - The specification gives the wait as the drain and the load.
      - bench cases that time the reload against the model
+
+Release 2.2 faults
+------------------
+
+Three faults of release 2.1, found after its release, were worked through the
+same way before the mends were drawn. Each mend went into the RTL or the flow
+of a new layout of the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4, 30, 8, 30, 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With one to four angles the merge could settle at 18 cycles a depth
+       (9,216 a set): 8 reads, 8 writes and 2 idle cycles while the depth's
+       registered ``complete`` bit caught up. With that latency removed
+       alone, a partition's leading channels could spend its four shared
+       drain credits on deep words while the merge waited for a lagging
+       channel's word of the oldest depth.
+     - serious
+     - A word is marked present when it is picked, so a depth is read in the
+       cycle after its last pick. The partitions' window base is 12 depths
+       below the oldest depth not yet read out, so each channel drains at
+       most four depths ahead.
+     - bench test ``set_period`` at every ``out_clk`` phase from 50 to 950 ps,
+       and ``make bench-kills`` with release 2.1's merge
+   * - F2
+     - After a power-up with ``rst_n`` alone, the FIFO's ``read_hold`` kept
+       its start value, or was set by the output reset synchronizer powering
+       up low, and no acknowledge came to clear it, so no beat ever left.
+     - serious
+     - Each side's hold is cleared while the other domain's copy of a reset
+       holds that side in reset.
+     - bench test ``core_power_up`` from random start states (``make
+       sim-top-starts``), and the own check ``reset-x`` with its case
+       ``rst_n`` alone and the bad case with release 2.1's handshake
+   * - F3
+     - The scan exclusion ``u_*reset_sync.*`` also matched
+       ``u_fifo_reset_sync``, so the handshake's four state flops were left
+       off the chains.
+     - minor
+     - The exclusion names the synchronizer stages alone.
+     - the own check ``scan-shift``, which fails on any flop off the chains
+       that is not a synchronizer stage, and its bad case

@@ -241,27 +241,26 @@ pins. ``scan_en`` is also the test enable of all clock gates.
      - ``clk``
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - the top's four chains
-     - 1,014 or 1,015
+     - 1,009 to 1,011
      - ``clk``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's output-domain chain
-     - 147
+     - 148
      - ``out_clk``
 
 Every chain also holds the spare flops of its clock (`Spare cells and spare
 ports`_). ASAP7 scan flops have only an inverted output, and the data inverts
 at each flop along a chain, so a chain of odd length inverts its data and one
-of even length passes it through upright. The reset synchronizers and the
-output FIFO's pointer synchronizers are not on any chain.
+of even length passes it through upright. Only synchronizer stages are on no
+chain: the reset synchronizers, the two acknowledge synchronizers of the
+output FIFO's reset handshake and the FIFO's pointer synchronizers.
 
 Spare cells and spare ports
 ---------------------------
 
 Both levels hold islands of spare cells, and each partition has four spare
 inputs and four spare outputs, so that a logic fix can be made in the metal
-layers alone. In release 2.1 the reload fix uses 12 spare gates of the top's
-islands 58, 26 and 25 (``eco/reload/spares.csv``). No other spare cell and no
-spare port has a function.
+layers alone. In release 2.2 no spare cell and no spare port has a function.
 
 Each island is 20 cells in two adjacent rows:
 
@@ -312,9 +311,8 @@ its other ports and have the same port budgets (:doc:`interface`).
 
 The hand-off set has a spare list for each level. It gives every spare cell's
 instance, master, island and location, the clock of each spare flop, and in
-``used_by`` the fix that uses the cell (``reload`` for release 2.1's 12
-cells). Take no cell that a fix uses. The set also lists the masks that
-release 2.1 makes again (``pse_top_masks.csv``: M2 to M5 and V1 to V4).
+``used_by`` the fix that uses the cell, empty in release 2.2. Take no cell
+that a fix uses.
 
 Making a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,12 +377,11 @@ pins, clocks and port budgets stay as this guide gives them. Releases 1.0
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0's top after a metal-only ECO on its routed
-database, with the partition unchanged. A chip that holds release 2.0's base
-layers takes it with new masks for M2 to M5 and V1 to V4 only. No pin, port,
-outline, clock, constraint or timing arc changes. One behaviour at the ports
-changes, as release 2.1's :doc:`interface` states (``make reload-src`` writes
-it to ``build/eco_reload/src/doc/interface.rst``):
+Release 2.1 (``f4d852f``) is release 2.0's top after a metal-only ECO on its
+routed database, with the partition unchanged. A chip that holds release
+2.0's base layers takes it with new masks for M2 to M5 and V1 to V4 only. No
+pin, port, outline, clock, constraint or timing arc changes. One behaviour at
+the ports changes, as :doc:`interface` states:
 
 * A ``WRITE_APERTURE``, or a ``WRITE_PRESET`` entry written into the
   selected preset, is applied at the next set start, with a reload of that
@@ -396,6 +393,26 @@ it to ``build/eco_reload/src/doc/interface.rst``):
 A host that selects a preset again after rewriting it gets the same sets as
 under release 2.0, with no second reload when the select follows the write
 before the next set start.
+
+Release 2.2
+-----------
+
+Release 2.2 is a new layout of the top in all layers, built from release
+2.1's function with three faults mended, and release 2.0's partition. A chip
+takes every mask of the top again. The pins, ports, outline, clocks,
+constraints and port budgets stay as this guide gives them, and the top's
+spare cells are all free again. What changes for you:
+
+* With one to four angles the set period settles at 8,192 cycles at every
+  ``out_clk`` phase. Release 2.1 could fall into a state of 9,216 cycles a set
+  (18 cycles a depth) and stay there, with every output word right.
+* A power-up with ``rst_n`` alone, and ``out_rst_n`` high throughout, brings
+  the block up working. In release 2.1 the output FIFO's read side could stay
+  in reset for good after such a power-up, so no beat left.
+* The four state flops of the FIFO's reset handshake are on the scan chains,
+  so the top's ``clk`` chains and its ``out_clk`` chain each hold more flops
+  than in release 2.1. Test patterns must be generated again from release
+  2.2's netlist and its chain order.
 
 Hand-off set
 ------------

@@ -453,16 +453,19 @@ at sample index 511. Realistic laws (starts of 0 to 40 words, slopes of 1.0 to
 wait (see Admission under Partition operation): the next set's first beats
 wait until the older set's drain pointer has passed that sum, which moves one
 depth per 16 cycles. With angle 0 of channel 0 starting at -500 words and
-angle 1 at +400, for example, a set takes 40,163 cycles.
+angle 1 at +400, both at slope 1.0, and every other entry realistic, for
+example, a set takes about 40,150 cycles.
 
 The drain merge moves at most one depth per 16 cycles, so with four angles or
 fewer the set period is 8,192 cycles, and the input is held by ``in_ready``.
 This is the steady-state period averaged over sets, and a single period in
-steady state may differ from it by up to 40 cycles. The first sets of a run
-come sooner (2,316 cycles with one angle, 4,364 with two and 6,412 with three),
-because the first set enters at the input's rate and the banks then hold a
-set ahead of the merge. The few sets after them may take up to 8,900 cycles
-each while the input and the drain settle.
+steady state may differ from it by up to 40 cycles. Counting the period from
+each set's first beat to the next set's, with one to three angles the first
+period of a run is shorter (2,316 cycles with one angle, 4,364 with two and
+6,412 with three) and so is the second, because the first set enters at the
+input's rate and the banks then hold a set ahead of the merge. The third and
+fourth periods may take from 7,500 to 9,000 cycles while the input and the
+drain settle, and from the fifth on the period is in steady state.
 
 Partition ports
 ---------------
