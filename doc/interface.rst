@@ -561,8 +561,9 @@ after reset.
    * - ``drain_base``, ``drain_set``
      - in
      - 9, 1
-     - the merge's reorder window: oldest depth still needed, and the parity of
-       the set being merged
+     - the base of the drain window, 12 depths below the oldest depth that
+       the merge has not yet read out (below depth 12 it lies in the previous
+       set), and the parity of the set that the base lies in
    * - ``spare_in``
      - in
      - 4

@@ -242,8 +242,13 @@ update reaches an undrained word of the older set. With realistic laws,
 
 The drain side uses ``DRAIN_CREDITS`` = 4 credits per partition, which covers
 the round trip between the partition's drain register and the merge queue.
-The partition drains only words inside the merge window (``drain_base`` and
-``drain_set``), so each word that reaches the merge has a free slot.
+The partition drains only words inside the window that ``drain_base`` and
+``drain_set`` give, so each word that reaches the merge has a free slot. The
+top sets the window's base 12 depths below the oldest depth not yet read out,
+so a channel drains at most four depths ahead of it. The four drain credits
+are shared by a partition's four channels, and with the window 16 depths
+ahead its leading channels could spend them all on deep words while the merge
+waited for a lagging channel's word of the oldest depth (``release_2_2.rst``).
 
 Memories
 --------
