@@ -2,7 +2,7 @@
 
 MUTANT_DIR := build/mutant_proofs
 MUTANT_CASES := tests/cases/mutants
-MUTANT_PROOFS ?= part_24 top_27 top_104 top_106
+MUTANT_PROOFS ?= part_24 top_25 top_104 top_106
 MUTANT_HUB := $(MUTANT_CASES)/pse_part_hubbed.sv
 
 # The synthesis script and the proof each start eight threads. Each recipe

@@ -245,7 +245,7 @@ pins. ``scan_en`` is also the test enable of all clock gates.
      - ``clk``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's output-domain chain
-     - 148
+     - 151
      - ``out_clk``
 
 Every chain also holds the spare flops of its clock (`Spare cells and spare

@@ -18,13 +18,15 @@ four copies of the hardened partition ``pse_part``. Ports, formats, resets and
 behaviour are specified in :doc:`interface`, which takes precedence over this
 page. The chip-level view of the block is in :doc:`integration`.
 
-This page describes release 2.0 (commit ``9676d46``), which has been built
-to GDS at both levels. Sizes on this page are measured where a run has given
+This page describes release 2.2, which has been built to GDS at both levels.
+Its partition is release 2.0's (commit ``9676d46``), and its top was laid out
+again from release 2.1's function with three faults mended
+(``release_2_2.rst``). Sizes on this page are measured where a run has given
 them, and each names its record in ``runs/`` and the commit of that record.
-Release 2.0's figures come from its runs of record at ``9676d46``
-(``release_2_0.rst``) or from the own checks that the same clone's ``make
-signoff`` ran after them. A figure that only an earlier release measured is
-marked with that release. A figure marked as an estimate rests on the SRAMs'
+Release 2.2's figures come from its runs of record at ``bf1edef`` or from the
+own checks that the same clone's ``make signoff`` ran after them. A figure
+that only an earlier release measured is marked with that release, and the
+partition's figures of release 2.0 hold for release 2.2. A figure marked as an estimate rests on the SRAMs'
 typical-only views or on a placed database without routing.
 
 Levels, clocks and modes
@@ -42,8 +44,8 @@ Levels, clocks and modes
      - 1
      - input skid buffer, parser, presets, hub, drain merge, output FIFO and
        reset synchronizers
-     - 14,230 at synthesis in release 2.0, with the four partitions as
-       hardened cells (run of record, ``9676d46``)
+     - 14,469 at synthesis in release 2.2, with the four partitions as
+       hardened cells (run of record, ``bf1edef``)
      - one ``fakeram7_2048x39``, two ``fakeram7_128x64``
    * - ``pse_part``
      - 4 (``u_part0`` to ``u_part3``)
@@ -52,9 +54,9 @@ Levels, clocks and modes
      - 17,418 at synthesis in release 2.0 (run of record, ``9676d46``)
      - 16 ``fakeram7_128x64``, two ``fakeram_32x46``
 
-The routed block of release 2.0 holds 104,999 standard cells with its four
-partitions, and 3,960 spare cells besides (own check ``slvt`` of the record
-run at ``9676d46``), against about 117,000 in the first estimate. The
+The routed block of release 2.2 holds 111,023 cells with its four
+partitions, spare cells included (own check ``slvt`` of the record run at
+``bf1edef``), against about 117,000 in the first estimate. The
 specification's limits plan 52,000 cells for the partition and 26,000 for the
 top, and sign-off's size check lets the partition reach 78,000.
 
@@ -903,9 +905,10 @@ clocks. ``make own-checks`` flushes every chain in a shift simulation.
 
 The chain lengths above are release 1.0's. From release 2.0 every chain also
 holds the spare flops of its clock (`Spare cells`_). In the record run of
-release 2.0 at ``9676d46`` the own check ``scan`` shifted all 37 chains, of
-147 to 1,015 flops, with 60 spare flops in each partition's chains and 156
-in the top's.
+release 2.2 at ``bf1edef`` the own check ``scan`` shifted all 37 chains, of
+151 to 1,011 flops, with 60 spare flops in each partition's chains and 156
+in the top's (3 of them on ``out_clk``), and found only the top's 32
+synchronizer stages off the chains.
 
 Spare cells
 -----------
@@ -1196,7 +1199,7 @@ ECO margin
 A metal-only fix keeps the base layers, placement, clock tree, pins, ports
 and outline, and adds no cell. It can spend only the slack that the layout
 leaves, mostly at the endpoints of control logic, where such fixes land.
-Release 2.0 reports that slack for each group of control endpoints at both
+Release 2.2 reports that slack for each group of control endpoints at both
 levels.
 
 .. list-table::
@@ -1220,31 +1223,24 @@ levels.
      - +14.6
    * - ``pse_top``
      - parser
-     - +284.3
-     - +24.4
+     - +262.8
+     - +28.7
    * - ``pse_top``
      - hub
-     - +242.7
-     - +13.8
+     - +184.9
+     - +17.4
    * - ``pse_top``
      - merge
-     - +146.1
-     - +19.7
+     - +102.3
+     - +23.6
 
 The figures come from ``make eco-margin`` on the routed layouts of release
-2.0 (``9676d46``, the same as ``65a554a``'s) with the parasitics of its sign-off runs, the top timed flat
-with its four partitions. The worst setup paths end at
-``drain_credits[1]`` (partition) and a merge queue entry (top), and the
-worst hold at ``select_depth[2]`` and ``u_hub.law_word[40]``. Release 1.1's
-fix of the parser needed 116 ps that its first gates did not have; the
-parser's endpoints now keep +284.3 ps.
-
-Release 2.1's fix (``runs/eco_reload.rst``) spent none of it. On release
-2.1's top, in the run of record at ``f4d852f``, the parser's endpoints keep
-+284.3 ps at SS and +24.4 ps at FF, the hub's +241.6 and +13.8 ps and the
-merge's +146.1 and +21.1 ps. The worst path through the fix's 12 gates has
-+390.4 ps of setup at SS and +56.8 ps of hold at FF (``make reload-slack``).
-Islands 58, 26 and 25 keep 11, 16 and 15 of their 18 gates and flops.
+2.2 (``bf1edef``) with the parasitics of its sign-off runs, the top timed flat
+with its four partitions. The worst setup paths end at ``drain_credits[1]``
+(partition) and a merge queue entry (top). Release 1.1's fix of the parser
+needed 116 ps that its first gates did not have, and the parser's endpoints
+now keep +262.8 ps. The partition's figures are those of release 2.0, whose
+layout it keeps.
 
 Verification
 ------------

@@ -271,9 +271,33 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2 132, M4.W.3 7,367, all on the partitions' SRAMs
      - 3,203
+   * - ``pse_top`` release 2.2 layout with the merge's read from the cycle after the last pick, the handshake and scan mends, working checkout (:doc:`release_2_2`)
+     - sign-off ``--only`` timing, crossings and equivalence
+     - +121.5
+     - 0
+     - +6.9
+     - 0
+     - not run
+     - not read
+   * - ``pse_part`` release 2.2 (release 2.0's partition), of record (:doc:`release_2_2`)
+     - sign-off, pass
+     - +8.9
+     - 0
+     - +0.3
+     - 0
+     - none
+     - 3,970
+   * - ``pse_top`` release 2.2, with the drain window four depths ahead, of record (:doc:`release_2_2`)
+     - sign-off, drc open
+     - +102.7
+     - 0
+     - +6.6
+     - 0
+     - M4.S.2 126, M4.W.3 7,051, all on the partitions' SRAMs
+     - 3,378
 
 Records of checks and of the releases, which made no layout of their own:
-:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`release_2_1`, :doc:`reload_bench`, :doc:`mutants`
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`release_2_1`, :doc:`release_2_2`, :doc:`reload_bench`, :doc:`mutants`
 (the surviving mutants and the tests that now catch them), :doc:`drc_macros`
 (the top's DRC tool items and a second draw of windows at each level),
 :doc:`handoff` (the hand-off set and the top's view check),

@@ -332,6 +332,23 @@ block's. ``make drc-macros`` in the same clone explained every marker:
    drc-macros: M4.W.3: 7168 across the rail, 199 at the rail's end; each shape carries markers in 1 to 29 instances
    drc-macros: PASS
 
+Release 2.2's top
+------------------
+
+Release 2.2's top is a new layout. Its run of record at ``bf1edef`` reports
+the same two rules, M4.S.2 with 126 markers and M4.W.3 with 7,051, and no
+other rule beyond a stock block's, with the sign-off command's own DRC tried
+again in that run. ``make drc-macros`` in the same clone explained every
+marker:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 126 of 126 markers explained, on 15 pin and rail pairs of the abstracts in 7 of 72 SRAM instances
+   drc-macros: M4.S.2: 63 on the pin side, 63 on the rail side; each shape carries markers in 1 to 6 instances
+   drc-macros: M4.W.3: 7051 of 7051 markers explained, on 85 rails of the abstracts in 53 of 72 SRAM instances
+   drc-macros: M4.W.3: 6852 across the rail, 199 at the rail's end; each shape carries markers in 1 to 28 instances
+   drc-macros: PASS
+
 Not checked
 -----------
 

@@ -473,3 +473,26 @@ and 18 of 20 (survivors 27, 104 and 106, as argued above), and the partition
 ``newest_high``). Survivor 24 is channel 1's reset value, which the argument
 under "Equivalent mutants" covers, and "Proofs at release 2.0" gives what the
 proofs of all four decided.
+
+Release 2.2
+-----------
+
+The draw follows the RTL, and the merge's new code moved the top's numbers.
+In the run of record at ``bf1edef`` the top caught 28 of 30 and 18 of 20, and
+the partition 29 of 30 and 20 of 20 (survivor 24, as before).
+
+* Top 25 is the mutant that earlier releases drew as 27: ``last_parity`` of
+  ``u_part3`` channel 1 loads in every cycle. The argument under "Equivalent
+  mutants" holds, and its proof case is now ``tests/cases/mutants/top_25``.
+* Top 104 and 106 are those of earlier releases, with the same arguments.
+* Top 27 is new: ``even_valid`` of partition 3's queue reads as 0 at one
+  position of the merge's round-robin pick (``u_merge.pick_even``, Yosys's
+  ``$bmux``, pin A, bit 3 of 4). It is not equivalent. In the cycles in which
+  the turn starts at partition 3 and only partition 3 offers an even word,
+  no even word is picked, so a write cycle is lost, and otherwise the pick is
+  the same. Every word still arrives in order, so only the timing of a set
+  can show it, and no bench run found a period outside the specification's
+  bounds (8,192 within 40 cycles in steady state). It stands as a miss of the
+  bench. A test that kills it needs a law and a phase at which partition 3
+  is the only one offering even words at those turns often enough to move a
+  steady-state period by more than 40 cycles, and none was searched for.
