@@ -235,8 +235,18 @@ The ECO margin of the top's control endpoints (``eco-margin``) is +262.8 ps
 +23.6 ps at FF.
 
 ``--record`` wrote the new figures of both levels to ``runs/signoff.csv``, so
-the clone's tree had that file changed, and the hand-off manifest names
+the clone's tree had that file changed, and the hand-off manifest named
 ``bf1edef`` with one path changed.
+
+Release 2.2 is commit ``e9a4661``, which adds that file and the records and
+documents of this run to ``bf1edef``. A second fresh clone, of ``e9a4661``,
+ran the same two commands (69 minutes for ``make signoff``, status 0). Both
+levels gave the same verdicts and figures, the same routed DEFs
+(``89839e603292`` and ``adfc61c4b7a7``) and ``own-checks: PASS 29 targets``.
+``--record`` wrote what was committed, so the tree stayed clean, and the
+hand-off manifest names ``e9a4661`` with a clean tree for all 32 files.
+``.ci/run`` in a clean clone of ``e9a4661`` with an empty HOME passed in 11.1
+minutes beside it.
 
 Not checked
 -----------
