@@ -447,25 +447,27 @@ With 16 angles and an output that keeps up, the block takes one beat every
 cycle and a set takes exactly 32,768 cycles from the acceptance of its first
 beat to the acceptance of the next set's first beat. This holds when, in every
 channel, the highest start of its angles plus 4 x (``STAGING_DEPTH`` + 2) = 72
-depth words lies below the lowest depth that any angle of any channel reaches
-at sample index 511. Realistic laws (starts of 0 to 40 words, slopes of 1.0 to
-2.0) meet it with room. Other legal laws lengthen the period by the admission
-wait (see Admission under Partition operation): the next set's first beats
-wait until the older set's drain pointer has passed that sum, which moves one
-depth per 16 cycles. With angle 0 of channel 0 starting at -500 words and
-angle 1 at +400, both at slope 1.0, and every other entry realistic, for
-example, a set takes about 40,150 cycles.
+depth words lies below depth 511 and below the lowest depth that any angle of
+any channel reaches at sample index 511. Realistic laws (starts of 0 to 40
+words, slopes of 1.0 to 2.0) meet it with room. Other legal laws lengthen the
+period by the admission wait (see Admission under Partition operation): the
+next set's first beats wait until the older set's drain pointer has passed that
+sum, which moves one depth per 16 cycles. With angle 0 of channel 0 starting
+at -500 words and angle 1 at +400, both at slope 1.0, and every other entry
+realistic, for example, a set takes about 40,150 cycles (with
+``STAGING_DEPTH`` 16).
 
 The drain merge moves at most one depth per 16 cycles, so with four angles or
-fewer the set period is 8,192 cycles, and the input is held by ``in_ready``.
+fewer and ``out_clk`` at 1.333 ns the set period is 8,192 cycles, and the input
+is held by ``in_ready``. A slower ``out_clk`` can lengthen it.
 This is the steady-state period averaged over sets, and a single period in
 steady state may differ from it by up to 40 cycles. Counting the period from
 each set's first beat to the next set's, with one to three angles the first
 period of a run is shorter (2,316 cycles with one angle, 4,364 with two and
 6,412 with three) and so is the second, because the first set enters at the
 input's rate and the banks then hold a set ahead of the merge. The third and
-fourth periods may take from 7,500 to 9,000 cycles while the input and the
-drain settle, and from the fifth on the period is in steady state.
+fourth periods take at most 9,000 cycles while the input and the drain settle,
+and from the fifth on the period is in steady state.
 
 Partition ports
 ---------------
