@@ -195,6 +195,13 @@ A set therefore needs at least 512 x 16 = 8,192 cycles in the merge. With N
 angles the input needs 2,048 x N cycles. With four angles or fewer the merge
 sets the period, and ``in_ready`` holds the input.
 
+The 16 cycles are met only when every write cycle takes an even and an odd
+word together. While a depth is read out and a pair of words waits in the
+queues, the merge therefore alternates reads with paired writes, and it writes
+a word alone only in a cycle with nothing to read. Eight reads in a row would
+return the partitions' credits in bursts, so that their words arrive one
+parity at a time and many take a write cycle alone (``release_2_3.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -60,6 +60,8 @@ module pse_merge
   logic [4:0]        fifo_claim;
   logic              fifo_room;
   logic              read_go;
+  logic              read_last;
+  logic              pair_waiting;
   logic              read_cmd;
   logic              read_cmd_first;
   logic              read_cmd_last;
@@ -140,7 +142,20 @@ module pse_merge
   assign fifo_claim = {1'b0, fifo_used} + {4'd0, read_cmd} + {4'd0, read_data_valid};
   assign fifo_room = fifo_claim < 5'd8;
   assign depth_complete = &present[issue_depth[3:0]];
-  assign read_go = fifo_ready & depth_complete & fifo_room;
+  assign pair_waiting = (|even_valid) & (|odd_valid);
+
+  // Give a waiting pair of words every other cycle while a depth is read out
+  // Eight reads in a row would hold the picks off, so the partitions' credits would return in
+  // bursts and their words arrive one parity at a time, each taking a write cycle alone.
+  assign read_go = fifo_ready & depth_complete & fifo_room & ~(read_last & pair_waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_last <= 1'b0;
+    end else begin
+      read_last <= read_go;
+    end
+  end
 
   // Register the buffer ports
   always_ff @(posedge clk) begin
