@@ -912,8 +912,12 @@ module pse_top_tb;
     rst_n = level;
   endfunction
 
+  // Count the reset's edges from the fall, ahead of any checker at the same instant
   function automatic void drive_out_reset(logic level);
-    if (level === 1'b0) out_reset_time = $realtime;
+    if (level === 1'b0) begin
+      out_reset_time = $realtime;
+      out_reset_edges = 0;
+    end
     out_rst_n = level;
   endfunction
 
@@ -1554,6 +1558,9 @@ module pse_top_tb;
       wait_received(received_beats + 5);
       @(posedge clk);
       #(0.05 * period_ns);
+
+      // Step off an out_clk edge at this instant, where the design and the checker would race
+      if ((now_ps() - out_rise_ps) % out_period_ps == 0) #0.02;
       drive_reset(1'b1, 1'b0);
       @(posedge out_clk);
       #(0.1 * period_ns);
