@@ -60,9 +60,9 @@
       "+test=workload",
       "+test=core_reset",
       "+test=out_reset +then=reload_other_preset",
-      "+test=core_power_up +power_up=core +then=reset_handshake",
+      "+test=core_power_up +power_up=core +then=reset_handshake,far_period +phase_ps=750 +law_seed=3",
       "+test=backpressure +then=reload_last_beat",
-      "+test=few_angles",
+      "+test=few_angles +then=far_period +phase_ps=270",
       "+test=preset_switch +then=restart",
       "+test=config_errors +then=random_break",
       "+test=dropped_beat +then=order_tail,reload_midset,reload_before_select",

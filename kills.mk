@@ -5,7 +5,7 @@
 
 KILLS_DIR := build/kills
 KILLS_CASES := tests/cases/bench_kills
-KILLS ?= arm_every_write no_slope_check first_address_preset arm_before_select merge_release_2_1
+KILLS ?= arm_every_write no_slope_check first_address_preset arm_before_select merge_release_2_1 merge_release_2_2
 
 # Test that must fail on each edit
 kill_arm_every_write ?= reload_other_preset
@@ -13,6 +13,7 @@ kill_no_slope_check ?= reload_bad_slope
 kill_first_address_preset ?= reload_crossing
 kill_arm_before_select ?= reload_before_select
 kill_merge_release_2_1 ?= set_period
+kill_merge_release_2_2 ?= far_period
 
 .PHONY: bench-kills kill-src kill-run
 

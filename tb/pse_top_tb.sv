@@ -76,6 +76,21 @@ module pse_top_tb;
   localparam int PACED_SLOPE [16] = '{'h14000, 'h1A000, 'h19000, 'h10000, 'h1A000, 'h15000, 'h10000, 'h16000,
                                       'h1F000, 'h15000, 'h13000, 'h16000, 'h12000, 'h13000, 'h1D000, 'h1A000};
 
+  // Far-start example of the throughput rule
+  // Angles 0 and 1 of channel 0 start this many whole depth words from depth 0, at a slope of 1.0
+  localparam int FAR_LOW_START = -500;
+  localparam int FAR_HIGH_START = 400;
+  localparam int UNIT_SLOPE = 'h10000;
+  localparam int FAR_SET_BASE = 200;
+  // Drawn laws start at 0 to this many depth words, at slopes of 1.0 to 2.0
+  localparam int REALISTIC_START_MAX = 40;
+  localparam int ADMISSION_MARGIN = 4 * (pse_pkg::STAGING_DEPTH + 2);
+  localparam int DEPTH_CYCLES = 16;
+  // Allow three depths either way, a depth each for where the drain stands inside its 16 cycles
+  // when the set closes, for the step from the frontier of index 510 to the close, and for the
+  // latency of the last beat and of the credit return.
+  localparam int FAR_SLACK_DEPTHS = 3;
+
   // Clocks and ports
   real period_ns = 1.0;
   real out_period_ns = 1.333;
@@ -1731,6 +1746,166 @@ module pse_top_tb;
     end
   endtask
 
+  // Laws of far_period, an entry a channel and angle
+  // The loops over them run through all entries in one, because nested loops of 16 were unrolled
+  // in the compiled bench and added 12 MB to its C++.
+  localparam int LAW_ENTRIES = 256;
+  localparam int LAW_PACKETS = 16 * 6;
+  logic [38:0] far_law [16][16];
+
+  function automatic int unsigned next_draw(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  // Paced laws, or realistic laws drawn from the seed, with channel 0's first two angles far apart
+  function automatic void choose_far_laws(bit drawn, int seed);
+    int unsigned state;
+    int start;
+    int slope;
+    int start_low;
+    int start_high;
+    int slope_low;
+    int slope_high;
+
+    // Spread neighbouring seeds apart, and keep the xorshift state off zero, where it would stay
+    state = 32'(seed) * 32'd2654435761 + 32'd12345;
+    if (state == 0) state = 1;
+    start_low = REALISTIC_START_MAX * 2048;
+    start_high = 0;
+    slope_low = 2 * UNIT_SLOPE;
+    slope_high = 0;
+    for (int n = 0; n < LAW_ENTRIES; n++) begin
+      if (drawn) begin
+        start = int'(next_draw(state) % (REALISTIC_START_MAX * 2048 + 1));
+        slope = UNIT_SLOPE + int'(next_draw(state) % (UNIT_SLOPE + 1));
+      end else begin
+        start = PACED_START[n / 16] * 2048;
+        slope = PACED_SLOPE[n / 16];
+      end
+      far_law[n / 16][n % 16] = {21'(start), 18'(slope)};
+      if (n >= 2) begin
+        if (start < start_low) start_low = start;
+        if (start > start_high) start_high = start;
+        if (slope < slope_low) slope_low = slope;
+        if (slope > slope_high) slope_high = slope;
+      end
+    end
+    far_law[0][0] = {21'(FAR_LOW_START * 2048), 18'(UNIT_SLOPE)};
+    far_law[0][1] = {21'(FAR_HIGH_START * 2048), 18'(UNIT_SLOPE)};
+    if (drawn)
+      $display("bench: laws of seed %0d start at %.3f to %.3f words with slopes of %.4f to %.4f", seed,
+               real'(start_low) / 2048.0, real'(start_high) / 2048.0, real'(slope_low) / 65536.0,
+               real'(slope_high) / 65536.0);
+  endfunction
+
+  // Set period that the throughput rule gives for the far_period laws
+  // The next set's first beats wait until the drain, starting from the lowest depth that any law
+  // reaches at index 511 or from depth 511 if that is lower, has passed every channel's highest
+  // start plus the admission margin.
+  function automatic longint far_rule_cycles(output longint wait_depths);
+    longint channel_high [16];
+    longint start;
+    longint first_depth;
+    longint last_depth;
+    longint highest;
+    longint lowest;
+    highest = -(longint'(1) << 40);
+    lowest = longint'(1) << 40;
+    for (int n = 0; n < LAW_ENTRIES; n++) begin
+      start = longint'(signed'(far_law[n / 16][n % 16][38:18]));
+      first_depth = (start * 32) >>> 16;
+      last_depth = (start * 32 + longint'(far_law[n / 16][n % 16][17:0]) * (DEPTHS - 1)) >>> 16;
+      if (n % 16 == 0 || first_depth > channel_high[n / 16]) channel_high[n / 16] = first_depth;
+      if (last_depth < lowest) lowest = last_depth;
+      if (n % 16 == 15 && channel_high[n / 16] + ADMISSION_MARGIN > highest)
+        highest = channel_high[n / 16] + ADMISSION_MARGIN;
+    end
+    if (lowest > DEPTHS - 1) lowest = DEPTHS - 1;
+    wait_depths = highest > lowest ? highest - lowest : 0;
+    $display("bench: highest start plus %0d is depth %0d, and the drain starts from depth %0d as the set closes",
+             ADMISSION_MARGIN, highest, lowest);
+    return FULL_SET_CYCLES + DEPTH_CYCLES * wait_depths;
+  endfunction
+
+  // Write preset 0 with the far_period laws, three entries a packet
+  task automatic write_far_laws();
+    logic [38:0] entries [3];
+    int channel;
+    int angle;
+    for (int packet = 0; packet < LAW_PACKETS; packet++) begin
+      channel = packet / 6;
+      angle = 3 * (packet % 6);
+      for (int k = 0; k < 3; k++) entries[k] = far_law[channel][(angle + k) % 16];
+      push_beat(preset_beat(channel * 16 + angle, angle == 15 ? 1 : 3, entries));
+    end
+  endtask
+
+  task automatic run_far_period();
+    longint rule;
+    longint wait_depths;
+    longint period;
+    longint slack;
+    int phase_ps;
+    int law_seed;
+    bit drawn;
+    int first;
+    string what;
+
+    phase_ps = PACED_PHASE_PS;
+    void'($value$plusargs("phase_ps=%d", phase_ps));
+    if (phase_ps <= 0 || phase_ps >= core_period_ps) fail($sformatf("+phase_ps=%0d lies outside a clk cycle", phase_ps));
+    law_seed = 0;
+    drawn = $value$plusargs("law_seed=%d", law_seed);
+    what = drawn ? $sformatf("far starts on laws of seed %0d, phase %0d ps", law_seed, phase_ps)
+                 : $sformatf("far starts on the paced laws, phase %0d ps", phase_ps);
+
+    // Expected period
+    choose_far_laws(drawn, law_seed);
+    rule = far_rule_cycles(wait_depths);
+    slack = FAR_SLACK_DEPTHS * DEPTH_CYCLES;
+    $display("bench: %s, the rule gives %0d + %0d x %0d = %0d cycles a set, staging depth %0d", what,
+             FULL_SET_CYCLES, wait_depths, DEPTH_CYCLES, rule, pse_pkg::STAGING_DEPTH);
+
+    // Reset both domains at a set phase of out_clk against clk
+    wait_input_idle();
+    align_out_clock(phase_ps);
+    fork
+      pulse_core_reset(4);
+      pulse_out_reset(4);
+    join
+    drop_queued(1'b0);
+    while (in_ready !== 1'b1) @(posedge clk);
+
+    // Load the far-start laws
+    write_far_laws();
+    write_apertures(0);
+    push_beat(angles_beat(16));
+    push_beat(select_beat(0));
+
+    // Three sets back to back with in_valid held high
+    // The loop runs on set labels, a bound that the compiled bench cannot unroll into three copies
+    // of push_set.
+    first = set_counter;
+    for (int label = first; label < first + 3; label++) push_set(FAR_SET_BASE + label - first, 16);
+    wait_quiet();
+
+    // Period of the middle set
+    if (first + 2 >= set_start_cycle.size()) begin
+      fail($sformatf("%s: set %0d never started", what, first + 2));
+      return;
+    end
+    $display("bench: %s, set %0d took %0d cycles with its preset load", what, first,
+             set_start_cycle[first + 1] - set_start_cycle[first]);
+    period = set_start_cycle[first + 2] - set_start_cycle[first + 1];
+    $display("bench: %s, set %0d took %0d cycles, %0d from the rule", what, first + 1, period, period - rule);
+    if (period > rule + slack || period < rule - slack)
+      fail($sformatf("%s: set period %0d cycles, more than %0d from the %0d that the rule gives", what, period, slack,
+                     rule));
+  endtask
+
   task automatic run_preset_switch();
     gap_percent = 20;
 
@@ -2589,6 +2764,7 @@ module pse_top_tb;
       "backpressure": run_backpressure();
       "few_angles": run_few_angles();
       "set_period": run_set_period();
+      "far_period": run_far_period();
       "preset_switch": run_preset_switch();
       "config_errors": run_config_errors();
       "dropped_beat": run_dropped_beat();
