@@ -32,10 +32,10 @@ help:
 	@echo "make integration-trial  a chip-level wrapper placed and routed around the top's abstract"
 
 # Checks that CI runs
-# The two benches, the bench kills and the flow checks run side by side, each with its
-# share of JOBS. The flow checks run one after another, since the stock flow's own steps
-# can't share a build.
-TEST_GROUPS := bench-part bench-top bench-kills ci-flow-serial
+# The two benches, the bench kills, the far-start phases and the flow checks run side by
+# side, each with its share of JOBS. The flow checks run one after another, since the stock
+# flow's own steps can't share a build.
+TEST_GROUPS := bench-part bench-top bench-kills sim-top-phases ci-flow-serial
 
 test: lock model-test
 	$(MAKE) --no-print-directory -j$(words $(TEST_GROUPS)) --output-sync=target $(TEST_GROUPS)
