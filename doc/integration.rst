@@ -241,11 +241,11 @@ pins. ``scan_en`` is also the test enable of all clock gates.
      - ``clk``
    * - ``scan_in[35:32]``, ``scan_out[35:32]``
      - the top's four chains
-     - 1,009 to 1,011
+     - 1,009 or 1,010
      - ``clk``
    * - ``scan_in[36]``, ``scan_out[36]``
      - the top's output-domain chain
-     - 151
+     - 154
      - ``out_clk``
 
 Every chain also holds the spare flops of its clock (`Spare cells and spare
@@ -413,6 +413,23 @@ spare cells are all free again. What changes for you:
   so the top's ``clk`` chains and its ``out_clk`` chain each hold more flops
   than in release 2.1. Test patterns must be generated again from release
   2.2's netlist and its chain order.
+
+Release 2.3
+-----------
+
+Release 2.3 is again a new layout of the top in all layers, with one change
+in the drain merge, and release 2.0's partition. A chip takes every mask of
+the top again. The pins, ports, outline, clocks, constraints and port budgets
+stay as this guide gives them. What changes for you:
+
+* With 16 angles and laws whose next set waits at admission, such as the far
+  start of :doc:`interface` under Throughput, the set period is the one that
+  the admission rule gives at every ``out_clk`` phase. Release 2.2's drain
+  could take up to 17.6 cycles a depth once such a set had closed, and a set
+  of that example took up to 640 cycles more.
+* One flop joins the top's ``clk`` scan chains, and the chains are stitched
+  again from the new placement (`Scan`_ gives their lengths). Test patterns
+  must be generated again from release 2.3's netlist and its chain order.
 
 Hand-off set
 ------------

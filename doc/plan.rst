@@ -18,16 +18,17 @@ four copies of the hardened partition ``pse_part``. Ports, formats, resets and
 behaviour are specified in :doc:`interface`, which takes precedence over this
 page. The chip-level view of the block is in :doc:`integration`.
 
-This page describes release 2.2, which has been built to GDS at both levels.
+This page describes release 2.3, which has been built to GDS at both levels.
 Its partition is release 2.0's (commit ``9676d46``), and its top was laid out
-again from release 2.1's function with three faults mended
-(``release_2_2.rst``). Sizes on this page are measured where a run has given
+again with the drain merge's reads alternating with paired writes
+(``release_2_3.rst``). Sizes on this page are measured where a run has given
 them, and each names its record in ``runs/`` and the commit of that record.
-Release 2.2's figures come from its runs of record at ``bf1edef`` or from the
+Release 2.3's figures come from its runs of record at ``c0caeaa`` or from the
 own checks that the same clone's ``make signoff`` ran after them. A figure
 that only an earlier release measured is marked with that release, and the
-partition's figures of release 2.0 hold for release 2.2. A figure marked as an estimate rests on the SRAMs'
-typical-only views or on a placed database without routing.
+partition's figures of release 2.0 hold for release 2.3. A figure marked as
+an estimate rests on the SRAMs' typical-only views or on a placed database
+without routing.
 
 Levels, clocks and modes
 ------------------------
@@ -44,8 +45,8 @@ Levels, clocks and modes
      - 1
      - input skid buffer, parser, presets, hub, drain merge, output FIFO and
        reset synchronizers
-     - 14,469 at synthesis in release 2.2, with the four partitions as
-       hardened cells (run of record, ``bf1edef``)
+     - 14,532 at synthesis in release 2.3, with the four partitions as
+       hardened cells (run of record, ``c0caeaa``)
      - one ``fakeram7_2048x39``, two ``fakeram7_128x64``
    * - ``pse_part``
      - 4 (``u_part0`` to ``u_part3``)
@@ -54,9 +55,9 @@ Levels, clocks and modes
      - 17,418 at synthesis in release 2.0 (run of record, ``9676d46``)
      - 16 ``fakeram7_128x64``, two ``fakeram_32x46``
 
-The routed block of release 2.2 holds 111,023 cells with its four
+The routed block of release 2.3 holds 109,609 cells with its four
 partitions, spare cells included (own check ``slvt`` of the record run at
-``bf1edef``), against about 117,000 in the first estimate. The
+``c0caeaa``), against about 117,000 in the first estimate. The
 specification's limits plan 52,000 cells for the partition and 26,000 for the
 top, and sign-off's size check lets the partition reach 78,000.
 
@@ -826,6 +827,10 @@ record run at ``9676d46`` measured a worst spread of 42.4 ps over the whole
 block at SS. The partitions' capture registers, which are clocked a stage
 early, are left out of that spread and lie at most 29.2 ps from the other
 flops' mean.
+In release 2.3 (``c0caeaa``) the same check measured 49.9 ps at SS, just
+inside its bound of 50 ps. The top's own flops arrive at 416.6 to 442.2 ps
+(mean 429.6 ps) and the partitions' at 428.8 to 466.5 ps (mean 443.1 ps), so
+the region's tree now runs about 13.5 ps ahead of the partitions'.
 
 Clock spread
 ~~~~~~~~~~~~
@@ -912,8 +917,8 @@ clocks. ``make own-checks`` flushes every chain in a shift simulation.
 
 The chain lengths above are release 1.0's. From release 2.0 every chain also
 holds the spare flops of its clock (`Spare cells`_). In the record run of
-release 2.2 at ``bf1edef`` the own check ``scan`` shifted all 37 chains, of
-151 to 1,011 flops, with 60 spare flops in each partition's chains and 156
+release 2.3 at ``c0caeaa`` the own check ``scan`` shifted all 37 chains, of
+154 to 1,010 flops, with 60 spare flops in each partition's chains and 156
 in the top's (3 of them on ``out_clk``), and found only the top's 32
 synchronizer stages off the chains.
 
@@ -1097,6 +1102,14 @@ and merge-buffer paths) is an estimate.
      - +23.9 ps
      - +6.6 ps
      - own check ``flat`` of the record run, ``9676d46``
+   * - ``pse_top``, release 2.3
+     - +59.4 ps
+     - +8.7 ps
+     - run of record, ``c0caeaa`` (``release_2_3.rst``)
+   * - flat, both levels, release 2.3
+     - +23.9 ps
+     - +8.7 ps
+     - own check ``flat`` of the record run, ``c0caeaa``
 
 The partition's worst hold path runs from ``scan_in[6]`` to the scan input of
 the spare flop in the pin corner's island, which went ahead of chain 6's first
@@ -1206,7 +1219,7 @@ ECO margin
 A metal-only fix keeps the base layers, placement, clock tree, pins, ports
 and outline, and adds no cell. It can spend only the slack that the layout
 leaves, mostly at the endpoints of control logic, where such fixes land.
-Release 2.2 reports that slack for each group of control endpoints at both
+Release 2.3 reports that slack for each group of control endpoints at both
 levels.
 
 .. list-table::
@@ -1230,23 +1243,24 @@ levels.
      - +14.6
    * - ``pse_top``
      - parser
-     - +262.8
-     - +28.7
+     - +229.0
+     - +21.5
    * - ``pse_top``
      - hub
-     - +184.9
-     - +17.4
+     - +168.6
+     - +17.6
    * - ``pse_top``
      - merge
-     - +102.3
-     - +23.6
+     - +59.0
+     - +25.4
 
 The figures come from ``make eco-margin`` on the routed layouts of release
-2.2 (``bf1edef``) with the parasitics of its sign-off runs, the top timed flat
+2.3 (``c0caeaa``) with the parasitics of its sign-off runs, the top timed flat
 with its four partitions. The worst setup paths end at ``drain_credits[1]``
 (partition) and a merge queue entry (top). Release 1.1's fix of the parser
 needed 116 ps that its first gates did not have, and the parser's endpoints
-now keep +262.8 ps. The partition's figures are those of release 2.0, whose
+now keep +229.0 ps. The merge keeps +59.0 ps, since its read decision now
+also waits on the queues' even and odd words. The partition's figures are those of release 2.0, whose
 layout it keeps.
 
 Verification

@@ -295,9 +295,25 @@ the paths or report lines, the cause and the fix.
      - 0
      - M4.S.2 126, M4.W.3 7,051, all on the partitions' SRAMs
      - 3,378
+   * - ``pse_part`` release 2.3 (release 2.0's partition), of record (:doc:`release_2_3`)
+     - sign-off, pass
+     - +8.9
+     - 0
+     - +0.3
+     - 0
+     - none
+     - 3,970
+   * - ``pse_top`` release 2.3, reads alternating with paired writes, of record (:doc:`release_2_3`)
+     - sign-off, drc open
+     - +59.4
+     - 0
+     - +8.7
+     - 0
+     - M4.S.2 132, M4.W.3 7,031, all on the partitions' SRAMs
+     - 3,226
 
 Records of checks and of the releases, which made no layout of their own:
-:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`release_2_1`, :doc:`release_2_2`, :doc:`reload_bench`, :doc:`mutants`
+:doc:`own_checks`, :doc:`make_signoff`, :doc:`release_1_0`, :doc:`release_1_1`, :doc:`release_2_0`, :doc:`release_2_1`, :doc:`release_2_2`, :doc:`release_2_3`, :doc:`reload_bench`, :doc:`mutants`
 (the surviving mutants and the tests that now catch them), :doc:`drc_macros`
 (the top's DRC tool items and a second draw of windows at each level),
 :doc:`handoff` (the hand-off set and the top's view check),

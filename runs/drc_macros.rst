@@ -349,6 +349,22 @@ marker:
    drc-macros: M4.W.3: 6852 across the rail, 199 at the rail's end; each shape carries markers in 1 to 28 instances
    drc-macros: PASS
 
+Release 2.3's top
+-----------------
+
+Release 2.3's top is again a new layout. Its run of record at ``c0caeaa``
+reports the same two rules, M4.S.2 with 132 markers and M4.W.3 with 7,031,
+and no other rule beyond a stock block's. ``make drc-macros`` in the same
+clone explained every marker:
+
+.. code-block:: text
+
+   drc-macros: M4.S.2: 132 of 132 markers explained, on 16 pin and rail pairs of the abstracts in 8 of 72 SRAM instances
+   drc-macros: M4.S.2: 66 on the pin side, 66 on the rail side, 6 with a via's landing set back inside the rail; each shape carries markers in 1 to 6 instances
+   drc-macros: M4.W.3: 7031 of 7031 markers explained, on 85 rails of the abstracts in 55 of 72 SRAM instances
+   drc-macros: M4.W.3: 6832 across the rail, 199 at the rail's end; each shape carries markers in 1 to 28 instances
+   drc-macros: PASS
+
 Not checked
 -----------
 

@@ -496,3 +496,17 @@ the partition 29 of 30 and 20 of 20 (survivor 24, as before).
   bench. A test that kills it needs a law and a phase at which partition 3
   is the only one offering even words at those turns often enough to move a
   steady-state period by more than 40 cycles, and none was searched for.
+
+Release 2.3
+-----------
+
+In the run of record at ``c0caeaa`` the top caught 29 of 30 and 18 of 20, and
+the partition 29 of 30 and 20 of 20 (survivor 24, as before). The draw is
+release 2.2's.
+
+* Top 27, release 2.2's lost pick cycle, is caught by ``far_period`` (run
+  ``core_power_up`` then ``reset_handshake`` and ``far_period`` at 750 ps on
+  law seed 3). After a far-start set closes every depth needs its even words
+  at the merge's full rate, and a lost pick cycle lengthens the set period
+  beyond the three depths that the test allows.
+* Top 25, 104 and 106 stand with the arguments above.
